@@ -75,7 +75,8 @@ in_keep     in     one bit per element; an element with keep 0 is left unchanged
 A message is one header and 1 to 8 payload beats. The header rides on the
 first beat, so a message of N beats takes N transfers. The beat count in the
 header frames the message. ``in_eop`` must be 1 exactly on the last beat; a
-mismatch sets ``ERRORS.FRAME`` and changes nothing else. A beat without
+mismatch sets ``ERRORS.FRAME`` and changes nothing else, and a beat with
+``in_sop`` inside a message is taken as a payload beat. A beat without
 ``in_sop`` that is not inside a message is dropped.
 
 Header fields:
@@ -256,8 +257,15 @@ WIN_HI is refused with an ERROR response, and the entry left unchanged, while
 the window has operations in flight. Firmware reads an entry with WIN_LO then
 WIN_HI.
 
-FW_DONE with a tag that no entry holds gets an ERROR response. If two entries
-hold the tag, the lower-numbered one retires. FENCE_CLEAR removes the fence
+A firmware operation takes the lowest free firmware entry. FW_DONE with a tag
+that no entry holds, or that only an entry still waiting for its lines holds,
+gets an ERROR response. If two entries hold the tag, the lower-numbered one
+retires. FW_INFO gives the beat count minus 1, as the header does. FW_DATA
+reads 0 for a beat past the message's length or an empty entry.
+
+A write to a read-only register is ignored and a read of a write-only
+register returns 0, both with an OKAY response. Any offset not listed gets
+an ERROR response. FENCE_CLEAR removes the fence
 entries of the window and origin, or of every origin of the window with bit
 31, which also ends the window's fence overflow.
 
@@ -296,6 +304,16 @@ messages from the first round. It sets ``clean`` only on a message sent when
 every earlier message to the window has had its event. With that rule, the
 fence keeps each origin's messages to a window in order across a post, and
 in overflow the window still makes progress one clean message at a time.
+
+A message stalls the decision stage only when it would be accepted and needs
+a resource that is full (message table, active-window table, firmware table,
+wait list). A message that gets RETRY, STALE, CLOSED, BAD_OP or COMPLETE_ACK
+never stalls. A message retried only because of fence overflow still takes a
+free fence entry if there is one. A COMPLETE on an OPEN window whose
+``remaining`` is already 0 gets CLOSED and leaves the entry unchanged.
+WAIT_DONE comes only from a COMPLETE that brings ``remaining`` to 0. A
+COMPLETE touches no lines and no memory, whatever its beat count. The engine
+never writes memory for a firmware operation.
 
 Where requests meet
 -------------------
