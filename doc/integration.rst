@@ -1,0 +1,90 @@
+Ingwiller-RAE integration notes
+===============================
+
+The engine is one hard block per NIC port. These notes list what the chip
+around it must provide. Port and register definitions are in the interface
+specification (Ingwiller-RAE interface).
+
+Clocks
+------
+
+``clk`` is the 800 MHz core clock and ``hclk`` the 200 MHz fabric clock. They
+are asynchronous, and the block needs no phase relation between them in
+function. In scan shift both run at 100 MHz from one source, in phase. Both
+clock pins are on the south edge near its centre.
+
+Resets
+------
+
+Both resets are active low, may assert asynchronously, and must be held for
+at least 20 ns and at least 8 ``clk`` and 4 ``hclk`` cycles with both clocks
+running. Each may be asserted alone. The block synchronises the release
+internally.
+
+The memory system's port that faces this block must be in the ``rst_n``
+domain. When ``rst_n`` asserts, it must drop every read response that it
+still owes the block, and accept no further request from it until the reset
+ends. Otherwise a response owed before the reset would be taken as the data
+of a new read.
+
+After ``rst_n`` the block clears its window table and hazard banks, which
+takes at most 140 ``clk`` cycles. ``STATUS.READY`` tells firmware when it may
+post windows. AHB transfers before then get ERROR responses.
+
+Memory system
+-------------
+
+Read responses must return in request order. A read must be ordered after
+every write to the same address that the memory system has already accepted,
+as PCIe ordering does for the NIC's own requests. Writes are posted and have
+no response. A 256-bit request carries one 32-byte chunk, and ``keep`` masks
+whole 64-bit elements.
+
+Full rate with one-beat messages needs a read latency of about 25 cycles or
+less, because 32 messages can be in flight. Longer messages tolerate more (see
+the specification, section Rate and latency).
+
+Firmware
+--------
+
+Firmware posts an epoch on a window with no operations in flight, by writing
+WIN_INDEX, WIN_LO and then WIN_HI. It finishes firmware operations (FP32 sums
+and every product) after their FIRMWARE event: it reads the operands from the
+payload over FW_SELECT and FW_DATA, the target from FW_ADDR_LO and FW_ADDR_HI
+and the keep bits from FW_KEEP, applies the operation to memory, and writes the
+tag to FW_DONE. Until then the operation's lines stay locked against later
+operations, and its window does not reach WAIT_DONE. At most four firmware
+operations can be outstanding. When a job ends or an origin fails, firmware
+writes FENCE_CLEAR for its windows, so that fence entries of an origin that
+will never resend are removed.
+
+Origins
+-------
+
+An origin that receives RETRY resends the retried message and every later
+message to that window, in the original order, before anything new to that
+window, and ignores the events of those later messages from the first round.
+It sets the header's ``clean`` bit only when every earlier message to that
+window has had its event.
+
+Pins
+----
+
+=========== ============================================================
+edge        ports
+=========== ============================================================
+west        ingress stream ``in_*``
+east        memory interface ``mem_*``; request addresses at the south end
+south       events ``evt_*``, AHB, scan, clocks and resets
+north       none
+=========== ============================================================
+
+The supply pins are on the M8 and M9 mesh. Signals use M1 to M7 only, so the
+chip can route over the block on M8 and above between the straps.
+
+Power
+-----
+
+The static drop inside the block is held to 2.5% of the supply per rail, with
+1.5 mW per macro. The chip's own drop down to the block's M9 pins comes on top
+and must be budgeted at the chip level.

@@ -1,0 +1,295 @@
+Ingwiller-RAE specification
+===========================
+
+Ingwiller-RAE is the RMA accumulate engine of one port of a 200 Gb/s HPC NIC.
+It takes accumulate messages from the receive pipeline, checks each one
+against the exposure epoch of its target window, keeps operations on one
+64-byte line in arrival order, reads the line from memory, applies the
+operation in ``LANES`` 64-bit lanes and writes the line back. It then counts
+the operation off its window and posts completion and wait-done events.
+Firmware sets windows up and finishes the operations that the hardware does
+not apply over an AHB-Lite port on the fabric clock.
+
+The block is built in ASAP7 for 800 MHz at the NIC's long-life grade, with
+about 50,000 standard cells and ten 128x64 two-port SRAMs. Ports, header and
+event fields, registers and the outcome of every conflict are given in the
+interface specification (Ingwiller-RAE interface). This document explains
+how the engine produces that behaviour, and derives its sizes and margins.
+
+Normal operation
+----------------
+
+A message arrives on the ingress stream as a header on its first beat and 1
+to 8 payload beats. Each beat takes a payload slot and is written into the
+payload buffer. The header goes to the epoch matcher, which reads the
+window's entry from the window table, and the line sequencer splits the
+message into the 64-byte lines it touches. For each line the hazard unit
+reads the in-flight count of the line's key. When the matcher accepts the
+message and the count is zero, the line is granted and its beats are read
+from memory. Otherwise the line waits in the wait list until the earlier
+operation on that key retires.
+
+Read responses return in request order. The read tracker, an in-order queue
+of every outstanding read, names the payload slot and message of each
+response. The payload element and the memory element meet in the ALU lanes,
+and the result goes out as a write request with the beat's keep bits. When
+the write of a line's last beat is accepted the line retires, the hazard
+unit releases the oldest waiter on that key, and the message table counts
+the beats down. When a message's last line retires, the completion unit
+decrements its window's count of operations in flight and posts DONE.
+
+A window's epoch ends when every origin of its access group has sent
+COMPLETE. WAIT_DONE is posted once the count of expected completes and the
+count of operations in flight are both zero.
+
+Units
+-----
+
+================= ===================================================================== ==============
+unit              job                                                                   storage
+================= ===================================================================== ==============
+ingress           skid buffer behind the registered ``in_ready``, header split, line    flops
+                  sequencer, payload slot allocation from a 128-bit free map
+epoch matcher     window lookup, serial epoch compare, fence check, accept, retry or    flops
+                  error
+window pipe       every window-table access in one ordered pipe, one per cycle:        window table,
+                  match lookups, COMPLETE updates, AHB reads and writes                 2 SRAMs
+active windows    16 entries of window, operations in flight and closing flag           flops
+retry fence       16 entries of window, origin, epoch and retried tag, and one          flops
+                  overflow flag per window
+hazard unit       line key, in-flight count read, compare, forward and stall in one     4 SRAMs
+                  cycle, 16-entry wait list, a two-entry write queue per bank
+payload buffer    128 beat slots, one per beat, one write and one read per cycle        4 SRAMs, one
+                                                                                        per element
+read tracker      in-order queue of 128 outstanding reads (slot, message, beat, keep,   flops
+                  last beat of line)
+message table     32 messages in flight (address, tag, window, origin, epoch, op,       flops
+                  beats left)
+ALU lanes         ``LANES`` lanes of integer operations and a pipelined FP64 adder      flops
+completion unit   line and message retire, window count decrement, zero detect,         flops
+                  DONE and WAIT_DONE
+firmware table    4 firmware operations, their lines held until FW_DONE                 flops
+event queue       merges the event sources into ``evt_*``                               flops
+control port      AHB-Lite slave on ``hclk``, toggle handshake into ``clk``,            flops
+                  registers
+================= ===================================================================== ==============
+
+Every SRAM is a ``fakeregfile_128x64`` behind the wrapper ``rae_sram_128x64``
+(one read and one masked write port on one clock). SRAM inputs are driven from
+registers and SRAM outputs are registered at once.
+
+Pipeline
+--------
+
+A header accepted at cycle 0 reaches memory as follows when nothing stalls.
+
+===== ======================================================================
+cycle step
+===== ======================================================================
+0     header and first beat in the ingress register; window index and first
+      line key computed
+1     window table and hazard bank read addresses registered into the SRAMs
+2     SRAM data out
+3     SRAM data registered; epoch compare and fence check; hazard compare
+      with forwarding
+4     grant; read request registered
+5     read request at the port (``mem_rd_req_valid``)
+===== ======================================================================
+
+The requirement is 7 cycles at most. The bench measures it on an idle engine.
+
+Each message takes one window-table access (its match), so messages of every
+length from 1 to 8 beats run at one beat per cycle. A COMPLETE also writes
+its entry back. The operations in flight are counted in the active-window
+table in flops, not in the window table, because a second SRAM access per
+message would halve the rate of one-beat messages. Sixteen windows with
+operations in flight is the limit, and a seventeenth stalls the match.
+
+Hazard unit
+~~~~~~~~~~~
+
+The key of a 64-byte line is an XOR fold of its line number into 12 bits
+(``rae_pkg::line_key``). Key bits 1:0 select the bank, bits 8:2 the row and
+bits 11:9 one of eight 8-bit count fields in the row. The hazard key uses the
+line alone, not the origin and line. With origin in the key, two origins
+adding into one line would read, modify and write it at the same time and
+lose an update. Keying on the line stalls every pair that the origin-and-line
+key stalls, so order within an origin holds too. Keys that collide only
+stall.
+
+The count of a key is the number of granted and waiting lines with that key.
+A line is granted when the count reads zero, and otherwise takes a wait-list
+entry. A full wait list stalls the decision stage and drops ``in_ready``. A
+retire releases the oldest waiter with the same key and writes the count
+without reading it, because the new count is the number of waiters with that
+key that the release search has just found. Each bank has a two-entry write
+queue that the forwarding compare covers, so reads are only for decisions,
+and a retire never waits on a stalled decision.
+
+Window pipe and matcher
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The window pipe carries match lookups, COMPLETE write-backs and AHB accesses
+in one order, one per cycle. A COMPLETE decrements ``remaining`` in the cycle
+after its read, with the zero detect and the select of the bypassed value in
+that one cycle, so a lookup of the same window right behind it sees the new
+value. A match that stalls at the decision stage (wait list full, a
+seventeenth window, a fifth firmware operation, a full message table) leaves
+the pipe: it is held in the decision register and repeats its lookup when the
+stall ends. AHB window accesses pass it meanwhile. Without that, a window read
+by firmware behind a stalled match would hold ``hreadyout`` low, and the
+FW_DONE that ends the stall could never be written.
+
+Epochs compare as serial numbers modulo 2^16, because a 16-bit epoch wraps
+many times in ten years of service.
+
+Retry fence
+~~~~~~~~~~~
+
+A post that lands between two messages of one origin could otherwise let the
+second overtake the first: the first is retried, the second accepted, and the
+resent first arrives after it. The fence records the window, origin, epoch
+and tag of the first retried message, and retries every later message of that
+origin to that window until that tag comes back. The origin resends the
+retried message and everything after it in order, so the fence opens only
+when the whole sequence is being replayed.
+
+With all 16 entries in use, a retry that needs an entry sets the window's
+overflow flag. While it is set, only messages with ``clean`` set are
+evaluated, so every origin makes progress one fully acknowledged message at a
+time and none can overtake. FENCE_CLEAR ends the overflow and removes entries
+that a failed origin left behind.
+
+Firmware operations
+~~~~~~~~~~~~~~~~~~~
+
+FP32 and product operations are not applied in hardware. They take one of
+four firmware table entries, keep their payload slots, and hold each of their
+lines through the hazard unit exactly as a hardware operation would, except
+that a granted line is not read. Lines of one firmware message that share a
+key count as one hold, otherwise the second would wait for a retire that
+never comes. Once every line is held, FIRMWARE is posted. Firmware reads the
+operands over FW_SELECT and FW_DATA, applies the operation to memory itself,
+and writes the tag to FW_DONE, which releases the lines and retires the
+operation. FW_DONE goes straight to the firmware table and never waits on the
+window pipe. A fifth firmware operation stalls the decision stage.
+
+Rate and latency
+----------------
+
+Each lane takes one element per cycle, so four lanes carry one beat per cycle
+and two lanes one beat every two cycles. The ingress is throttled to the
+lanes' rate.
+
+Full rate needs enough messages and payload slots in flight to cover the read
+latency. With a pipeline of about 15 cycles from acceptance to write-back
+besides the memory latency ``L``:
+
+================= ============================== ==============================
+message length    limit                          full rate up to
+================= ============================== ==============================
+1 beat            32 messages in flight          about 25 cycles of latency
+2 beats           32 messages, 64 beats          about 55 cycles
+8 beats           128 payload slots              about 110 cycles
+================= ============================== ==============================
+
+A hot line runs at one operation per memory round trip, because each
+operation waits for the previous one's retire. Sixteen waiters on one line
+fill the wait list and stall the port until the first is released.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.25 ns) and ``hclk`` (5.0 ns) are unrelated. The control port
+crosses by a toggle handshake with held data. The request and acknowledge
+toggles pass a two-flop synchroniser (``rae_sync``) and two further flops, and
+the paths are bounded by ``set_max_delay -ignore_clock_latency`` of one
+``clk`` period. The handshake registers in both domains are reset by the union
+of both resets, each synchronised into the domain on assertion and release.
+The extra toggle flops make the reset arrive before any toggle change that
+the reset itself causes, so a reset of one side cannot leave an edge that
+replays a transfer.
+
+Every flop except the reset synchronisers has a synchronous reset, because no
+ASAP7 scan flop has an asynchronous one. The handshake outputs are also
+forced inactive by the raw reset port, so no transfer completes on the edge
+where a reset arrives. Each clock gate's enable is ORed with its domain's
+reset, so flops behind a closed gate still see edges in reset. In
+``scan_mode`` the internal resets come straight from the ports.
+
+The minimum reset length is 20 ns, and at least 8 ``clk`` and 4 ``hclk``
+cycles. It covers the two synchroniser stages, two edges behind a closed
+gate and the handshake of the slower clock.
+
+Test and clock gating
+---------------------
+
+Full scan has eight balanced chains, stitched by location after the first
+global placement. In shift both clocks run at 100 MHz in phase. A chain that
+crosses from ``clk`` flops to ``hclk`` flops does so through a lockup latch.
+Clock gates are ``rae_icg`` wrappers around the ASAP7 ICG, with the test
+enable on ``scan_en``. Each unit sits behind a coarse gate near the root that
+closes when the unit is idle, and synthesis adds fine gates from register
+enables. The target is at least 90% of flops behind a gate.
+
+Long-life grade
+---------------
+
+A build-time script reads the kit's Liberty and writes the timing settings,
+taking the tighter of the kit's value and ours.
+
+=============================== ==================================================
+setting                         value
+=============================== ==================================================
+OCV, every mode                 5% early and late, on cells and nets
+aging, ``*_aged`` modes         5% more late derate on every cell (1.05 x 1.05)
+macros (typical view only)      10% more each way
+max transition                  75 ps on data, 45 ps on clock nets, at SS
+setup uncertainty               35 ps on ``clk``, 100 ps on ``hclk``
+hold uncertainty                10 ps on both
+port budgets (from the mean     ingress 500 ps, memory 625 ps, events 550 ps,
+clock arrival)                  AHB 2.5 ns, 40% of 10 ns in shift
+=============================== ==================================================
+
+At SS the aged modes age setup, and at FF they age the capture clock for hold.
+
+Floorplan
+---------
+
+The outline is a rectangle with its west and east edges 1.3 times as long as
+its north and south edges, sized for 54% starting utilization of the cells
+after scan plus the macros. Each macro is 8.36 um wide and 33.6 um tall, with
+every pin on one long edge, so the ten macros take 2,809 um2.
+
+The datapath is sliced by element. Slice ``k`` holds payload macro ``k``,
+lane ``k`` and the memory data pins of element ``k`` at about the same height,
+so payload flows west to east through its own slice. The four payload macros
+form a column over the full height of the west side, one to a slice, pins
+facing east toward the lanes, with the ingress registers between them and the
+west pins. The lanes fill the middle and east above the south band. Memory
+data registers sit at the east edge beside their pins, and the request
+address pins sit at the south end of the east edge. The south band, east of
+the payload column, holds the control path: the two window macros at its west
+end near the AHB pins, the four hazard banks in the middle, and the
+completion unit and event queue next to the event pins. Macros keep R0 or MY
+only, sit on the manufacturing grid with a routing channel at their pin edge,
+and are placed by a script that finds them by name and checks all ten boxes
+with their halos against the outline and each other before placing any.
+
+The grid has M1 and M2 rails, M5 straps, sparse M6 and M7 straps that carry
+the vias, and an M8 and M9 mesh on which the block's supply pins lie. Signals
+stay on M1 to M7. The clock enters at the south centre, and every segment
+above the leaf buffers runs on M6 or M7 under a double-width rule. Leaf nets
+use the lower layers. SRAM clock pins hang on the register tree.
+
+Margins
+-------
+
+The static drop limit of 2.5% per rail is 17.5 mV at 0.7 V, with 1.5 mW per
+macro.
+
+Port budgets leave the engine the rest of the period after the outside delay
+and the uncertainty: 715 ps from an ingress pin to its first register, 590 ps
+for memory pins and 665 ps for event pins. Every port therefore meets a
+register within a few gates. ``in_ready`` and every handshake output come
+straight from a register, ANDed with the reset port.
