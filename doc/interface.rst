@@ -24,7 +24,9 @@ hclk        in     fabric clock, 5.0 ns (200 MHz), asynchronous to ``clk``
 hresetn     in     fabric reset, active low, asserted asynchronously
 =========== ====== =================================================================
 
-Each reset must be held low for at least 20 ns, and for at least 8 cycles of
+The AHB master must start no transfer before the fourth ``hclk`` edge after
+``hresetn`` rises, because the port's own reset is released through a
+synchroniser. Each reset must be held low for at least 20 ns, and for at least 8 cycles of
 ``clk`` and 4 cycles of ``hclk``, with both clocks running. That covers the
 two-flop synchronisers, two edges behind a closed clock gate and the handshake
 between the clocks. Resets may assert and release at any time relative to
