@@ -228,7 +228,7 @@ WIN_LO           0x014  RW     read: reads the entry, returns bits 31:0 and keep
                                write: stages bits 31:0
 WIN_HI           0x018  RW     read: bits 63:32 kept by the last WIN_LO read;
                                write: writes {wdata, staged} to the entry
-FW_DONE          0x020  WO     [15:0] tag: retires the firmware operation with that tag
+FW_DONE          0x020  WO     [15:0] tag, [17:16] entry: retires that firmware operation
 FW_SELECT        0x024  RW     [1:0] entry, [4:2] beat, [6:5] element, [7] upper half; reset 0
 FW_DATA          0x028  RO     the payload word that FW_SELECT names
 FW_INFO          0x02C  RO     for entry FW_SELECT[1:0]: [0] valid, [4:1] op, [7:5] beats,
@@ -259,17 +259,20 @@ WIN_HI is refused with an ERROR response, and the entry left unchanged, while
 the window has operations in flight. Firmware reads an entry with WIN_LO then
 WIN_HI.
 
-A firmware operation takes the lowest free firmware entry. FW_DONE with a tag
-that no entry holds, or that only an entry still waiting for its lines holds,
-gets an ERROR response. If two entries hold the tag, the lower-numbered one
-retires. FW_INFO gives the beat count minus 1, as the header does. FW_DATA
+A firmware operation takes the lowest free firmware entry, which its
+FIRMWARE event names in ``fw_slot``. FW_DONE names the entry as well as the
+tag, because two origins can use one tag. It gets an ERROR response, and
+changes nothing, if that entry is empty, still waiting for its lines, or
+holds another tag. FW_INFO gives the beat count minus 1, as the header does. FW_DATA
 reads 0 for a beat past the message's length or an empty entry.
 
 A write to a read-only register is ignored and a read of a write-only
 register returns 0, both with an OKAY response. Any offset not listed gets
 an ERROR response. FENCE_CLEAR removes the fence
 entries of the window and origin, or of every origin of the window with bit
-31, which also ends the window's fence overflow.
+31, which also ends the window's fence overflow. It is meant for recovery
+after a job ends or an origin fails: used while the window's origins are
+still sending, it can let a message overtake a retried one.
 
 Message handling
 ----------------
@@ -281,13 +284,15 @@ The engine takes each message through these decisions in order.
    the message is retried unless its tag equals the entry's tag, in which case
    the entry is removed and the checks go on. If the window is in fence
    overflow and ``clean`` is 0, the message is retried.
-3. Epoch. With ``d = (msg.epoch - window.epoch) mod 2^16``: ``d`` = 0 is
-   accepted if the window is OPEN, gets CLOSED if it is CLOSED, and is retried
-   if it is UNPOSTED. ``d`` from 1 to 0x7FFF (a later epoch) is retried.
-   ``d`` from 0x8000 to 0xFFFF (an earlier epoch) gets STALE.
-4. A retried message whose window and origin have no fence entry takes a
-   free entry with its tag. With all 16 entries in use, the window enters
-   fence overflow and ``ERRORS.FENCE_OVERFLOW`` is set.
+3. Epoch. An UNPOSTED window retries every message, whatever its epoch.
+   Otherwise, with ``d = (msg.epoch - window.epoch) mod 2^16``: ``d`` = 0 is
+   accepted if the window is OPEN and gets CLOSED if it is CLOSED. ``d`` from
+   1 to 0x7FFF (a later epoch) is retried. ``d`` from 0x8000 to 0xFFFF (an
+   earlier epoch) gets STALE.
+4. A message retried by the epoch check whose window and origin have no
+   fence entry takes a free entry with its tag. With all 16 entries in use,
+   the window enters fence overflow and ``ERRORS.FENCE_OVERFLOW`` is set. A
+   message retried by the fence itself (step 2) takes no entry.
 5. An accepted COMPLETE decrements ``remaining`` and gets COMPLETE_ACK. If
    ``remaining`` was already 0 it gets CLOSED instead and nothing changes.
    When ``remaining`` reaches 0 the window becomes CLOSED, and WAIT_DONE is
@@ -296,22 +301,23 @@ The engine takes each message through these decisions in order.
    hardware operation retires when its last line does, and gets DONE. A
    firmware operation takes a firmware table entry, keeps its payload, and
    holds each of its lines like a hardware operation. When it holds all of
-   them it gets FIRMWARE. It retires when firmware writes its tag to FW_DONE,
-   which releases its lines.
+   them it gets FIRMWARE. It retires when firmware writes its entry and tag to
+   FW_DONE, which releases its lines.
 
 An origin that gets RETRY must send that message again, followed by every
 message that it sent to the same window after it, in the original order and
 before anything new to that window. It ignores the events of those later
 messages from the first round. It sets ``clean`` only on a message sent when
-every earlier message to the window has had its event. With that rule, the
+every earlier message to the window, in the origin's own order, has had its
+event. Events of two sends of one message arrive in send order, and the
+origin acts only on the event of the newest send. With that rule, the
 fence keeps each origin's messages to a window in order across a post, and
 in overflow the window still makes progress one clean message at a time.
 
 A message stalls the decision stage only when it would be accepted and needs
 a resource that is full (message table, active-window table, firmware table,
 wait list). A message that gets RETRY, STALE, CLOSED, BAD_OP or COMPLETE_ACK
-never stalls. A message retried only because of fence overflow still takes a
-free fence entry if there is one. A COMPLETE on an OPEN window whose
+never stalls. A COMPLETE on an OPEN window whose
 ``remaining`` is already 0 gets CLOSED and leaves the entry unchanged.
 WAIT_DONE comes only from a COMPLETE that brings ``remaining`` to 0. A
 COMPLETE touches no lines and no memory, whatever its beat count. The engine
