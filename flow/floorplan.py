@@ -1,0 +1,422 @@
+#!/usr/bin/env python3
+"""Outline, macro places and pin sides of rae from its synthesized netlist."""
+
+import argparse
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+MACRO = "fakeregfile_128x64"
+
+# outline
+UTILIZATION = 0.54
+ASPECT = 1.3
+CORE_MARGIN = 1.08
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.270
+
+# macro spacing, in um
+HALO = 1.0
+CHANNEL = 4.0
+WEST_STRIP = 17.0
+SOUTH_BAND = 40.0
+
+# macro pins sit on M4, 0.048 apart
+PIN_TRACK = 0.048
+
+# each plain flop becomes the scan flop of the same drive
+SCAN_TWIN = {f"DFFHQNx{drive}": f"SDFHx{drive}" for drive in (1, 2, 3)}
+LOCKUP = "DLLx1"
+CHAINS = 8
+
+
+def fail(message):
+    sys.exit(f"floorplan: {message}")
+
+
+def snap(value, grid, up=False):
+    steps = value / grid
+    steps = math.ceil(steps - 1e-9) if up else round(steps)
+    return round(steps * grid, 6)
+
+
+# netlist and views
+
+def read_lef_sizes(paths):
+    sizes = {}
+    pins = {}
+    for path in paths:
+        macro = None
+        pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "RECT" and macro and pin and macro == MACRO:
+                pins.setdefault(macro, []).append(float(words[1]))
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = None
+    return sizes, pins
+
+
+def read_netlist(path):
+    """Modules of a structural netlist: their ports and their instances."""
+    text = Path(path).read_text()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    modules = {}
+    for match in re.finditer(r"\bmodule\s+(\S+?)\s*\((.*?)\);(.*?)\bendmodule", text, flags=re.S):
+        name, body = match.group(1), match.group(3)
+        ports = []
+        for decl in re.finditer(r"^\s*(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*([^;]+);", body, flags=re.M):
+            for port in decl.group(5).split(","):
+                port = port.strip()
+                if decl.group(2):
+                    high, low = int(decl.group(3)), int(decl.group(4))
+                    step = 1 if high >= low else -1
+                    ports += [(decl.group(1), f"{port}[{bit}]") for bit in range(low, high + step, step)]
+                else:
+                    ports.append((decl.group(1), port))
+        instances = []
+        for inst in re.finditer(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", body, flags=re.M):
+            master, instance = inst.group(1), inst.group(2)
+            if master in ("module", "input", "output", "inout", "wire", "assign"):
+                continue
+            instances.append((master.lstrip("\\"), instance.lstrip("\\")))
+        modules[name] = {"ports": ports, "instances": instances}
+    return modules
+
+
+def flatten(modules, top, prefix=""):
+    for master, name in modules[top]["instances"]:
+        path = f"{prefix}{name}"
+        if master in modules:
+            yield from flatten(modules, master, path + "/")
+        else:
+            yield master, path
+
+
+# macro classes
+
+def classify(paths):
+    """Payload, window and hazard macros by the hierarchy in their names, each in index order.
+
+    The kind comes from the unit's instance name and the index from the first generate index or
+    numbered instance after it, as in u_payload/g_element[2].u_sram or u_hazard/u_bank_1."""
+    kinds = (
+        ("payload", re.compile(r"u_payload")),
+        ("window", re.compile(r"u_(?:window|wtab)")),
+        ("hazard", re.compile(r"u_(?:hazard|bank)")),
+    )
+    index_rule = re.compile(r"\[(\d+)\]|_(\d+)(?=[/.\[]|$)")
+    groups = {kind: [] for kind, _ in kinds}
+    for path in paths:
+        found = [(kind, rule.search(path)) for kind, rule in kinds]
+        found = [(kind, match) for kind, match in found if match]
+        if len(found) != 1:
+            fail(f"cannot classify macro {path}: its name must hold exactly one of u_payload*, "
+                 f"u_window* or u_wtab*, u_hazard* or u_bank*")
+        kind, match = found[0]
+        index = index_rule.search(path, match.start())
+        if not index:
+            fail(f"macro {path} has no index after its unit's name")
+        groups[kind].append((int(index.group(1) or index.group(2)), path))
+    expected = {"payload": 4, "window": 2, "hazard": 4}
+    for kind, count in expected.items():
+        indices = sorted(index for index, _ in groups[kind])
+        if indices != list(range(count)):
+            fail(f"{kind} macros have indices {indices}, expected 0 to {count - 1}: "
+                 f"{[path for _, path in groups[kind]]}")
+        groups[kind] = [path for _, path in sorted(groups[kind])]
+    return groups
+
+
+# geometry
+
+class Box:
+    def __init__(self, name, x0, y0, x1, y1):
+        self.name, self.x0, self.y0, self.x1, self.y1 = name, x0, y0, x1, y1
+
+    def overlaps(self, other):
+        return self.x0 < other.x1 and other.x0 < self.x1 and self.y0 < other.y1 and other.y0 < self.y1
+
+    def inside(self, other):
+        return (self.x0 >= other.x0 - 1e-6 and self.y0 >= other.y0 - 1e-6
+                and self.x1 <= other.x1 + 1e-6 and self.y1 <= other.y1 + 1e-6)
+
+    def __repr__(self):
+        return f"{self.name} ({self.x0:.3f} {self.y0:.3f}) ({self.x1:.3f} {self.y1:.3f})"
+
+
+def macro_entry(path, x, y, orient, width, height):
+    """A macro's box, its halo, and its channel on the pin edge (west for R0, east for MY)."""
+    x, y = snap(x, SITE_WIDTH, up=True), snap(y, PIN_TRACK, up=True)
+    box = Box(path, x, y, x + width, y + height)
+    halo = Box(path + " halo", x - HALO, y - HALO, x + width + HALO, y + height + HALO)
+    if orient == "MY":
+        channel = Box(path + " channel", halo.x1, y, halo.x1 + CHANNEL, y + height)
+    else:
+        channel = Box(path + " channel", halo.x0 - CHANNEL, y, halo.x0, y + height)
+    return {"name": path, "orient": orient, "box": box, "halo": halo, "channel": channel}
+
+
+def plan_macros(groups, core, width, height):
+    entries = []
+
+    # payload column, one macro per element slice, pins east
+    slice_pitch = (core.y1 - core.y0) / 4
+    x = core.x0 + WEST_STRIP
+    for k, path in enumerate(groups["payload"]):
+        y = core.y0 + (k + 0.5) * slice_pitch - height / 2
+        entries.append(macro_entry(path, x, y, "MY", width, height))
+    band_x0 = entries[0]["channel"].x1
+
+    # window table at the west end of the south band, pins east
+    y = snap(core.y0 + HALO, PIN_TRACK, up=True)
+    x = band_x0 + HALO
+    for path in groups["window"]:
+        entry = macro_entry(path, x, y, "MY", width, height)
+        entries.append(entry)
+        x = entry["channel"].x1 + HALO
+    window_x1 = entries[-1]["channel"].x1
+
+    # hazard banks in the middle of the rest of the band, two back-to-back pairs with channels outside
+    pair_width = 2 * width + 4 * HALO + 2 * CHANNEL
+    spare = core.x1 - window_x1 - 2 * pair_width
+    gap = max(0.0, min(pair_width / 2, spare / 2))
+    x = window_x1 + (spare - gap) / 2 + CHANNEL + HALO
+    for pair in range(2):
+        west, east = groups["hazard"][2 * pair], groups["hazard"][2 * pair + 1]
+        entry = macro_entry(west, x, y, "R0", width, height)
+        entries.append(entry)
+        entries.append(macro_entry(east, snap(entry["box"].x1 + 2 * HALO, SITE_WIDTH, up=True), y, "MY",
+                                   width, height))
+        x += pair_width + gap
+    return entries
+
+
+def check_macros(entries, core):
+    problems = []
+    for entry in entries:
+        for key in ("halo", "channel"):
+            if not entry[key].inside(core):
+                problems.append(f"{entry[key]} leaves the core {core}")
+        if entry["orient"] not in ("R0", "MY"):
+            problems.append(f"{entry['name']} has orientation {entry['orient']}")
+    for i, first in enumerate(entries):
+        for second in entries[i + 1:]:
+            if first["halo"].overlaps(second["halo"]):
+                problems.append(f"{first['halo']} overlaps {second['halo']}")
+            for a, b in ((first, second), (second, first)):
+                if a["channel"].overlaps(b["halo"]):
+                    problems.append(f"{a['channel']} overlaps {b['halo']}")
+    return problems
+
+
+# pin sides
+
+def bits(ports, pattern):
+    rule = re.compile(pattern)
+    return [name for _, name in ports if rule.fullmatch(name)]
+
+
+def element_bits(ports, bus, k):
+    return [f"{bus}[{bit}]" for bit in range(64 * k, 64 * k + 64) if ("input", f"{bus}[{bit}]") in ports
+            or ("output", f"{bus}[{bit}]") in ports]
+
+
+def plan_pins(ports, die, core):
+    """Pin groups with their edge and span in um along it."""
+    width, height = die.x1, die.y1
+    slice_pitch = (core.y1 - core.y0) / 4
+    slice_base = [core.y0 + k * slice_pitch for k in range(5)]
+    groups = []
+
+    # ingress, west: header and handshake low in slice 0, each element at its slice
+    control = bits(ports, r"in_(valid|ready|sop|eop|keep\[\d+\]|hdr\[\d+\])")
+    groups.append(("ingress control", "left", slice_base[0] + 1.0, slice_base[0] + 0.55 * slice_pitch, control))
+    for k in range(4):
+        low = slice_base[k] + (0.55 * slice_pitch if k == 0 else 1.0)
+        groups.append((f"ingress element {k}", "left", low, slice_base[k + 1] - 1.0,
+                       element_bits(ports, "in_data", k)))
+
+    # memory, east: requests at the south end, each element's data at its slice
+    request = bits(ports, r"mem_(rd_req_\w+|wr_req_(valid|ready|keep)|wr_req_addr\[\d+\]|rd_rsp_(valid|ready))(\[\d+\])?")
+    groups.append(("memory requests", "right", slice_base[0] + 1.0, slice_base[0] + 0.45 * slice_pitch, request))
+    for k in range(4):
+        low = slice_base[k] + (0.45 * slice_pitch if k == 0 else 1.0)
+        data = element_bits(ports, "mem_rd_rsp_data", k) + element_bits(ports, "mem_wr_req_data", k)
+        groups.append((f"memory element {k}", "right", low, slice_base[k + 1] - 1.0, data))
+
+    # south edge, west to east: AHB, clocks and resets at the centre, scan, events
+    ahb = bits(ports, r"(hsel|hwrite|hready|hreadyout|hresp|haddr\[\d+\]|htrans\[\d+\]|hsize\[\d+\]|hwdata\[\d+\]|hrdata\[\d+\])")
+    groups.append(("AHB", "bottom", 0.20 * width, 0.45 * width, ahb))
+    groups.append(("clocks and resets", "bottom", 0.47 * width, 0.53 * width, bits(ports, r"clk|hclk|rst_n|hresetn")))
+    groups.append(("scan", "bottom", 0.55 * width, 0.65 * width, bits(ports, r"scan_\w+(\[\d+\])?")))
+    groups.append(("events", "bottom", 0.68 * width, 0.95 * width, bits(ports, r"evt_\w+(\[\d+\])?")))
+
+    placed = [name for group in groups for name in group[4]]
+    missing = sorted(set(name for _, name in ports) - set(placed))
+    doubled = sorted(set(name for name in placed if placed.count(name) > 1))
+    if missing or doubled:
+        fail(f"pins without a side: {missing[:10]}, pins on two sides: {doubled[:10]}")
+    return groups
+
+
+# outputs
+
+def tcl_name(name):
+    return "{" + name + "}"
+
+
+def write_macros_tcl(path, entries, dbu):
+    lines = ["# macro places from flow/floorplan.py", ""]
+    for entry in entries:
+        box = entry["box"]
+        lines.append(f"place_macro -macro_name {tcl_name(entry['name'])} -location {{{box.x0:.3f} {box.y0:.3f}}} "
+                     f"-orientation {entry['orient']} -exact")
+    lines += ["", "# halos keep cells off, channels keep the pin edges for routing and buffers",
+              "set block [ord::get_db_block]"]
+    for entry in entries:
+        halo, channel = entry["halo"], entry["channel"]
+        lines.append("odb::dbBlockage_create $block " + " ".join(str(round(v * dbu)) for v in
+                                                                (halo.x0, halo.y0, halo.x1, halo.y1)))
+        lines.append("[odb::dbBlockage_create $block " + " ".join(str(round(v * dbu)) for v in
+                                                                 (channel.x0, channel.y0, channel.x1, channel.y1))
+                     + "] setSoft")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def write_pins_tcl(path, groups):
+    lines = ["# pin sides from flow/floorplan.py", ""]
+    for label, edge, low, high, names in groups:
+        if not names:
+            continue
+        lines.append(f"# {label}")
+        lines.append(f"set_io_pin_constraint -region {edge}:{low:.2f}-{high:.2f} -pin_names {{{' '.join(names)}}}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="rae")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--dbu", type=int, default=1000)
+    args = parser.parse_args()
+
+    sizes, macro_pins = read_lef_sizes(args.lef)
+    modules = read_netlist(args.netlist)
+    if args.top not in modules:
+        fail(f"no module {args.top} in {args.netlist}")
+
+    # cell area after scan
+    cell_area = 0.0
+    scan_area = 0.0
+    macros = []
+    units = {}
+    unknown = set()
+    flops = 0
+    for master, path in flatten(modules, args.top):
+        if master == MACRO:
+            macros.append(path)
+            continue
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        width, height = sizes[master]
+        cell_area += width * height
+        stem, _, flavour = master.partition("_ASAP7_75t_")
+        if stem in SCAN_TWIN:
+            twin = f"{SCAN_TWIN[stem]}_ASAP7_75t_{flavour}"
+            scan_area += (sizes[twin][0] - width) * height
+            flops += 1
+        unit = path.split("/")[0] if "/" in path else "(top)"
+        units[unit] = units.get(unit, 0) + 1
+    if unknown:
+        fail(f"cells without a LEF size: {sorted(unknown)[:10]}")
+    lockup = sizes[f"{LOCKUP}_ASAP7_75t_L"]
+    scan_area += CHAINS * lockup[0] * lockup[1]
+    if len(macros) != 10:
+        fail(f"expected ten {MACRO} instances, found {len(macros)}: {macros}")
+    groups = classify(macros)
+    macro_width, macro_height = sizes[MACRO]
+    if min(macro_pins[MACRO]) != 0.0 or max(macro_pins[MACRO]) > 0.1:
+        fail(f"{MACRO} pins are expected on its west edge")
+    macro_area = 10 * macro_width * macro_height
+
+    # outline at the starting utilization, west and east the long edges
+    core_area = (cell_area + scan_area + macro_area) / UTILIZATION
+    core_width = snap(math.sqrt(core_area / ASPECT), SITE_WIDTH, up=True)
+    core_height = snap(core_width * ASPECT, ROW_HEIGHT, up=True)
+    die_width = snap(core_width + 2 * CORE_MARGIN, SITE_WIDTH, up=True)
+    die_height = snap(core_height + 2 * CORE_MARGIN, ROW_HEIGHT, up=True)
+    core = Box("core", CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height)
+    die = Box("die", 0.0, 0.0, die_width, die_height)
+    utilization = (cell_area + scan_area + macro_area) / (core_width * core_height)
+
+    # macros, checked before anything is written
+    entries = plan_macros(groups, core, macro_width, macro_height)
+    problems = check_macros(entries, core)
+    if problems:
+        fail("macro plan rejected:\n  " + "\n  ".join(problems))
+    band_top = max(entry["halo"].y1 for entry in entries if entry["name"] not in groups["payload"])
+    if band_top > core.y0 + SOUTH_BAND:
+        fail(f"south band macros reach {band_top:.2f} um, above the {SOUTH_BAND} um band")
+
+    pins = plan_pins(modules[args.top]["ports"], die, core)
+
+    args.out.mkdir(parents=True, exist_ok=True)
+    write_macros_tcl(args.out / "macros.tcl", entries, args.dbu)
+    write_pins_tcl(args.out / "pins.tcl", pins)
+    (args.out / "floorplan.mk").write_text(
+        "# outline from flow/floorplan.py\n"
+        f"export DIE_AREA = {die.x0:.3f} {die.y0:.3f} {die.x1:.3f} {die.y1:.3f}\n"
+        f"export CORE_AREA = {core.x0:.3f} {core.y0:.3f} {core.x1:.3f} {core.y1:.3f}\n"
+        f"export MACRO_ROWS_HALO_X = {HALO}\n"
+        f"export MACRO_ROWS_HALO_Y = {HALO}\n")
+    plan = {
+        "die": [die.x0, die.y0, die.x1, die.y1],
+        "core": [core.x0, core.y0, core.x1, core.y1],
+        "utilization": utilization,
+        "cell_area_um2": cell_area,
+        "scan_area_um2": scan_area,
+        "macro_area_um2": macro_area,
+        "flops": flops,
+        "halo_um": HALO,
+        "channel_um": CHANNEL,
+        "macros": [{"name": e["name"], "orient": e["orient"],
+                    "box": [e["box"].x0, e["box"].y0, e["box"].x1, e["box"].y1],
+                    "channel": [e["channel"].x0, e["channel"].y0, e["channel"].x1, e["channel"].y1]}
+                   for e in entries],
+        "pins": [{"group": label, "edge": edge, "span": [low, high], "ports": names}
+                 for label, edge, low, high, names in pins],
+        "units": dict(sorted(units.items(), key=lambda item: -item[1])),
+    }
+    (args.out / "floorplan.json").write_text(json.dumps(plan, indent=1) + "\n")
+
+    print(f"floorplan: cells {cell_area:.0f} um2 + scan {scan_area:.0f} um2 + macros {macro_area:.0f} um2, "
+          f"core {core_width:.3f} x {core_height:.3f} um at {100 * utilization:.1f}%, "
+          f"die {die_width:.3f} x {die_height:.3f} um")
+    for entry in entries:
+        print(f"floorplan: {entry['orient']:2} {entry['box']}")
+    small = sum(count for count in units.values() if count < 100)
+    for unit, count in sorted(units.items(), key=lambda item: -item[1]):
+        if count >= 100:
+            print(f"floorplan: {count:6} cells in {unit}")
+    print(f"floorplan: {small:6} cells in smaller units, {sum(units.values())} in all")
+
+
+if __name__ == "__main__":
+    main()
