@@ -1,0 +1,48 @@
+// Read tracker: outstanding reads in request order, one entry per read
+module rae_read_tracker (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        push,
+  input  logic [19:0] push_entry,
+  input  logic        pop,
+  output logic        head_valid,
+  output logic [19:0] head_entry,
+  output logic        busy
+);
+
+  logic [127:0][19:0] entries;
+  logic [6:0]         head;
+  logic [6:0]         tail;
+  logic [7:0]         count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head  <= '0;
+      tail  <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        tail <= tail + 7'd1;
+      end
+      if (pop) begin
+        head <= head + 7'd1;
+      end
+      count <= count + 8'(push) - 8'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[tail] <= push_entry;
+    end
+  end
+
+  assign head_valid = count != 8'd0;
+  assign head_entry = entries[head];
+  assign busy       = head_valid || push;
+
+  // every read holds its own payload slot, so the tracker cannot overflow
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst) push |-> count < 8'd128 || pop)
+    else $error("read tracker overflow");
+
+endmodule
