@@ -398,39 +398,44 @@ class Engine:
     # decision stage
 
     def _outcome(self, message):
-        """Outcome of the checks and whether a fence entry was consumed."""
+        """(outcome, consumed, fenced) of the checks.
+
+        consumed is set when the message's tag matched its fence entry, and
+        fenced when the fence itself retried the message, which then takes
+        no fence entry.
+        """
         if message.op == OP_RESERVED:
-            return EVT_BAD_OP, False
+            return EVT_BAD_OP, False, False
 
         consumed = False
         index = self._fence_find(message.window, message.origin)
         if index is not None:
             if self.fence[index].tag != message.tag:
-                return EVT_RETRY, False
+                return EVT_RETRY, False, True
             consumed = True
         if message.window in self.overflow and not message.clean:
-            return EVT_RETRY, consumed
+            return EVT_RETRY, consumed, True
 
         entry = self.windows[message.window]
-        if epoch_is_earlier(message.epoch, entry_epoch(entry)):
-            return EVT_STALE, consumed
-        if epoch_is_later(message.epoch, entry_epoch(entry)):
-            return EVT_RETRY, consumed
         state = entry_state(entry)
         if state == WIN_UNPOSTED:
-            return EVT_RETRY, consumed
+            return EVT_RETRY, consumed, False
+        if epoch_is_earlier(message.epoch, entry_epoch(entry)):
+            return EVT_STALE, consumed, False
+        if epoch_is_later(message.epoch, entry_epoch(entry)):
+            return EVT_RETRY, consumed, False
         if state == WIN_CLOSED:
-            return EVT_CLOSED, consumed
+            return EVT_CLOSED, consumed, False
         if message.op == OP_COMPLETE:
             if entry_remaining(entry) == 0:
-                return EVT_CLOSED, consumed
-            return EVT_COMPLETE_ACK, consumed
+                return EVT_CLOSED, consumed, False
+            return EVT_COMPLETE_ACK, consumed, False
         if message.op in FIRMWARE_OPS:
-            return EVT_FIRMWARE, consumed
-        return EVT_DONE, consumed
+            return EVT_FIRMWARE, consumed, False
+        return EVT_DONE, consumed, False
 
     def stalls(self, message):
-        outcome, _ = self._outcome(message)
+        outcome = self._outcome(message)[0]
         if outcome not in (EVT_DONE, EVT_FIRMWARE):
             return False
         if outcome == EVT_FIRMWARE and None not in self.firmware:
@@ -440,14 +445,14 @@ class Engine:
     def decide(self, message):
         if self.stalls(message):
             return None
-        outcome, consumed = self._outcome(message)
+        outcome, consumed, fenced = self._outcome(message)
         events = []
 
         if consumed:
             self.fence[self._fence_find(message.window, message.origin)] = None
 
         if outcome == EVT_RETRY:
-            if self._fence_find(message.window, message.origin) is None:
+            if not fenced and self._fence_find(message.window, message.origin) is None:
                 if None in self.fence:
                     self.fence[self.fence.index(None)] = FenceEntry(message.window, message.origin,
                                                                     message.tag)
@@ -525,15 +530,15 @@ class Engine:
             count += 1
         return events
 
-    def fw_done(self, tag):
+    def fw_done(self, slot, tag):
         """An FW_DONE write: (accepted, events); not accepted means an ERROR response."""
         events = []
-        for slot, operation in enumerate(self.firmware):
-            if operation and operation.holding and operation.message.tag == tag:
-                self.firmware[slot] = None
-                self._release(events, operation)
-                return True, events
-        return False, events
+        operation = self.firmware[slot]
+        if operation is None or not operation.holding or operation.message.tag != tag:
+            return False, events
+        self.firmware[slot] = None
+        self._release(events, operation)
+        return True, events
 
     def send(self, message):
         """Decide one message and retire everything that can retire."""
@@ -606,7 +611,7 @@ class Engine:
         elif offset == REG_WIN_HI:
             return self.write_entry(self.win_index, (value << 32) | self.win_staged)
         elif offset == REG_FW_DONE:
-            return self.fw_done(value & MASK16)[0]
+            return self.fw_done((value >> 16) & 3, value & MASK16)[0]
         elif offset == REG_FW_SELECT:
             self.fw_select = value & 0xFF
         elif offset == REG_FENCE_CLEAR:

@@ -285,6 +285,25 @@ def test_epoch_window_states():
     assert kinds(engine.send(hardware(4, op=model.OP_RESERVED, epoch=0x4444))) == [model.EVT_BAD_OP]
 
 
+@pytest.mark.parametrize("window_epoch, message_epoch", [
+    (0x0000, 0x0000),
+    (0x0000, 0x0001),
+    (0x0000, 0x8000),
+    (0x0000, 0xFFFF),
+    (0x1234, 0x1233),
+    (0x1234, 0x9234),
+])
+def test_unposted_window_retries_every_epoch(window_epoch, message_epoch):
+    engine = Engine()
+    assert engine.write_entry(1, model.make_entry(window_epoch, 1, 1, model.WIN_UNPOSTED))
+    assert kinds(engine.send(hardware(5, epoch=message_epoch))) == [model.EVT_RETRY]
+    assert engine.fence[0] == model.FenceEntry(1, 7, 5)
+    complete = hardware(6, op=model.OP_COMPLETE, origin=8, epoch=message_epoch)
+    assert kinds(engine.send(complete)) == [model.EVT_RETRY]
+    assert engine.fence[1] == model.FenceEntry(1, 8, 6)
+    assert engine.windows[1] == model.make_entry(window_epoch, 1, 1, model.WIN_UNPOSTED)
+
+
 # fence with a post racing a stream
 
 class Origin:
@@ -448,12 +467,14 @@ def test_overflow_rules():
     assert kinds(engine.send(hardware(3, window=5, epoch=1))) == [model.EVT_RETRY]
     assert kinds(engine.send(hardware(3, window=5, epoch=1, clean=1))) == [model.EVT_STALE]
 
-    # an entry freed elsewhere is taken by the next retried message
+    # an entry freed elsewhere is taken by the next message retried for its epoch
     engine.fence_clear(200, origin=1003)
-    assert kinds(engine.send(hardware(4, window=5, epoch=2, origin=9))) == [model.EVT_RETRY]
+    assert kinds(engine.send(hardware(4, window=5, epoch=3, origin=9, clean=1))) == \
+        [model.EVT_RETRY]
     assert engine.fence[3] == model.FenceEntry(5, 9, 4)
     assert kinds(engine.send(hardware(5, window=5, epoch=2, origin=9, clean=1))) == \
         [model.EVT_RETRY]
+    assert engine.fence[3] == model.FenceEntry(5, 9, 4)
 
     assert engine.write_register(model.REG_ERRORS, model.ERROR_FENCE_OVERFLOW)
     assert engine.errors == 0
@@ -461,6 +482,38 @@ def test_overflow_rules():
     assert not engine.overflow
     assert engine.read_register(model.REG_FENCE_STATUS) == (True, 15)
     assert kinds(engine.send(hardware(6, window=5, epoch=2, origin=9))) == [model.EVT_DONE]
+
+
+def test_fence_retry_takes_no_entry():
+    engine = Engine()
+    fill_fence(engine)
+    assert kinds(engine.send(hardware(1, window=5, epoch=3, clean=1))) == [model.EVT_RETRY]
+    assert engine.overflow == {5}
+    engine.fence_clear(200, origin=1000)
+    engine.fence_clear(200, origin=1001)
+    engine.post(5, 2, remaining=1)
+
+    # overflow without clean
+    assert kinds(engine.send(hardware(2, window=5, epoch=2, origin=9))) == [model.EVT_RETRY]
+    assert engine.fence_in_use() == 14
+    assert kinds(engine.send(hardware(3, window=5, epoch=2, origin=9, clean=1))) == \
+        [model.EVT_DONE]
+
+    # tag mismatch
+    assert kinds(engine.send(hardware(4, window=5, epoch=3, origin=10, clean=1))) == \
+        [model.EVT_RETRY]
+    assert kinds(engine.send(hardware(5, window=5, epoch=3, origin=10, clean=1))) == \
+        [model.EVT_RETRY]
+    assert engine.fence_in_use() == 15
+    assert engine.fence[0] == model.FenceEntry(5, 10, 4)
+
+    # tag match, then overflow without clean: the entry goes and none comes back
+    engine.post(5, 3, remaining=1)
+    assert kinds(engine.send(hardware(4, window=5, epoch=3, origin=10))) == [model.EVT_RETRY]
+    assert engine.fence_in_use() == 14
+    assert kinds(engine.send(hardware(6, window=5, epoch=3, origin=10, clean=1))) == \
+        [model.EVT_DONE]
+    assert engine.fence_in_use() == 14
 
 
 def test_fence_tag_match_goes_on_to_the_epoch_check():
@@ -525,8 +578,9 @@ def test_wait_done_waits_for_firmware():
         Event(model.EVT_FIRMWARE, 6, 7, 1, 1, 0)
     assert kinds(engine.send(hardware(2, op=model.OP_COMPLETE, window=6, epoch=1))) == \
         [model.EVT_COMPLETE_ACK]
-    assert engine.fw_done(9) == (False, [])
-    accepted, events = engine.fw_done(1)
+    assert engine.fw_done(0, 9) == (False, [])
+    assert engine.fw_done(1, 1) == (False, [])
+    accepted, events = engine.fw_done(0, 1)
     assert accepted and kinds(events) == [model.EVT_WAIT_DONE]
 
 
@@ -604,11 +658,11 @@ def test_firmware_table_and_window_stalls():
     assert engine.decide(fifth) is None
     assert kinds(engine.send(hardware(0x67, window=0, epoch=1, origin=3))) == [model.EVT_RETRY]
 
-    # the lowest entry holding the tag retires first
-    assert engine.fw_done(0x55)[0]
-    assert engine.firmware[0] is None and engine.firmware[1] is not None
-    assert kinds(engine.send(fifth)) == [model.EVT_FIRMWARE]
-    assert engine.firmware[0].message.tag == 0x66
+    # the fifth takes the entry that FW_DONE freed
+    assert engine.fw_done(2, 0x55)[0]
+    assert [operation is None for operation in engine.firmware] == [False, False, True, False]
+    assert engine.send(fifth) == [Event(model.EVT_FIRMWARE, 0, 7, 0x66, 0, 2)]
+    assert engine.firmware[2].message.tag == 0x66
 
     for window in range(1, 16):
         assert engine.decide(hardware(window, window=window, epoch=0)) == []
@@ -617,6 +671,51 @@ def test_firmware_table_and_window_stalls():
     assert engine.decide(hardware(98, window=3, epoch=0)) == []
     engine.retire()
     assert engine.decide(hardware(99, window=16, epoch=0)) == []
+
+
+def firmware_state(engine):
+    return copy.deepcopy((engine.firmware, engine.pending, engine.active, engine.events,
+                          engine.memory))
+
+
+def test_fw_done_names_entry_and_tag():
+    engine = Engine()
+    engine.post(2, 1, remaining=1)
+    sent = [hardware(0x31, op=model.OP_MUL, window=2, epoch=1, origin=4, addr=0x200),
+            hardware(0x31, op=model.OP_MUL, window=2, epoch=1, origin=5, addr=0x300),
+            hardware(0x40, op=model.OP_FMUL, window=2, epoch=1, origin=6, addr=0x400),
+            hardware(0x32, op=model.OP_FADD32, window=2, epoch=1, origin=6, addr=0x401)]
+    events = [event for message in sent for event in engine.send(message)]
+    assert events == [Event(model.EVT_FIRMWARE, 2, 4, 0x31, 1, 0),
+                      Event(model.EVT_FIRMWARE, 2, 5, 0x31, 1, 1),
+                      Event(model.EVT_FIRMWARE, 2, 6, 0x40, 1, 2)]
+
+    def fw_done(slot, tag):
+        return engine.write_register(model.REG_FW_DONE, (slot << 16) | tag)
+
+    # waiting for its lines, another tag
+    before = firmware_state(engine)
+    assert not fw_done(3, 0x32)
+    assert not fw_done(0, 0x40)
+    assert not fw_done(2, 0x31)
+    assert firmware_state(engine) == before
+
+    assert fw_done(2, 0x40)
+    assert engine.firmware[2] is None
+    assert engine.retire() == [Event(model.EVT_FIRMWARE, 2, 6, 0x32, 1, 3)]
+
+    # empty entry
+    before = firmware_state(engine)
+    assert not fw_done(2, 0x31)
+    assert firmware_state(engine) == before
+
+    # one tag from two origins
+    assert fw_done(1, 0x31)
+    assert engine.firmware[0].message.origin == 4 and engine.firmware[1] is None
+    assert not fw_done(1, 0x31)
+    assert fw_done(0, 0x31)
+    assert fw_done(3, 0x32)
+    assert engine.firmware == [None] * 4 and engine.active == {}
 
 
 # registers and framing
@@ -643,6 +742,34 @@ def test_window_registers():
     assert engine.write_register(model.REG_WIN_HI, 0)
     assert engine.read_register(0x04C) == (False, 0)
     assert not engine.write_register(0x04C, 1)
+
+
+def test_register_access_rules():
+    engine = Engine()
+    engine.post(1, 3, remaining=1)
+    assert engine.decide(hardware(1, op=model.OP_MUL)) == []
+    engine.retire()
+    assert kinds(engine.send(hardware(2, window=9))) == [model.EVT_RETRY]
+    before = copy.deepcopy(engine.__dict__)
+
+    read_only = [model.REG_ID, model.REG_STATUS, model.REG_FW_DATA, model.REG_FW_INFO,
+                 model.REG_FW_ADDR_LO, model.REG_FW_ADDR_HI, model.REG_FW_KEEP,
+                 model.REG_FW_ORIGIN, model.REG_FENCE_STATUS]
+    values = [engine.read_register(offset) for offset in read_only]
+    for offset in read_only:
+        assert engine.write_register(offset, 0xFFFFFFFF), hex(offset)
+    assert [engine.read_register(offset) for offset in read_only] == values
+    for offset in (model.REG_FW_DONE, model.REG_FENCE_CLEAR):
+        assert engine.read_register(offset) == (True, 0), hex(offset)
+
+    listed = set(read_only) | {model.REG_ERRORS, model.REG_WIN_INDEX, model.REG_WIN_LO,
+                               model.REG_WIN_HI, model.REG_FW_DONE, model.REG_FW_SELECT,
+                               model.REG_FENCE_CLEAR}
+    for offset in range(0, 0x1000, 4):
+        if offset not in listed:
+            assert engine.read_register(offset) == (False, 0), hex(offset)
+            assert not engine.write_register(offset, 0xFFFFFFFF), hex(offset)
+    assert engine.__dict__ == before
 
 
 def test_framer():
