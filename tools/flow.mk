@@ -1,64 +1,101 @@
-# Synthesis (gatesyn), floorplan and placement (laypnr under OpenROAD-flow-scripts) and the early sign-off
-# of rae. Include from the top Makefile, or run `make -f tools/flow.mk TARGET` from the project root.
+# Synthesis (gatesyn), floorplan and placement (laypnr under OpenROAD-flow-scripts), equivalence (eqcheck)
+# and the early sign-off of rae. Include from the top Makefile, or run `make -f tools/flow.mk TARGET` from
+# the project root.
 
 RAE_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_MK := $(RAE_ROOT)/tools/flow.mk
 BUILD ?= $(RAE_ROOT)/build
-LANES ?= 4
+LANES ?= 2
 FLOW_VARIANT ?= lanes$(LANES)
 FLOW_DIR ?= $(BUILD)/flow/$(FLOW_VARIANT)
 FLOW_CORES ?= 8
 FLOW_ARGS ?=
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_SDC ?= $(RAE_ROOT)/constraints/rae.sdc
 SIGNOFF_CONFIG ?= signoff/rae.toml
+SIGNOFF_HELPER = /opt/signoff/sdc.tcl
 
 # RTL: a given file list, else design.json's list, else the package first and every other file of rtl/
 FILE_LIST ?=
 RTL_LIST = $(if $(FILE_LIST),$(abspath $(FILE_LIST)),$(FLOW_DIR)/rtl.f)
-RTL_FILES := $(RAE_ROOT)/rtl/rae_pkg.sv $(filter-out $(RAE_ROOT)/rtl/rae_pkg.sv,$(wildcard $(RAE_ROOT)/rtl/*.sv))
+RTL_FILES := rtl/rae_pkg.sv $(filter-out rtl/rae_pkg.sv,$(patsubst $(RAE_ROOT)/%,%,$(wildcard $(RAE_ROOT)/rtl/*.sv)))
 
 SYNTH_DIR = $(FLOW_DIR)/synth
 NETLIST = $(SYNTH_DIR)/rae.v
 FLOORPLAN_DIR = $(FLOW_DIR)/floorplan
-LONG_LIFE = $(BUILD)/longlife/func_aged.sdc
+LONG_LIFE_DIR = $(BUILD)/longlife
+LONG_LIFE = $(LONG_LIFE_DIR)/func_aged.sdc
 RESULTS = $(FLOW_DIR)/results/asap7/rae/base
+LOGS = $(FLOW_DIR)/logs/asap7/rae/base
+REPORTS = $(FLOW_DIR)/reports/asap7/rae/base
+FLOORPLAN_ODB = $(RESULTS)/2_floorplan.odb
 PLACED_DEF = $(FLOW_DIR)/rae_placed.def
+PLACED_NETLIST = $(FLOW_DIR)/rae_placed.v
+STAMPS = $(FLOW_DIR)/stamps
 
 SYNTH_VT ?= LVT
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* DHL* DLL*
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL*
-SLOW_LIBS = $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
-              OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib SIMPLE_LVT_SS_nldm_211120.lib.gz, \
-              $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+MACRO_LIB = $(LIB_DIR)/fakeregfile_128x64.lib
+slow_libs = $(foreach group,AO_$(1)_SS_nldm_211120.lib.gz INVBUF_$(1)_SS_nldm_220122.lib.gz \
+              OA_$(1)_SS_nldm_211120.lib.gz SEQ_$(1)_SS_nldm_220123.lib SIMPLE_$(1)_SS_nldm_211120.lib.gz, \
+              $(LIB_DIR)/asap7sc7p5t_$(group))
+SLOW_LIBS = $(call slow_libs,LVT)
+LEF_DIR = $(PLATFORM_DIR)/lef
+LEFS = $(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+         asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
+
+# Stages run again when the content of their inputs changes, whatever the dates say. Each stamp holds
+# the hashes of a stage's files and settings and is only rewritten when one of them changes.
+STAMP = python3 $(RAE_ROOT)/scripts/stamp.py --root $(RAE_ROOT)
+version = $(shell $(1) --version 2>&1 | head -n 1)
+comma := ,
 
 ORFS = cd $(RAE_ROOT) && $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(RAE_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_DIR) FLOW_VARIANT=base \
 	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(FLOW_CORES) \
-	RAE_ROOT=$(RAE_ROOT) RAE_NETLIST=$(NETLIST) RAE_FLOORPLAN=$(FLOORPLAN_DIR) \
+	RAE_ROOT=$(RAE_ROOT) RAE_NETLIST=$(NETLIST) RAE_FLOORPLAN=$(FLOORPLAN_DIR) SDC_FILE=$(FLOW_SDC) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+FLOW_SETTINGS = --var 'FLOW_DONT_USE=$(FLOW_DONT_USE)' --var 'FLOW_ARGS=$(FLOW_ARGS)' \
+	--var FLOW_HOME=$(FLOW_HOME) --var PLATFORM_DIR=$(PLATFORM_DIR) --var 'laypnr=$(call version,laypnr)'
 
-.PHONY: synth floorplan place early check_floorplan flow_clean
+.PHONY: synth floorplan place check_floorplan check_supply check_constraints eqcheck early picture \
+	ci_flow flow_clean FORCE
+.DELETE_ON_ERROR:
 
-# long-life SDC settings from the kit
-$(LONG_LIFE): $(RAE_ROOT)/scripts/longlife.py
+FORCE:
+
+# long-life SDC settings from the kit, shared by all variants
+$(LONG_LIFE_DIR)/longlife.stamp: FORCE
+	$(STAMP) $@ $(RAE_ROOT)/scripts/longlife.py $(SLOW_LIBS) $(MACRO_LIB)
+
+$(LONG_LIFE): $(LONG_LIFE_DIR)/longlife.stamp
 	python3 $(RAE_ROOT)/scripts/longlife.py $(addprefix --lib ,$(SLOW_LIBS)) \
-	  --macro-lib-dir $(PLATFORM_DIR)/lib --macro fakeregfile_128x64 --out $(BUILD)/longlife
+	  --macro-lib-dir $(PLATFORM_DIR)/lib --macro fakeregfile_128x64 --out $(LONG_LIFE_DIR)
 
 # synthesis
-$(FLOW_DIR)/rtl.f: $(RTL_FILES) $(wildcard $(RAE_ROOT)/design.json)
+$(FLOW_DIR)/rtl.f: FORCE
 	mkdir -p $(dir $@)
 	if [ -f $(RAE_ROOT)/design.json ]; then \
-	  python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(RAE_ROOT)/design.json > $@; \
+	  python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(RAE_ROOT)/design.json > $@.$$$$; \
 	else \
-	  printf '%s\n' $(RTL_FILES) > $@; \
-	fi
+	  printf '%s\n' $(RTL_FILES) > $@.$$$$; \
+	fi; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
-$(NETLIST): $(RTL_LIST) $(LONG_LIFE) $(RAE_ROOT)/tools/synth.tcl $(RAE_ROOT)/constraints/rae.sdc
+$(STAMPS)/synth.stamp: FORCE $(RTL_LIST) $(LONG_LIFE)
+	$(STAMP) $@ --list $(RTL_LIST) $(LONG_LIFE) $(RAE_ROOT)/tools/synth.tcl $(FLOW_SDC) $(SIGNOFF_HELPER) \
+	  --var LANES=$(LANES) --var 'SYNTH_VT=$(SYNTH_VT)' --var 'SYNTH_DONT_USE=$(SYNTH_DONT_USE)' \
+	  --var PLATFORM_DIR=$(PLATFORM_DIR) --var 'gatesyn=$(call version,gatesyn)'
+
+$(NETLIST): $(STAMPS)/synth.stamp
 	mkdir -p $(SYNTH_DIR)
 	cd $(RAE_ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VT="$(SYNTH_VT)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	  SDC_FILE=constraints/rae.sdc NUM_CORES=$(FLOW_CORES) \
+	  SDC_FILE=$(FLOW_SDC) NUM_CORES=$(FLOW_CORES) \
 	  gatesyn tools/synth.tcl $(SYNTH_DIR) $(LANES) $(RTL_LIST) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E '^(cells|registers|area|wns|tns) ' $(SYNTH_DIR)/synth.log
@@ -66,40 +103,148 @@ $(NETLIST): $(RTL_LIST) $(LONG_LIFE) $(RAE_ROOT)/tools/synth.tcl $(RAE_ROOT)/con
 synth: $(NETLIST)
 
 # floorplan: outline, macros and pin sides first, then the flow's floorplan steps
-$(FLOORPLAN_DIR)/floorplan.mk: $(NETLIST) $(RAE_ROOT)/flow/floorplan.py
+$(STAMPS)/outline.stamp: FORCE $(NETLIST)
+	$(STAMP) $@ $(NETLIST) $(RAE_ROOT)/flow/floorplan.py $(LEFS)
+
+$(FLOORPLAN_DIR)/floorplan.mk: $(STAMPS)/outline.stamp
 	python3 $(RAE_ROOT)/flow/floorplan.py --netlist $(NETLIST) \
-	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --out $(FLOORPLAN_DIR)
+	  --lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --lef $(LEF_DIR)/fakeregfile_128x64.lef --out $(FLOORPLAN_DIR)
 
-# The flow's make sees neither a new netlist nor changed settings, so its results start afresh
-# whenever an input changes.
-FLOW_INPUTS = $(NETLIST) $(RAE_ROOT)/constraints/rae.sdc $(LONG_LIFE) $(FLOORPLAN_DIR)/floorplan.mk \
-	$(RAE_ROOT)/flow/config.mk $(wildcard $(RAE_ROOT)/flow/*.tcl)
+# Hooks of placement alone leave the floorplan as it is; any other script of flow/ redoes it.
+PLACE_HOOKS = $(addprefix $(RAE_ROOT)/flow/,scan_stitch.tcl report_place.tcl report_global_place.tcl \
+	report_detail_place.tcl)
+FLOORPLAN_HOOKS = $(filter-out $(PLACE_HOOKS),$(wildcard $(RAE_ROOT)/flow/*.tcl))
 
-$(RESULTS)/inputs.stamp: $(FLOW_INPUTS)
-	rm -rf $(RESULTS)
+$(STAMPS)/floorplan.stamp: FORCE $(NETLIST) $(LONG_LIFE) $(FLOORPLAN_DIR)/floorplan.mk
+	$(STAMP) $@ $(NETLIST) $(FLOW_SDC) $(LONG_LIFE) $(SIGNOFF_HELPER) \
+	  $(addprefix $(FLOORPLAN_DIR)/,floorplan.mk macros.tcl pins.tcl) \
+	  $(RAE_ROOT)/flow/config.mk $(FLOORPLAN_HOOKS) $(FLOW_SETTINGS)
+
+$(FLOORPLAN_ODB): $(STAMPS)/floorplan.stamp
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS)
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp $(RAE_ROOT)/constraints/rae.sdc $(RESULTS)/1_2_yosys.sdc
-	touch $@
-
-floorplan: $(RESULTS)/inputs.stamp
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) floorplan
 
-# placement: global placement with its timing report at the slow corner, then repair and legalization
-place: floorplan
-	$(ORFS) $(RESULTS)/3_5_place_dp.odb
-	cp $(RESULTS)/3_5_place_dp.def $(PLACED_DEF)
-	cat $(FLOW_DIR)/reports/asap7/rae/base/3_3_place_gp_timing.rpt \
-	  $(FLOW_DIR)/reports/asap7/rae/base/3_5_place_dp_timing.rpt
+floorplan: $(FLOORPLAN_ODB)
 
-check_floorplan: place
+# placement: global placement with its timing report at the slow corner, then repair and legalization
+$(STAMPS)/place.stamp: FORCE $(FLOORPLAN_ODB)
+	$(STAMP) $@ $(FLOORPLAN_ODB) $(RESULTS)/2_floorplan.sdc $(RAE_ROOT)/flow/config.mk \
+	  $(wildcard $(RAE_ROOT)/flow/*.tcl) $(FLOW_SETTINGS)
+
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/place.stamp
+	rm -f $(RESULTS)/3_* $(LOGS)/3_* $(REPORTS)/3_*
+	$(ORFS) -o $(FLOORPLAN_ODB) -o $(RESULTS)/2_floorplan.sdc $(RESULTS)/3_5_place_dp.odb
+	cp $(RESULTS)/3_5_place_dp.v $(PLACED_NETLIST)
+	cp $(RESULTS)/3_5_place_dp.def $(PLACED_DEF)
+
+place: $(PLACED_DEF)
+	cat $(REPORTS)/3_3_place_gp_timing.rpt $(REPORTS)/3_5_place_dp_timing.rpt
+
+# checks of the layout
+check_floorplan: $(PLACED_DEF)
 	python3 $(RAE_ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) --config $(RAE_ROOT)/flow/config.mk \
 	  $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeregfile_128x64, \
-	    --lef $(PLATFORM_DIR)/lef/$(lef).lef)
+	    --lef $(LEF_DIR)/$(lef).lef)
 
-early: place
-	cd $(RAE_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+# The hook after the power grid lists open supply pins and grid parts cut off; its report must be empty.
+SUPPLY_REPORT = $(REPORTS)/2_4_floorplan_supply.rpt
+
+check_supply: $(FLOORPLAN_ODB)
+	test -f $(SUPPLY_REPORT)
+	if [ -s $(SUPPLY_REPORT) ]; then cat $(SUPPLY_REPORT); exit 1; fi
+	@echo "check_supply: every supply pin is connected and the grid is whole"
+
+# Unmatched names in the SDC are only warnings in synthesis (SDC-002) and in the flow (STA-0366 and
+# its kin), and check_setup after each placement step lists unconstrained endpoints and unclocked
+# registers. Each grep must run and find nothing (exit 1), and each report must be empty.
+CHECK_SETUP_REPORTS = $(REPORTS)/3_3_place_gp_check_setup.rpt $(REPORTS)/3_5_place_dp_check_setup.rpt
+
+check_constraints: $(PLACED_DEF)
+	status=0; \
+	grep -H 'Warning: \[SDC-' $(SYNTH_DIR)/synth.log; test $$? -eq 1 || status=1; \
+	grep -HE '\[(WARNING|ERROR) STA-[0-9]+\] .*not found' $(LOGS)/*.log; test $$? -eq 1 || status=1; \
+	for report in $(CHECK_SETUP_REPORTS); do \
+	  if [ ! -f $$report ]; then echo "$$report is missing"; status=1; \
+	  elif [ -s $$report ]; then grep -H -v '^  ' $$report; status=1; fi; \
+	done; \
+	test $$status -eq 0
+	@echo "check_constraints: every SDC name matches and every endpoint is constrained"
+
+# equivalence of the placed netlist with the RTL
+# eqcheck wants the real folder, inputs one folder below it, and the scan outputs off both sides.
+EQ_NETLIST ?= $(PLACED_NETLIST)
+EQ_DIR ?= $(FLOW_DIR)/eqcheck
+EQ_BUDGET ?= 300
+EQ_LIBS = $(SLOW_LIBS) $(call slow_libs,SLVT) $(MACRO_LIB)
+
+$(EQ_DIR)/eqcheck.stamp: FORCE $(RTL_LIST) $(EQ_NETLIST) $(NETLIST)
+	$(STAMP) $@ --list $(RTL_LIST) $(EQ_NETLIST) $(SYNTH_DIR)/stages/hints.lec $(EQ_LIBS) \
+	  $(RAE_ROOT)/tools/eqcheck_job.py --var LANES=$(LANES) --var EQ_BUDGET=$(EQ_BUDGET) \
+	  --var 'gatesyn=$(call version,gatesyn)' --var 'eqcheck=$(call version,eqcheck)'
+
+$(EQ_DIR)/pass: $(EQ_DIR)/eqcheck.stamp
+	rm -rf $@ $(EQ_DIR)/in
+	mkdir -p $(EQ_DIR)/in
+	cd $(RAE_ROOT) && gatesyn ref --top rae -G LANES=$(LANES) \
+	  --lib $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib --lib $(MACRO_LIB) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $$(cat $(RTL_LIST)) > $(EQ_DIR)/ref.log 2>&1 \
+	  || (tail -20 $(EQ_DIR)/ref.log; exit 1)
+	real=$$(realpath $(EQ_DIR)) && \
+	python3 $(RAE_ROOT)/tools/eqcheck_job.py --folder $$real --netlist $(EQ_NETLIST) --top rae \
+	  $(addprefix --lib ,$(EQ_LIBS)) --stages $(SYNTH_DIR)/stages --clock clk --clock hclk \
+	  --constant scan_en=0 --constant scan_mode=0 --remove-port scan_out \
+	  --budget $(EQ_BUDGET) --threads $(FLOW_CORES) && \
+	cd $$real && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -n 15 run.log; echo "eqcheck: exit $$status"; test $$status -eq 0; }
+	touch $@
+
+eqcheck: $(EQ_DIR)/pass
+
+# early sign-off: constraints and taps on the placed DEF
+EARLY_DIR = $(FLOW_DIR)/early
+
+$(STAMPS)/early.stamp: FORCE $(PLACED_DEF) $(LONG_LIFE)
+	$(STAMP) $@ $(PLACED_DEF) $(wildcard $(RAE_ROOT)/signoff/*.toml) $(RAE_ROOT)/design.json $(FLOW_SDC) \
+	  $(wildcard $(LONG_LIFE_DIR)/*.sdc) $(SIGNOFF_HELPER) --var 'SIGNOFF_CONFIG=$(SIGNOFF_CONFIG)' \
+	  --var 'signoff=$(call version,signoff)'
+
+$(EARLY_DIR)/pass: $(STAMPS)/early.stamp
+	rm -f $@
+	cd $(RAE_ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(FLOW_CORES) --early $(PLACED_DEF) --out $(EARLY_DIR)
+	touch $@
+
+early: $(EARLY_DIR)/pass
+
+# picture of the placement
+PICTURE = $(FLOW_DIR)/rae_placed.png
+
+$(STAMPS)/picture.stamp: FORCE $(PLACED_DEF)
+	$(STAMP) $@ $(PLACED_DEF) $(RAE_ROOT)/scripts/layout_picture.py $(LEFS)
+
+$(PICTURE): $(STAMPS)/picture.stamp
+	klayout -zz -r $(RAE_ROOT)/scripts/layout_picture.py -rd def_file=$(PLACED_DEF) \
+	  -rd lefs=$(subst $() ,$(comma),$(LEFS)) -rd out=$@ -rd width=800
+
+picture: $(PICTURE)
+
+# CI: every step in turn, each timed, stopping at the first that fails
+CI_STEPS = synth floorplan check_supply place check_constraints check_floorplan eqcheck early
+CI_TIMES = $(FLOW_DIR)/ci_flow.times
+
+ci_flow:
+	mkdir -p $(FLOW_DIR)
+	rm -f $(CI_TIMES)
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) -f $(FLOW_MK) RAE_ROOT=$(RAE_ROOT) BUILD=$(BUILD) LANES=$(LANES) FLOW_VARIANT=$(FLOW_VARIANT) $$step \
+	    || { echo "ci_flow: $$step failed"; exit 1; }; \
+	  echo "$$step $$(( $$(date +%s) - start )) s" >> $(CI_TIMES); \
+	done
+	cat $(CI_TIMES)
 
 flow_clean:
 	rm -rf $(FLOW_DIR)
