@@ -29,6 +29,7 @@ export IO_CONSTRAINTS = $(RAE_FLOORPLAN)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(RAE_FLOORPLAN)/macros.tcl
 export TAPCELL_TCL = $(RAE_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(RAE_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(RAE_ROOT)/flow/check_supply.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
