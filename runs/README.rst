@@ -1,0 +1,15 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS in ``func_aged``
+(aged setup), in ps. Hold, overflow and DRC are blank where the run stopped
+before the stage that measures them.
+
+======================= ========= =========== ======== ======== ====== ========== ===== ============ ==================================
+run                     LANES     stage       WNS      TNS      hold   overflow   DRC   cells        record
+======================= ========= =========== ======== ======== ====== ========== ===== ============ ==================================
+trial-synthesis         4         synthesis   --       --                               66,301       `trial synthesis <trial_synthesis.rst>`_
+trial-synthesis         2         synthesis   --       --                               57,607       `trial synthesis <trial_synthesis.rst>`_
+trial-placement         4         placement   -24.9    -94.2                            about 90,000 `trial placement <trial_placement.rst>`_
+trial-placement         2         placement   +49.9    0                                             `trial placement <trial_placement.rst>`_
+======================= ========= =========== ======== ======== ====== ========== ===== ============ ==================================

@@ -1,0 +1,82 @@
+# Ingwiller-RAE
+
+Ingwiller-RAE is the RMA accumulate engine of one port of a 200 Gb/s HPC NIC.
+It checks each accumulate message against its window's exposure epoch, keeps
+operations on one 64-byte line in order, reads the line, applies integer or
+FP64 operations in its ALU lanes and writes the line back, then posts
+completion and wait-done events. Firmware sets it up over AHB-Lite. It is
+built in ASAP7 at 800 MHz with ten 128x64 two-port SRAMs, to be closed at the
+NIC's long-life grade.
+
+<img src="doc/layout.png" width="320" alt="placed layout: payload SRAMs on the west side, window and hazard SRAMs in the south band">
+
+The picture is the placed trial layout with two lanes (SRAMs blue, registers
+orange, logic green), drawn by `scripts/layout_picture.py`.
+
+**Status: not signed off.** The engine is written at full size and placed at
+1.25 ns. Clock tree, routing and the sign-off run have not been done yet, and
+the top-level bench does not pass on the design yet (see Open items).
+
+## Targets and results
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| setup at SS, aged (`func_aged`) | met at 1.25 ns | WNS +1.9 ps after placement, ideal clocks | trial placement, two lanes |
+| hold at FF, fresh and aged | met | not measured yet (no clock tree) | |
+| cells | about 50,000; limit 100,000 | 57,607 (two lanes), 66,301 (four) | trial synthesis |
+| `LANES` | 2 to 4, nearest 50,000 cells | 2 | trial synthesis |
+| throughput | one beat per 4/`LANES` cycles, 99% | not measured yet | |
+| header to read request | 7 cycles at most | 6 cycles | control-core smoke test |
+| SLVT share | 28% of cells at most | 6 to 7% after placement | trial placement |
+| flops behind clock gates | 90% at least | 99.5% after placement | trial placement |
+| max transition | 75 ps data, 45 ps clock | not measured yet | |
+| clock segments above the leaf | on M6 or M7 | not built yet | |
+| idle power | 15% of full load at most | not measured yet | |
+| static IR drop | 2.5% per rail | not measured yet | |
+| starting utilization | 54% | 53.9% at floorplan, 61.8% after placement | trial placement |
+| outline | 1.3:1, west and east long | 147.4 x 191.2 um (two lanes) | trial placement |
+
+Figures come from the runs listed in [runs/](runs/README.rst).
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| `rtl/` | SystemVerilog RTL, one module per file; top `rae` |
+| `models/` | the project's simulation models of the SRAM macro and the clock-gate cell |
+| `tb/` | the top-level bench (`rae_tb`) and unit benches in `tb/unit/` |
+| `model/` | the Python reference model, the vector generator and the Murphi models |
+| `tests/` | model tests; `tests/cases/` holds the generated operation vectors |
+| `constraints/` | the SDC for the modes `func`, `func_aged`, `shift` and `shift_aged` |
+| `flow/` | floorplan, grid, scan and report scripts for OpenROAD-flow-scripts |
+| `scripts/` | the long-life settings script, the floorplan check, CI steps |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
+| `signoff/` | the sign-off configuration and the locked limits |
+| `doc/` | specification, interface, integration notes, design review, model checking |
+| `runs/` | the run table and a record of each run that decided something |
+
+## How to build and test
+
+The tools that the project needs are the sign-off command `signoff`, the
+synthesis, layout, simulation and equivalence tools listed in
+[tools/README.rst](tools/README.rst), OpenROAD-flow-scripts with its ASAP7
+platform, Verilator, KLayout, Python 3 with pytest, and rumur for the protocol
+models.
+
+| command | what it does |
+| --- | --- |
+| `make ci` | the landing checks: model tests, unit benches, `signoff run --only lock,design,bench,mutants`, and the flow through placement with the floorplan check, equivalence of the placed netlist and the early sign-off |
+| `make model` | the Murphi models of the message protocol and the hazard pipeline (outside CI, a few minutes) |
+| `make synth`, `make place` | synthesis and placement of the chosen lane count |
+| `make picture` | the layout picture |
+
+`make ci` is the test command; `.ci/run` installs what it uses and calls it.
+
+## Open items
+
+- The top-level bench (`tb/rae_tb.sv`, written from the interface
+  specification) does not yet pass on the RTL; the failing runs are listed in
+  `signoff/pending`.
+- Clock tree, routing, hold repair, hand-off views and `make signoff` are not
+  built yet.
+- Throughput, idle power, clock layers and IR drop are not measured yet.
