@@ -32,15 +32,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "hclk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "hclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rae_tb",
     "files": [
-      "tb/rae_tb_pkg.sv",
+      "tb/rae_bench_pkg.sv",
+      "tb/rae_bench_score.sv",
       "tb/rae_tb_mem.sv",
       "tb/rae_tb_ingress.sv",
       "tb/rae_tb_events.sv",
@@ -49,16 +68,44 @@
       "tb/rae_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases/ops_vectors.hex"],
-    "seconds": 40,
+    "data": [
+      "tests/cases/ops_vectors.hex"
+    ],
+    "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=onebeat",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=conflict",
+      "+test=epochs",
+      "+test=firmware",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_min",
+      "+test=fp64"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rae_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rae.sdc"]},
-  "goal": {"figure": "throughput_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rae.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
