@@ -241,6 +241,9 @@ FENCE_CLEAR      0x040  WO     [7:0] window, [23:8] origin, [31] every origin of
 FENCE_STATUS     0x044  RO     [4:0] fence entries in use, [5] some window is in overflow
 ================ ====== ====== ===============================================================
 
+Every register is in the core: ``rst_n`` returns each to its reset value and
+``hresetn`` changes none.
+
 Window entry (64 bits, one per window):
 
 ====== ========== =====================================================================
@@ -317,11 +320,15 @@ in overflow the window still makes progress one clean message at a time.
 A message stalls the decision stage only when it would be accepted and needs
 a resource that is full (message table, active-window table, firmware table,
 wait list). A message that gets RETRY, STALE, CLOSED, BAD_OP or COMPLETE_ACK
-never stalls. A COMPLETE on an OPEN window whose
+never stalls. A message that stalls for a full message table,
+active-window table or firmware table has not been accepted: it repeats its
+window lookup when the stall ends, and a post to its window meanwhile is
+taken. An operation is in flight from its acceptance until it retires, so a
+line that waits for room in the wait list keeps its window busy. A COMPLETE on an OPEN window whose
 ``remaining`` is already 0 gets CLOSED and leaves the entry unchanged.
 WAIT_DONE comes only from a COMPLETE that brings ``remaining`` to 0. A
 COMPLETE touches no lines and no memory, whatever its beat count. The engine
-never writes memory for a firmware operation.
+makes no memory access for a firmware operation.
 
 Where requests meet
 -------------------
