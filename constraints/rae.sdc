@@ -122,6 +122,11 @@ if {$shift} {
     set_input_delay {*}$fabric 0 [get_ports hresetn]
     set_max_delay 1250 -ignore_clock_latency -from $resets
     set_false_path -hold -from $resets
+
+    # While hresetn is low the port drives hreadyout high and hresp low through one gate. The AHB
+    # master is held in the same reset and samples neither until the release, which the
+    # synchronised fabric reset follows by four hclk edges, so this path has no timing to meet.
+    set_false_path -from [get_ports hresetn] -to [get_ports {hreadyout hresp}]
 }
 
 # long-life grade

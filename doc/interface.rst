@@ -320,11 +320,12 @@ in overflow the window still makes progress one clean message at a time.
 A message stalls the decision stage only when it would be accepted and needs
 a resource that is full (message table, active-window table, firmware table,
 wait list). A message that gets RETRY, STALE, CLOSED, BAD_OP or COMPLETE_ACK
-never stalls. A message that stalls for a full message table,
-active-window table or firmware table has not been accepted: it repeats its
-window lookup when the stall ends, and a post to its window meanwhile is
-taken. An operation is in flight from its acceptance until it retires, so a
-line that waits for room in the wait list keeps its window busy. A COMPLETE on an OPEN window whose
+never stalls. An operation that finds the wait list, message
+table, active-window table or firmware table full at its match has not been
+accepted: it repeats its window lookup when the stall ends, and a post to its
+window meanwhile is taken. An operation is in flight from its acceptance until
+it retires, so a later line of an accepted message that waits for room in the
+wait list keeps its window busy. A COMPLETE on an OPEN window whose
 ``remaining`` is already 0 gets CLOSED and leaves the entry unchanged.
 WAIT_DONE comes only from a COMPLETE that brings ``remaining`` to 0. A
 COMPLETE touches no lines and no memory, whatever its beat count. The engine

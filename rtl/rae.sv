@@ -182,6 +182,9 @@ module rae
     end
   end
 
+  logic        hreadyout_fabric;
+  logic        hresp_fabric;
+
   rae_ahb u_ahb (
     .hclk          (hclk),
     .rst_fabric    (rst_fabric),
@@ -193,8 +196,8 @@ module rae
     .hsize         (hsize),
     .hwdata        (hwdata),
     .hready        (hready),
-    .hreadyout     (hreadyout),
-    .hresp         (hresp),
+    .hreadyout     (hreadyout_fabric),
+    .hresp         (hresp_fabric),
     .hrdata        (hrdata),
     .clk           (clk),
     .rst_hs_core   (rst_hs_core),
@@ -207,6 +210,10 @@ module rae
     .crsp_err      (crsp_err),
     .crsp_rdata    (crsp_rdata)
   );
+
+  // the port reads ready and OKAY for as long as hresetn is low
+  assign hreadyout = hreadyout_fabric || !hresetn;
+  assign hresp     = hresp_fabric && hresetn;
 
   // ------------------------------------------------------------------ ingress
 
@@ -267,7 +274,6 @@ module rae
   logic                b_match;
   logic [2:0]          b_index;
   logic                c_match;
-  logic [2:0]          c_index;
   logic [WINDOW_W-1:0] c_window;
   logic [63:0]         c_entry;
   logic                c_write;
@@ -292,7 +298,6 @@ module rae
     .b_match       (b_match),
     .b_index       (b_index),
     .c_match       (c_match),
-    .c_index       (c_index),
     .c_window      (c_window),
     .c_entry       (c_entry),
     .c_write       (c_write),
@@ -367,8 +372,9 @@ module rae
   logic [EPOCH_W-1:0]  decided_epoch;
   logic [3:0]          decided_op;
   logic [2:0]          decided_beats;
-  logic [115:0]        outcome_entry;
+  logic [116:0]        outcome_entry;
   logic                outcome_room;
+  logic                head_retire;
 
   rae_matcher u_matcher (
     .clk                (clk_match),
@@ -384,7 +390,6 @@ module rae
     .b_match            (b_match),
     .b_index            (b_index),
     .c_match            (c_match),
-    .c_index            (c_index),
     .c_entry            (c_entry),
     .c_write            (c_write),
     .c_write_entry      (c_write_entry),
@@ -410,6 +415,8 @@ module rae
     .fw_alloc           (fw_alloc),
     .fw_free_any        (fw_free_any),
     .fw_index           (fw_alloc_index),
+    .wait_full          (wait_used[4]),
+    .msg_retire         (head_retire),
     .msg_addr           (decided_addr),
     .msg_tag            (decided_tag),
     .msg_window         (decided_window),
@@ -761,7 +768,6 @@ module rae
   logic [ORIGIN_W-1:0] head_origin;
   logic [TAG_W-1:0]    head_tag;
   logic [EPOCH_W-1:0]  head_epoch;
-  logic                head_retire;
 
   rae_message_table u_message_table (
     .clk            (clk_message),
@@ -807,6 +813,7 @@ module rae
   logic              fw_posted;
   logic [1:0]        fw_posted_index;
   logic              fw_done;
+  logic [1:0]        fw_done_index;
   logic [TAG_W-1:0]  fw_done_tag;
   logic              fw_done_found;
   logic [1:0]        fw_view_index;
@@ -817,6 +824,7 @@ module rae
   logic [31:0]       fw_keep;
   logic [31:0]       fw_origin;
   logic [SLOT_W-1:0] fw_view_slot;
+  logic              fw_view_present;
   logic [3:0]        fw_in_use;
 
   rae_firmware_table u_firmware_table (
@@ -845,6 +853,7 @@ module rae
     .posted           (fw_posted),
     .posted_index     (fw_posted_index),
     .done             (fw_done),
+    .done_index       (fw_done_index),
     .done_tag         (fw_done_tag),
     .done_found       (fw_done_found),
     .free_mask        (fw_free_mask),
@@ -861,6 +870,7 @@ module rae
     .view_keep        (fw_keep),
     .view_origin      (fw_origin),
     .view_slot        (fw_view_slot),
+    .view_present     (fw_view_present),
     .in_use           (fw_in_use),
     .busy             (busy_firmware)
   );
@@ -939,6 +949,7 @@ module rae
     .win_err              (win_err),
     .win_entry            (win_entry),
     .fw_done              (fw_done),
+    .fw_done_index        (fw_done_index),
     .fw_done_tag          (fw_done_tag),
     .fw_done_found        (fw_done_found),
     .fw_view_index        (fw_view_index),
@@ -949,6 +960,7 @@ module rae
     .fw_keep              (fw_keep),
     .fw_origin            (fw_origin),
     .fw_slot              (fw_view_slot),
+    .fw_present           (fw_view_present),
     .fw_read              (fw_read),
     .fw_read_slot         (fw_read_slot),
     .fw_read_done         (fw_read_done),

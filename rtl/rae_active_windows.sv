@@ -4,6 +4,8 @@
 // COMPLETE until its acknowledge is posted. The decision adds one, and up to three retires take
 // one each in the same cycle. A closing entry whose count reaches zero asks for WAIT_DONE and is
 // freed when the event is taken, any other entry is freed as soon as its count reaches zero.
+// Retires are registered first and the late add only selects between two precomputed counts, so
+// neither the decision nor a retire port path runs through the counters.
 module rae_active_windows
   import rae_pkg::*;
 (
@@ -83,25 +85,59 @@ module rae_active_windows
 
   assign wait_valid = |wait_ready;
 
+  // registered retires
+  logic                done_q;
+  logic [WINDOW_W-1:0] done_window_q;
+  logic                firmware_q;
+  logic [WINDOW_W-1:0] firmware_window_q;
+  logic                ack_q;
+  logic [WINDOW_W-1:0] ack_window_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_q     <= 1'b0;
+      firmware_q <= 1'b0;
+      ack_q      <= 1'b0;
+    end else begin
+      done_q     <= done_valid;
+      firmware_q <= firmware_valid;
+      ack_q      <= ack_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_window_q     <= done_window;
+    firmware_window_q <= firmware_window;
+    ack_window_q      <= ack_window;
+  end
+
   // entry update
   logic [15:0] target;
 
   assign target = present ? look_hit : alloc_onehot;
 
   logic [15:0]      up;
+  logic [15:0][5:0] kept;
+  logic [15:0][5:0] kept_plus;
+  logic [15:0]      kept_any;
+  logic [15:0]      kept_plus_any;
   logic [15:0][5:0] count_next;
   logic [15:0]      closing_next;
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
       logic [5:0] down;
-      up[k] = add && target[k];
-      down  = 6'(done_valid && valid[k] && window[k] == done_window)
-            + 6'(firmware_valid && valid[k] && window[k] == firmware_window)
-            + 6'(ack_valid && valid[k] && window[k] == ack_window);
-      count_next[k]   = (valid[k] ? count[k] : 6'd0) + 6'(up[k]) - down;
-      closing_next[k] = (valid[k] && closing[k] && !(wait_taken && wait_onehot[k]))
-                     || (up[k] && add_closing);
+      down = 6'(done_q && valid[k] && window[k] == done_window_q)
+           + 6'(firmware_q && valid[k] && window[k] == firmware_window_q)
+           + 6'(ack_q && valid[k] && window[k] == ack_window_q);
+      kept[k]          = (valid[k] ? count[k] : 6'd0) - down;
+      kept_plus[k]     = kept[k] + 6'd1;
+      kept_any[k]      = kept[k] != 6'd0;
+      kept_plus_any[k] = kept_plus[k] != 6'd0;
+      up[k]            = add && target[k];
+      count_next[k]    = up[k] ? kept_plus[k] : kept[k];
+      closing_next[k]  = (valid[k] && closing[k] && !(wait_taken && wait_onehot[k]))
+                      || (up[k] && add_closing);
     end
   end
 
@@ -114,7 +150,7 @@ module rae_active_windows
       for (int k = 0; k < 16; k++) begin
         count[k]   <= count_next[k];
         closing[k] <= closing_next[k];
-        valid[k]   <= count_next[k] != 6'd0 || closing_next[k];
+        valid[k]   <= (up[k] ? kept_plus_any[k] : kept_any[k]) || closing_next[k];
       end
     end
   end
@@ -132,6 +168,6 @@ module rae_active_windows
 
   assign active = 5'($countones(valid));
 
-  assign busy = add || done_valid || firmware_valid || ack_valid || wait_valid;
+  assign busy = add || done_valid || firmware_valid || ack_valid || done_q || firmware_q || ack_q || wait_valid;
 
 endmodule

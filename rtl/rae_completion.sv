@@ -55,7 +55,7 @@ module rae_completion
     if (wait_valid) begin
       queue_data = {wait_epoch, 16'd0, 16'd0, wait_window, 4'd0, EVT_WAIT_DONE};
     end else if (head_valid) begin
-      queue_data = {head_epoch, head_tag, head_origin, head_window, 2'd0, head_slot, head_kind};
+      queue_data = {head_epoch, head_tag, head_origin, head_window, 2'd0, head_firmware ? head_slot : 2'd0, head_kind};
     end else begin
       queue_data = decision_data;
     end

@@ -1,9 +1,9 @@
 // Firmware table: four firmware operations from their decision to FW_DONE.
 //
 // An entry keeps the header, the payload slots and keep bits of every beat and the keys of the
-// lines that it holds. FW_DONE is accepted once the FIRMWARE event has been posted. It frees the
-// slots and the window count at once and then releases the held keys one per cycle, and the entry
-// is reused only after its last release.
+// lines that it holds. FW_DONE names the entry and its tag, and is accepted once the FIRMWARE event
+// of that entry has been posted. It frees the slots and the window count at once and then releases
+// the held keys one per cycle, and the entry is reused only after its last release.
 module rae_firmware_table
   import rae_pkg::*;
 (
@@ -40,6 +40,7 @@ module rae_firmware_table
 
   // FW_DONE
   input  logic                done,
+  input  logic [1:0]          done_index,
   input  logic [TAG_W-1:0]    done_tag,
   output logic                done_found,
   output logic [127:0]        free_mask,
@@ -60,6 +61,7 @@ module rae_firmware_table
   output logic [31:0]         view_keep,
   output logic [31:0]         view_origin,
   output logic [SLOT_W-1:0]   view_slot,
+  output logic                view_present,
   output logic [3:0]          in_use,
 
   output logic                busy
@@ -95,23 +97,8 @@ module rae_firmware_table
     end
   end
 
-  // FW_DONE, lowest matching entry
-  logic [3:0] done_hit;
-  logic [1:0] done_index;
-
-  always_comb begin
-    done_index = 2'd0;
-    for (int e = 0; e < 4; e++) begin
-      done_hit[e] = valid[e] && ready[e] && tag[e] == done_tag;
-    end
-    for (int e = 3; e >= 0; e--) begin
-      if (done_hit[e]) begin
-        done_index = 2'(e);
-      end
-    end
-  end
-
-  assign done_found    = |done_hit;
+  // FW_DONE of the named entry
+  assign done_found    = valid[done_index] && ready[done_index] && tag[done_index] == done_tag;
   assign retire_valid  = done && done_found;
   assign retire_window = window[done_index];
 
@@ -138,7 +125,16 @@ module rae_firmware_table
   end
 
   assign release_valid = |releasing;
-  assign release_key   = keys[release_index][release_ptr[release_index]];
+
+  // only the five stored keys can be selected
+  always_comb begin
+    release_key = keys[release_index][0];
+    for (int k = 1; k < 5; k++) begin
+      if (release_ptr[release_index] == 3'(k)) begin
+        release_key = keys[release_index][k];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -169,6 +165,10 @@ module rae_firmware_table
   end
 
   // header and records
+  logic [2:0] record_next;
+
+  assign record_next = record_beat + 3'd1;
+
   always_ff @(posedge clk) begin
     if (alloc) begin
       op[alloc_index]        <= alloc_op;
@@ -182,15 +182,19 @@ module rae_firmware_table
       key_count[alloc_index] <= '0;
     end
     if (record_valid) begin
-      slots[record_entry][record_beat]         <= record_slot0;
-      keep[record_entry][4*record_beat +: 4]   <= record_keep0;
+      slots[record_entry][record_beat]       <= record_slot0;
+      keep[record_entry][4*record_beat +: 4] <= record_keep0;
       if (record_two) begin
-        slots[record_entry][record_beat + 3'd1]            <= record_slot1;
-        keep[record_entry][4*(record_beat + 3'd1) +: 4]    <= record_keep1;
+        slots[record_entry][record_next]       <= record_slot1;
+        keep[record_entry][4*record_next +: 4] <= record_keep1;
       end
       if (record_key_valid) begin
-        keys[record_entry][key_count[record_entry]] <= record_key;
-        key_count[record_entry]                     <= key_count[record_entry] + 3'd1;
+        for (int k = 0; k < 5; k++) begin
+          if (key_count[record_entry] == 3'(k)) begin
+            keys[record_entry][k] <= record_key;
+          end
+        end
+        key_count[record_entry] <= key_count[record_entry] + 3'd1;
       end
     end
   end
@@ -202,6 +206,7 @@ module rae_firmware_table
   assign view_keep    = keep[view_index];
   assign view_origin  = {epoch[view_index], origin[view_index]};
   assign view_slot    = slots[view_index][view_beat];
+  assign view_present = valid[view_index] && view_beat <= beats[view_index];
   assign in_use       = valid;
 
   assign busy = alloc || record_valid || done || posted || release_valid;

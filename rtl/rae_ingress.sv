@@ -50,6 +50,23 @@ module rae_ingress
   // skid entry: data, keep, first, last, op, addr
   localparam int ENTRY_W = 256 + 4 + 1 + 1 + 4 + ADDR_W;
 
+  // increment of the upper chunk bits by groups of eight, each group selecting its own increment, so
+  // that synthesis cannot chain the carry through all forty bits
+  function automatic logic [ADDR_W-4:0] increment_upper(input logic [ADDR_W-4:0] value);
+    logic [4:0] group_ones;
+    logic       carry;
+    for (int g = 0; g < 5; g++) begin
+      group_ones[g] = &value[8*g +: 8];
+    end
+    for (int g = 0; g < 5; g++) begin
+      carry = 1'b1;
+      for (int h = 0; h < g; h++) begin
+        carry = carry & group_ones[h];
+      end
+      increment_upper[8*g +: 8] = carry ? value[8*g +: 8] + 8'd1 : value[8*g +: 8];
+    end
+  endfunction
+
   // framing at the port
   logic       in_message;
   logic [2:0] beats_left;
@@ -168,6 +185,15 @@ module rae_ingress
   assign chunk     = head_first ? head_addr : chunk_q;
   assign key_count = head_first ? 3'd0 : key_count_q;
 
+  // Next chunk. The upper bits of a message carry at most once, because its eight beats cross at
+  // most one multiple of eight, so their increment is taken once from the header address.
+  logic [ADDR_W-4:0] upper_plus;
+  logic [ADDR_W-4:0] upper_plus_q;
+  logic [ADDR_W-1:0] chunk_next;
+
+  assign upper_plus = head_first ? increment_upper(head_addr[ADDR_W-1:3]) : upper_plus_q;
+  assign chunk_next = {(chunk[2:0] == 3'd7) ? upper_plus : chunk[ADDR_W-1:3], chunk[2:0] + 3'd1};
+
   // line boundaries and key
   logic             line_start;
   logic             line_end;
@@ -208,7 +234,9 @@ module rae_ingress
   assign ready     = head_valid && (!need_slot || slot_valid) && (!need_push || line_room);
   assign lk_valid  = ready && lookup;
   assign lk_key    = key;
-  assign head_pop  = ready && (!lookup || lk_ready);
+
+  // A line start waits for lk_ready even when its key was seen, which keeps the key compare off the pop.
+  assign head_pop  = ready && (lk_ready || !(line_start && has_lines));
   assign slot_take = head_pop && need_slot;
 
   always_ff @(posedge clk) begin
@@ -216,7 +244,8 @@ module rae_ingress
       lines_q    <= has_lines;
       firmware_q <= firmware;
       beat_q     <= beat + 3'd1;
-      chunk_q    <= chunk + ADDR_W'(1);
+      chunk_q      <= chunk_next;
+      upper_plus_q <= upper_plus;
     end
   end
 

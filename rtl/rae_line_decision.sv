@@ -20,7 +20,7 @@ module rae_line_decision
 
   // message outcomes
   input  logic              outcome_push,
-  input  logic [115:0]      outcome_entry,
+  input  logic [116:0]      outcome_entry,
   output logic              outcome_room,
 
   // hazard decision
@@ -112,7 +112,7 @@ module rae_line_decision
   assign line_room = 5'(line_count) + 5'(line_push) < 5'(LINES);
 
   // outcome queue
-  logic [OUTCOMES-1:0][115:0] outcomes;
+  logic [OUTCOMES-1:0][116:0] outcomes;
   logic [1:0]                outcome_head;
   logic [1:0]                outcome_tail;
   logic [2:0]                outcome_count;
@@ -168,6 +168,7 @@ module rae_line_decision
   logic [1:0]          entry;
   logic                has_event;
   logic [3:0]          kind;
+  logic                wait_direct;
   logic                closing;
   logic [WINDOW_W-1:0] window;
   logic [ORIGIN_W-1:0] origin;
@@ -175,7 +176,7 @@ module rae_line_decision
   logic [EPOCH_W-1:0]  epoch;
 
   assign outcome_valid = outcome_count != 3'd0;
-  assign {addr, op, beats, accept, firmware, entry, has_event, kind, closing,
+  assign {addr, op, beats, accept, firmware, entry, has_event, kind, wait_direct, closing,
           window, origin, tag, epoch} = outcomes[outcome_head];
 
   // The first line of an accepted operation takes the next message table entry, in order, so the
@@ -217,23 +218,38 @@ module rae_line_decision
   // decision
   logic joined;
   logic need_event;
+  logic ack_first;
+  logic acked;
   logic fire;
 
   assign joined     = line_valid && outcome_valid && (!need_entry || msg_free);
   assign need_event = line_last && has_event;
+
+  // a COMPLETE that closes an idle window posts COMPLETE_ACK, then WAIT_DONE in a later cycle
+  assign ack_first = wait_direct && !acked;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acked <= 1'b0;
+    end else if (fire) begin
+      acked <= 1'b0;
+    end else if (event_valid && event_ready && ack_first) begin
+      acked <= 1'b1;
+    end
+  end
 
   assign dc_valid = joined && line_lookup && (!need_event || event_ready);
   assign dc_drop  = !accept;
   assign dc_hold  = firmware;
   assign dc_desc  = {line_beats == 2'd2, line_beat, line_keep1, line_keep0, line_slot1, line_slot0, message};
 
-  assign fire        = joined && (!need_event || event_ready) && (!line_lookup || dc_ready);
+  assign fire        = joined && (!need_event || (event_ready && !ack_first)) && (!line_lookup || dc_ready);
   assign line_pop    = fire;
   assign msg_alloc   = fire && need_entry;
   assign outcome_pop = fire && line_last;
 
   assign event_valid = joined && need_event && (!line_lookup || dc_ready);
-  assign event_data  = {epoch, tag, origin, window, 4'd0, kind};
+  assign event_data  = acked ? {epoch, 32'd0, window, 4'd0, EVT_WAIT_DONE} : {epoch, tag, origin, window, 4'd0, kind};
 
   assign ack_valid  = fire && line_last && closing;
   assign ack_window = window;

@@ -24,7 +24,6 @@ module rae_matcher
   input  logic                b_match,
   input  logic [2:0]          b_index,
   input  logic                c_match,
-  input  logic [2:0]          c_index,
   input  logic [63:0]         c_entry,
   output logic                c_write,
   output logic [63:0]         c_write_entry,
@@ -57,6 +56,10 @@ module rae_matcher
   input  logic                fw_free_any,
   input  logic [1:0]          fw_index,
 
+  // hazard wait list and message table
+  input  logic                wait_full,
+  input  logic                msg_retire,
+
   output logic [ADDR_W-1:0]   msg_addr,
   output logic [TAG_W-1:0]    msg_tag,
   output logic [WINDOW_W-1:0] msg_window,
@@ -66,7 +69,7 @@ module rae_matcher
   output logic [2:0]          msg_beats,
 
   output logic                outcome_push,
-  output logic [115:0]        outcome_entry,
+  output logic [116:0]        outcome_entry,
   input  logic                outcome_room,
 
   output logic                busy
@@ -122,7 +125,15 @@ module rae_matcher
   // a stalled message waits until every resource that a decision can take is free
   logic resources;
 
-  assign resources = active_free_any && fw_free_any && outcome_room;
+  // Each accepted operation reserves a message table entry at once, so a full table stalls the match
+  // and not the line decision behind it. A retire returns its entry a cycle later.
+  logic [MSG_W:0] msg_credits;
+  logic           msg_retired;
+  logic           msg_full;
+
+  assign msg_full = msg_credits == '0;
+
+  assign resources = active_free_any && fw_free_any && outcome_room && !wait_full && !msg_full;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -142,7 +153,7 @@ module rae_matcher
   assign fence_look_origin = headers[b_index][31:16];
   assign fence_look_tag    = headers[b_index][63:48];
 
-  // header in stage C
+  // header in stage C, read from the queue in stage B
   logic [106:0]        c_header;
   logic [3:0]          op;
   logic                clean;
@@ -153,7 +164,11 @@ module rae_matcher
   logic [TAG_W-1:0]    tag;
   logic [ADDR_W-1:0]   addr;
 
-  assign c_header = headers[c_index];
+  always_ff @(posedge clk) begin
+    if (b_match) begin
+      c_header <= headers[b_index];
+    end
+  end
   assign {addr, tag, epoch, origin, window, beats, clean, op} = c_header;
 
   // window entry
@@ -176,22 +191,24 @@ module rae_matcher
   assign fence_match = |(fence_hit & fence_tag_equal);
   assign fence_retry = (fence_entry && !fence_match) || (fence_overflow && !clean);
 
-  // epoch compare as serial numbers
+  // epoch compare as serial numbers, an UNPOSTED window retries every epoch
   logic [EPOCH_W-1:0] distance;
   logic               same;
   logic               earlier;
+  logic               unposted;
   logic               epoch_open;
   logic               epoch_closed;
   logic               epoch_retry;
   logic               epoch_stale;
 
   assign distance     = epoch - window_epoch;
-  assign same         = distance == '0;
+  assign same         = epoch == window_epoch;
   assign earlier      = distance[EPOCH_W-1];
+  assign unposted     = state == WIN_UNPOSTED;
   assign epoch_open   = same && state == WIN_OPEN;
   assign epoch_closed = same && state[1];
-  assign epoch_retry  = same ? state == WIN_UNPOSTED : !earlier;
-  assign epoch_stale  = !same && earlier;
+  assign epoch_retry  = unposted || (!same && !earlier);
+  assign epoch_stale  = !unposted && !same && earlier;
 
   // outcome
   logic checked;
@@ -216,19 +233,39 @@ module rae_matcher
   assign operation = checked && epoch_open && !complete;
   assign firmware  = is_firmware_op(op);
 
-  // resources
+  // A closing COMPLETE on a window with nothing in flight takes no active-window entry, so it never
+  // stalls. The line decision then posts WAIT_DONE right after its COMPLETE_ACK.
   logic need_active;
+  logic wait_direct;
 
-  assign need_active = operation || closing;
+  assign wait_direct = closing && !active_present;
+  assign need_active = operation || (closing && active_present);
+  // An operation also waits while the wait list or the message table is full, so that it is decided
+  // only after the stall and a post to its window in the meantime is seen.
   assign stall = c_match && (!outcome_room
+                          || (operation && (wait_full || msg_full))
                           || (operation && firmware && !fw_free_any)
                           || (need_active && !active_present && !active_free_any));
   assign commit = c_match && !stall;
 
-  // fence update
-  assign fence_remove       = commit && fence_match && !retry;
-  assign fence_alloc        = commit && retry && !fence_entry && fence_free_any;
-  assign fence_set_overflow = commit && retry && !fence_entry && !fence_free_any;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      msg_retired <= 1'b0;
+      msg_credits <= (MSG_W + 1)'(32);
+    end else begin
+      msg_retired <= msg_retire;
+      msg_credits <= msg_credits + (MSG_W + 1)'(msg_retired) - (MSG_W + 1)'(commit && operation);
+    end
+  end
+
+  // Only an epoch retry takes a fence entry. A matching entry is removed unless the message is
+  // retried by its epoch again, in which case it is kept, as if removed and taken anew.
+  logic epoch_retried;
+
+  assign epoch_retried      = checked && epoch_retry;
+  assign fence_remove       = commit && !bad && fence_match && !epoch_retried;
+  assign fence_alloc        = commit && epoch_retried && !fence_entry && fence_free_any;
+  assign fence_set_overflow = commit && epoch_retried && !fence_entry && !fence_free_any;
   assign fence_window       = window;
   assign fence_origin       = origin;
   assign fence_tag          = tag;
@@ -272,9 +309,10 @@ module rae_matcher
   end
 
   assign outcome_push  = commit;
-  assign outcome_entry = {addr, op, beats, operation, firmware, fw_index, !operation, kind, closing,
+  assign outcome_entry = {addr, op, beats, operation, firmware, fw_index, !operation, kind, wait_direct,
+                          closing && active_present,
                           window, origin, tag, epoch};
 
-  assign busy = count != 4'd0 || hdr_push || held;
+  assign busy = count != 4'd0 || hdr_push || held || msg_retire || msg_retired;
 
 endmodule

@@ -37,6 +37,26 @@ module rae_read_issue
   output logic              busy
 );
 
+  // chunk of a beat: the beat adds to the low three bits, and their carry increments the upper bits
+  // by groups of eight, each group selecting its own increment, so that no carry chains through all
+  function automatic logic [ADDR_W-1:0] add_beat(input logic [ADDR_W-1:0] base, input logic [2:0] beat);
+    logic [3:0] low;
+    logic [4:0] group_ones;
+    logic       carry;
+    low = {1'b0, base[2:0]} + {1'b0, beat};
+    for (int g = 0; g < 5; g++) begin
+      group_ones[g] = &base[3 + 8*g +: 8];
+    end
+    for (int g = 0; g < 5; g++) begin
+      carry = low[3];
+      for (int h = 0; h < g; h++) begin
+        carry = carry & group_ones[h];
+      end
+      add_beat[3 + 8*g +: 8] = carry ? base[3 + 8*g +: 8] + 8'd1 : base[3 + 8*g +: 8];
+    end
+    add_beat[2:0] = low[2:0];
+  endfunction
+
   // waiting line
   logic              line_valid;
   logic [DESC_W-1:0] line_desc;
@@ -70,12 +90,13 @@ module rae_read_issue
   assign offset       = beat + 3'(second);
 
   // The chunk address of a fresh line is looked up straight from the hazard unit's register and
-  // kept with the waiting line, so the line select stays out of the table read.
+  // kept with the waiting line, so the line select stays out of the table read. The second beat of
+  // a line is always the odd chunk of an even one, so it needs no adder.
   logic [ADDR_W-1:0] fresh_chunk;
   logic [ADDR_W-1:0] line_chunk;
 
   assign msg_index   = is_desc[MSG_W-1:0];
-  assign fresh_chunk = msg_addr + ADDR_W'(is_desc[DESC_W-2 -: 3]);
+  assign fresh_chunk = add_beat(msg_addr, is_desc[DESC_W-2 -: 3]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -110,7 +131,7 @@ module rae_read_issue
 
   always_ff @(posedge clk) begin
     if (load) begin
-      rd_req_addr <= line_valid ? line_chunk + ADDR_W'(line_second) : fresh_chunk;
+      rd_req_addr <= line_valid ? {line_chunk[ADDR_W-1:1], line_chunk[0] | line_second} : fresh_chunk;
       track_entry <= {!two || second, second ? keep1 : keep0, offset, message, second ? slot1 : slot0};
     end
   end

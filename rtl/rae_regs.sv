@@ -37,6 +37,7 @@ module rae_regs
 
   // firmware table
   output logic                fw_done,
+  output logic [1:0]          fw_done_index,
   output logic [TAG_W-1:0]    fw_done_tag,
   input  logic                fw_done_found,
   output logic [1:0]          fw_view_index,
@@ -47,6 +48,7 @@ module rae_regs
   input  logic [31:0]         fw_keep,
   input  logic [31:0]         fw_origin,
   input  logic [SLOT_W-1:0]   fw_slot,
+  input  logic                fw_present,
 
   // FW_DATA
   output logic                fw_read,
@@ -127,6 +129,7 @@ module rae_regs
 
   // firmware
   assign fw_done            = wr && creq_addr == REG_FW_DONE;
+  assign fw_done_index      = creq_wdata[17:16];
   assign fw_done_tag        = creq_wdata[TAG_W-1:0];
   assign fw_view_index      = fw_select[1:0];
   assign fw_view_beat       = fw_select[4:2];
@@ -137,6 +140,7 @@ module rae_regs
 
   logic       data_req;
   logic [2:0] data_part;
+  logic       data_present;
 
   assign data_req = rd && creq_addr == REG_FW_DATA;
 
@@ -152,10 +156,13 @@ module rae_regs
     if (data_req) begin
       fw_read_slot <= fw_slot;
       data_part    <= {fw_select[6:5], fw_select[7]};
+      data_present <= fw_present;
     end
   end
 
   // immediate answers
+  // Writes to read-only registers are ignored and reads of write-only ones return 0, both OKAY.
+  logic        listed;
   logic        now_err;
   logic [31:0] now_data;
   logic        later;
@@ -163,14 +170,21 @@ module rae_regs
   assign later = win_read_req || win_write_req || data_req;
 
   always_comb begin
-    now_err  = 1'b0;
+    case (creq_addr)
+      REG_ID, REG_STATUS, REG_ERRORS, REG_WIN_INDEX, REG_WIN_LO, REG_WIN_HI, REG_FW_DONE, REG_FW_SELECT,
+      REG_FW_DATA, REG_FW_INFO, REG_FW_ADDR_LO, REG_FW_ADDR_HI, REG_FW_KEEP, REG_FW_ORIGIN, REG_FENCE_CLEAR,
+      REG_FENCE_STATUS: listed = 1'b1;
+      default:          listed = 1'b0;
+    endcase
+  end
+
+  always_comb begin
+    now_err  = !listed;
     now_data = '0;
     if (creq_write) begin
-      case (creq_addr)
-        REG_ERRORS, REG_WIN_INDEX, REG_WIN_LO, REG_FW_SELECT, REG_FENCE_CLEAR: now_err = 1'b0;
-        REG_FW_DONE: now_err = !fw_done_found;
-        default:     now_err = 1'b1;
-      endcase
+      if (creq_addr == REG_FW_DONE) begin
+        now_err = !fw_done_found;
+      end
     end else begin
       case (creq_addr)
         REG_ID:           now_data = ID_VALUE;
@@ -185,7 +199,7 @@ module rae_regs
         REG_FW_KEEP:      now_data = fw_keep;
         REG_FW_ORIGIN:    now_data = fw_origin;
         REG_FENCE_STATUS: now_data = {26'd0, fence_overflow_any, fence_used};
-        default:          now_err = 1'b1;
+        default:          now_data = '0;
       endcase
     end
   end
@@ -205,7 +219,7 @@ module rae_regs
       crsp_rdata <= win_write ? 32'd0 : win_entry[31:0];
     end else if (fw_read_done) begin
       crsp_err   <= 1'b0;
-      crsp_rdata <= fw_read_data[32*data_part +: 32];
+      crsp_rdata <= data_present ? fw_read_data[32*data_part +: 32] : 32'd0;
     end else if (creq_valid) begin
       crsp_err   <= now_err;
       crsp_rdata <= now_data;

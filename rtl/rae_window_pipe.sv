@@ -22,7 +22,6 @@ module rae_window_pipe
   output logic        b_match,
   output logic [2:0]  b_index,
   output logic        c_match,
-  output logic [2:0]  c_index,
   output logic [7:0]  c_window,
   output logic [63:0] c_entry,
   input  logic        c_write,
@@ -165,9 +164,19 @@ module rae_window_pipe
   assign b_match = b_valid && b_kind == KIND_MATCH;
 
   // stage C
+  // The window compares of the bypass below are made in stage B against the writes one step older,
+  // so stage C only selects.
   logic        c_valid;
   logic [1:0]  c_kind;
   logic [63:0] c_data;
+  logic        store;
+  logic        write_valid;
+  logic [7:0]  write_window;
+  logic        older_valid;
+  logic [7:0]  older_window;
+  logic        take_write;
+  logic        take_older;
+  logic        take_oldest;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -181,29 +190,26 @@ module rae_window_pipe
     if (b_valid) begin
       c_kind   <= b_kind;
       c_window <= b_window;
-      c_index  <= b_index;
       c_data   <= read_data[b_window[7]];
+      take_write  <= store && c_window == b_window;
+      take_older  <= write_valid && write_window == b_window;
+      take_oldest <= older_valid && older_window == b_window;
     end
   end
 
   assign c_match = c_valid && c_kind == KIND_MATCH;
 
   // writes not yet visible to the read of stage C, newest first
-  logic        write_valid;
-  logic [7:0]  write_window;
-  logic        older_valid;
-  logic [7:0]  older_window;
   logic [63:0] older_data;
   logic        oldest_valid;
-  logic [7:0]  oldest_window;
   logic [63:0] oldest_data;
 
   always_comb begin
-    if (write_valid && write_window == c_window) begin
+    if (take_write) begin
       c_entry = write_data;
-    end else if (older_valid && older_window == c_window) begin
+    end else if (take_older) begin
       c_entry = older_data;
-    end else if (oldest_valid && oldest_window == c_window) begin
+    end else if (take_oldest) begin
       c_entry = oldest_data;
     end else begin
       c_entry = c_data;
@@ -212,7 +218,6 @@ module rae_window_pipe
 
   // write decision
   logic        post;
-  logic        store;
   logic [63:0] store_data;
 
   assign post       = c_valid && c_kind == KIND_WRITE && !c_busy;
@@ -250,8 +255,7 @@ module rae_window_pipe
       older_data   <= write_data;
     end
     if (older_valid) begin
-      oldest_window <= older_window;
-      oldest_data   <= older_data;
+      oldest_data <= older_data;
     end
   end
 

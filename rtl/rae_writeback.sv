@@ -1,9 +1,10 @@
 // Response path and write-back.
 //
-// A response pops the read tracker, frees its slot and starts the payload read, and three cycles
-// later memory data and payload meet in the ALU, whose results go to the write port or wait in a
-// queue. A response is only taken while the queue has room for every beat past the response port,
-// because the ALU has no backpressure. A line retires when the write of its last beat is accepted.
+// A registered response pops the read tracker, frees its slot and starts the payload read, and
+// three cycles later memory data and payload meet in the ALU, whose results pass a queue to the
+// write register. A response is only taken while the queue has room for every beat past the
+// response port, because the ALU has no backpressure. A line retires when the write of its last
+// beat is accepted.
 module rae_writeback
   import rae_pkg::*;
 #(
@@ -71,22 +72,38 @@ module rae_writeback
 );
 
   localparam int ALU_DEPTH = (LANES == 4) ? 4 : 5;
-  localparam int QUEUE     = ALU_DEPTH + 5;
+  localparam int QUEUE     = (LANES == 4) ? ALU_DEPTH + 7 : ALU_DEPTH + 3;
   localparam int COUNT_W   = $clog2(QUEUE + 1);
 
-  // response acceptance
-  logic accept;
+  // A response is registered as it is taken, and the tracker, payload read and counts work from
+  // that register, so the response port meets a flop within a few gates.
+  logic         accept;
+  logic         r0_valid;
+  logic [255:0] r0_data;
 
-  assign accept    = rsp_valid && rsp_ready;
-  assign track_pop = accept;
+  assign accept = rsp_valid && rsp_ready;
 
-  // payload reads of FW_DATA use a cycle in which no response can be taken
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r0_valid <= 1'b0;
+    end else begin
+      r0_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r0_data <= rsp_data;
+  end
+
+  assign track_pop = r0_valid;
+
+  // payload reads of FW_DATA use a cycle in which no response is registered
   logic              fw_pending;
   logic [SLOT_W-1:0] fw_slot_q;
   logic              fw_go;
   logic [2:0]        fw_delay;
 
-  assign fw_go = fw_pending && !rsp_ready;
+  assign fw_go = fw_pending && !r0_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -109,15 +126,17 @@ module rae_writeback
   end
 
   assign fw_read_done = fw_delay[2];
-  assign pay_rd_valid = accept || fw_go;
+  assign pay_rd_valid = r0_valid || fw_go;
   assign pay_rd_slot  = fw_go ? fw_slot_q : track_entry[6:0];
 
-  // beats between the response port and the write port
+  // Beats between the response register and the write port, counted in from the response register
+  // and out one cycle after the write. The response of this cycle is not counted yet, so rsp_ready
+  // assumes that one was taken whenever rsp_ready was high.
   logic [COUNT_W-1:0] in_flight;
   logic [COUNT_W-1:0] in_flight_next;
-  logic               wr_accept;
+  logic               written;
 
-  assign in_flight_next = in_flight + COUNT_W'(accept) - COUNT_W'(wr_accept);
+  assign in_flight_next = in_flight + COUNT_W'(r0_valid) - COUNT_W'(written);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -125,7 +144,7 @@ module rae_writeback
       rsp_ready <= 1'b0;
     end else begin
       in_flight <= in_flight_next;
-      rsp_ready <= in_flight_next < COUNT_W'(QUEUE) && !fw_read && !fw_pending
+      rsp_ready <= COUNT_W'(in_flight_next) + COUNT_W'(rsp_ready) < COUNT_W'(QUEUE) && !fw_read && !fw_pending
                 && !(LANES == 2 && accept);
     end
   end
@@ -139,20 +158,40 @@ module rae_writeback
     if (rst) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= accept;
+      s1_valid <= r0_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (r0_valid) begin
       s1_entry <= track_entry;
-      s1_data  <= rsp_data;
+      s1_data  <= r0_data;
     end
   end
 
   assign msg_index  = s1_entry[11:7];
   assign free_valid = s1_valid;
   assign free_slot  = s1_entry[6:0];
+
+  // chunk of a beat: the beat adds to the low three bits, and their carry increments the upper bits
+  // by groups of eight, each group selecting its own increment, so that no carry chains through all
+  function automatic logic [ADDR_W-1:0] add_beat(input logic [ADDR_W-1:0] base, input logic [2:0] beat);
+    logic [3:0] low;
+    logic [4:0] group_ones;
+    logic       carry;
+    low = {1'b0, base[2:0]} + {1'b0, beat};
+    for (int g = 0; g < 5; g++) begin
+      group_ones[g] = &base[3 + 8*g +: 8];
+    end
+    for (int g = 0; g < 5; g++) begin
+      carry = low[3];
+      for (int h = 0; h < g; h++) begin
+        carry = carry & group_ones[h];
+      end
+      add_beat[3 + 8*g +: 8] = carry ? base[3 + 8*g +: 8] + 8'd1 : base[3 + 8*g +: 8];
+    end
+    add_beat[2:0] = low[2:0];
+  endfunction
 
   // stage 2: chunk address and operation
   logic              s2_valid;
@@ -173,7 +212,7 @@ module rae_writeback
 
   always_ff @(posedge clk) begin
     if (s1_valid) begin
-      s2_chunk <= msg_addr + ADDR_W'(s1_entry[14:12]);
+      s2_chunk <= add_beat(msg_addr, s1_entry[14:12]);
       s2_op    <= msg_op;
       s2_keep  <= s1_entry[18:15];
       s2_msg   <= s1_entry[11:7];
@@ -218,30 +257,22 @@ module rae_writeback
   assign alu_side  = {s3_chunk, s3_msg, s3_last, s3_keep};
 
   // write queue
-  localparam int PTR_W = $clog2(QUEUE);
+  // Every ALU result is written at the tail. The output register takes the head, or the result of
+  // this cycle when the queue is empty, and drives the write port directly.
+  localparam int PTR_W   = $clog2(QUEUE);
+  localparam int ENTRY_W = ADDR_W + MSG_W + 1 + 4 + 256;
 
-  logic [QUEUE-1:0][ADDR_W-1:0] queue_addr;
-  logic [QUEUE-1:0][255:0]      queue_data;
-  logic [QUEUE-1:0][3:0]        queue_keep;
-  logic [QUEUE-1:0][MSG_W-1:0]  queue_msg;
-  logic [QUEUE-1:0]             queue_last;
-  logic [PTR_W-1:0]             queue_head;
-  logic [PTR_W-1:0]             queue_tail;
-  logic [COUNT_W-1:0]           queue_count;
-
-  // the ALU result goes straight to the port when the queue is empty
-  logic              queue_empty;
-  logic              direct;
-  logic              push;
-  logic [ADDR_W-1:0] out_addr;
-  logic [MSG_W-1:0]  out_msg;
-  logic              out_last;
-  logic [3:0]        out_keep;
-
-  assign {out_addr, out_msg, out_last, out_keep} = alu_out_side;
+  logic [QUEUE-1:0][ENTRY_W-1:0] queue;
+  logic [ENTRY_W-1:0]            queue_out;
+  logic [PTR_W-1:0]              queue_head;
+  logic [PTR_W-1:0]              queue_tail;
+  logic [COUNT_W-1:0]            queue_count;
+  logic                          queue_empty;
+  logic                          push;
+  logic                          pop;
 
   assign queue_empty = queue_count == '0;
-  assign push        = alu_out_valid && !(direct && wr_ready);
+  assign push        = alu_out_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -252,57 +283,104 @@ module rae_writeback
       if (push) begin
         queue_tail <= (queue_tail == PTR_W'(QUEUE - 1)) ? '0 : queue_tail + PTR_W'(1);
       end
-      if (wr_accept && !direct) begin
+      if (pop) begin
         queue_head <= (queue_head == PTR_W'(QUEUE - 1)) ? '0 : queue_head + PTR_W'(1);
       end
-      queue_count <= queue_count + COUNT_W'(push) - COUNT_W'(wr_accept && !direct);
+      queue_count <= queue_count + COUNT_W'(push) - COUNT_W'(pop);
     end
   end
 
+  // the pointers wrap at QUEUE, so the entries are selected by compare and never past the end
   always_ff @(posedge clk) begin
-    if (push) begin
-      queue_addr[queue_tail] <= out_addr;
-      queue_msg[queue_tail]  <= out_msg;
-      queue_last[queue_tail] <= out_last;
-      queue_keep[queue_tail] <= out_keep;
-      queue_data[queue_tail] <= alu_out_data;
+    for (int k = 0; k < QUEUE; k++) begin
+      if (push && queue_tail == PTR_W'(k)) begin
+        queue[k] <= {alu_out_side, alu_out_data};
+      end
     end
   end
+
+  always_comb begin
+    queue_out = queue[0];
+    for (int k = 1; k < QUEUE; k++) begin
+      if (queue_head == PTR_W'(k)) begin
+        queue_out = queue[k];
+      end
+    end
+  end
+
+  // next write: queue head, else this cycle's result
+  logic [ENTRY_W-1:0] next_entry;
+  logic [ADDR_W-1:0]  next_addr;
+  logic [MSG_W-1:0]   next_msg;
+  logic               next_last;
+  logic [3:0]         next_keep;
+  logic [255:0]       next_data;
+  logic               next_valid;
+
+  assign next_entry = queue_empty ? {alu_out_side, alu_out_data} : queue_out;
+  assign next_valid = !queue_empty || alu_out_valid;
+  assign {next_addr, next_msg, next_last, next_keep, next_data} = next_entry;
 
   // A pending firmware release holds back a new line-ending write, so it gets the retire port. A
-  // request already shown stays valid until it is taken.
-  logic head_last;
-  logic shown;
+  // write already shown stays valid until it is taken.
+  logic             take;
+  logic             load;
+  logic [MSG_W-1:0] wr_msg;
+  logic             wr_last;
+  logic [KEY_W-1:0] wr_key;
+  logic             wr_accept;
 
-  assign head_last  = queue_empty ? out_last : queue_last[queue_head];
-  assign direct     = queue_empty && alu_out_valid && (!out_last || !release_valid);
-  assign wr_valid   = queue_empty ? direct : (shown || !head_last || !release_valid);
-  assign wr_accept  = wr_valid && wr_ready;
-  assign wr_addr    = queue_empty ? out_addr : queue_addr[queue_head];
-  assign wr_data    = queue_empty ? alu_out_data : queue_data[queue_head];
-  assign wr_keep    = queue_empty ? out_keep : queue_keep[queue_head];
+  assign take = !wr_valid || wr_ready;
+  assign load = take && next_valid && !(next_last && release_valid);
+  assign pop  = load;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      shown <= 1'b0;
-    end else begin
-      shown <= wr_valid && !wr_ready;
+      wr_valid <= 1'b0;
+    end else if (take) begin
+      wr_valid <= load;
     end
   end
 
-  // retire
+  always_ff @(posedge clk) begin
+    if (load) begin
+      wr_addr <= next_addr;
+      wr_msg  <= next_msg;
+      wr_last <= next_last;
+      wr_keep <= next_keep;
+      wr_data <= next_data;
+      wr_key  <= line_key(next_addr[ADDR_W-1:1]);
+    end
+  end
+
+  assign wr_accept = wr_valid && wr_ready;
+
+  // retire, the message table counts the write a cycle later
   logic line_done;
 
-  assign beat_done    = wr_accept;
-  assign beat_msg     = queue_empty ? out_msg : queue_msg[queue_head];
-  assign line_done    = wr_accept && head_last;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written <= 1'b0;
+    end else begin
+      written <= wr_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_accept) begin
+      beat_msg <= wr_msg;
+    end
+  end
+
+  assign beat_done    = written;
+  assign line_done    = wr_accept && wr_last;
   assign release_take = release_valid && !line_done;
   assign rt_valid     = line_done || release_valid;
-  assign rt_key       = line_done ? line_key(wr_addr[ADDR_W-1:1]) : release_key;
+  assign rt_key       = line_done ? wr_key : release_key;
 
-  assign busy = rsp_valid || in_flight != '0 || fw_read || fw_pending || fw_delay != '0;
+  assign busy = rsp_valid || r0_valid || in_flight != '0 || written || fw_read || fw_pending || fw_delay != '0;
 
-  a_tracked: assert property (@(posedge clk) disable iff (rst) accept |-> track_valid)
+  a_tracked: assert property (@(posedge clk) disable iff (rst) r0_valid |-> track_valid)
     else $error("read response without an outstanding read");
 
   a_alu_ready: assert property (@(posedge clk) disable iff (rst) alu_valid |-> alu_ready)
