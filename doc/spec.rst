@@ -86,17 +86,23 @@ A header accepted at cycle 0 reaches memory as follows when nothing stalls.
 ===== ======================================================================
 cycle step
 ===== ======================================================================
-0     header and first beat in the ingress register; window index and first
-      line key computed
-1     window table and hazard bank read addresses registered into the SRAMs
-2     SRAM data out
-3     SRAM data registered; epoch compare and fence check; hazard compare
-      with forwarding
-4     grant; read request registered
-5     read request at the port (``mem_rd_req_valid``)
+0     header queued; window-table read address register loaded
+1     window table read; the beat leaves the skid buffer, takes a payload
+      slot and starts the hazard lookup of its first line
+2     window data registered; fence lookup; payload write; hazard bank
+      read address registered
+3     decision: fence, epoch compare, resources, COMPLETE write-back with
+      bypass; outcome registered
+4     line decision into the hazard unit; message-table entry taken
+5     grant registered in the hazard unit
+6     read request in the port register (``mem_rd_req_valid``)
 ===== ======================================================================
 
-The requirement is 7 cycles at most. The bench measures it on an idle engine.
+The requirement is 7 cycles at most. The bench measures it on an idle engine
+and asserts the limit. The plan had the hazard decision at cycle 3 beside the
+epoch decision. Feeding the registered epoch outcome into the hazard decision
+of the same cycle was too long a path at 1.25 ns, so the line decision comes a
+cycle later and the read leaves at cycle 6.
 
 Each message takes one window-table access (its match), so messages of every
 length from 1 to 8 beats run at one beat per cycle. A COMPLETE also writes
@@ -182,16 +188,20 @@ and two lanes one beat every two cycles. The ingress is throttled to the
 lanes' rate.
 
 Full rate needs enough messages and payload slots in flight to cover the read
-latency. With a pipeline of about 15 cycles from acceptance to write-back
-besides the memory latency ``L``:
+latency ``L``. A message-table entry is held for about ``L + 14`` cycles, and
+a payload slot for about the same. With two lanes a beat enters every second
+cycle, so 32 messages cover twice the time that they would with four.
 
 ================= ============================== ==============================
-message length    limit                          full rate up to
+message length    limit                          full rate up to (estimate)
 ================= ============================== ==============================
-1 beat            32 messages in flight          about 25 cycles of latency
-2 beats           32 messages, 64 beats          about 55 cycles
-8 beats           128 payload slots              about 110 cycles
+1 beat            32 messages in flight          about 16 cycles with four
+                                                 lanes, about 50 with two
+2 beats           32 messages, 64 beats          about 50 with four lanes
+8 beats           128 payload slots              about 110 with four lanes
 ================= ============================== ==============================
+
+The bench measures the rate with two lanes at 16 and 40 cycles of latency.
 
 A hot line runs at one operation per memory round trip, because each
 operation waits for the previous one's retire. Sixteen waiters on one line
