@@ -364,12 +364,14 @@ Latency and rate
 ----------------
 
 With no contention, the first read request of a message leaves the port at
-most 7 ``clk`` cycles after its header is accepted. The ingress takes one
-beat every ``4 / LANES`` cycles. With ``LANES`` = 4 and the memory always
-ready, the engine sustains one beat per cycle for messages of every length,
-up to about 25 cycles of read latency for one-beat messages (32 messages in
-flight), about 55 for two-beat ones and about 110 for eight-beat ones (128
-payload slots). Operations on one hot line run at one per memory round trip.
+most 7 ``clk`` cycles after its header is accepted (6 as built). The ingress
+takes one beat every ``4 / LANES`` cycles, and ``LANES`` is 2, so the engine
+takes one beat every two cycles. With the memory always ready it sustains that
+rate for messages of every length up to about 50 cycles of read latency. With
+four lanes the rate would be one beat per cycle, held up to about 16 cycles of
+latency for one-beat messages (32 messages in flight), about 50 for two-beat
+ones and about 110 for eight-beat ones (128 payload slots). Operations on one
+hot line run at one per memory round trip.
 
 Test port (south edge)
 ----------------------
