@@ -78,7 +78,7 @@ module rae_firmware_table
   logic [3:0][ORIGIN_W-1:0]   origin;
   logic [3:0][EPOCH_W-1:0]    epoch;
   logic [3:0][7:0][SLOT_W-1:0] slots;
-  logic [3:0][31:0]           keep;
+  logic [3:0][7:0][3:0]       keep;
   logic [3:0][4:0][KEY_W-1:0] keys;
   logic [3:0][2:0]            key_count;
 
@@ -181,13 +181,21 @@ module rae_firmware_table
       keep[alloc_index]      <= '0;
       key_count[alloc_index] <= '0;
     end
-    if (record_valid) begin
-      slots[record_entry][record_beat]       <= record_slot0;
-      keep[record_entry][4*record_beat +: 4] <= record_keep0;
-      if (record_two) begin
-        slots[record_entry][record_next]       <= record_slot1;
-        keep[record_entry][4*record_next +: 4] <= record_keep1;
+    // One select per entry and beat: a part-select on a variable base inside a
+    // variable entry index was read differently by synthesis and simulation.
+    for (int e = 0; e < 4; e++) begin
+      for (int b = 0; b < 8; b++) begin
+        if (record_valid && record_entry == 2'(e) && record_beat == 3'(b)) begin
+          slots[e][b] <= record_slot0;
+          keep[e][b]  <= record_keep0;
+        end
+        if (record_valid && record_two && record_entry == 2'(e) && record_next == 3'(b)) begin
+          slots[e][b] <= record_slot1;
+          keep[e][b]  <= record_keep1;
+        end
       end
+    end
+    if (record_valid) begin
       if (record_key_valid) begin
         for (int k = 0; k < 5; k++) begin
           if (key_count[record_entry] == 3'(k)) begin
