@@ -3,55 +3,168 @@ Ingwiller-RAE design review
 
 The plan was given with the requirements, and nothing else, to reviewers who
 had no part in it. They worked concrete cases through it and reported only
-faults they could show. A second reading of the plan and requirements added
-cases 13 to 18. Each finding names the test or run that covers it. A finding
-whose test does not exist yet, or fails, is marked open.
+faults they could show (R1 to R12). A second reading of the plan added cases
+13 to 18, and the Murphi models added 19 to 25 (see Ingwiller-RAE model
+checking). Each finding names the test or run that covers it. A finding whose
+test has not been run, or fails, is marked open.
 
-============ ======== ===================================================== ===================================================== ===================================== ========
-finding      severity failing case                                          fix                                                   covered by                            status
-============ ======== ===================================================== ===================================================== ===================================== ========
-R1           high     one-beat messages need a match and a retire access    operation counts in a 16-entry active-window flop     bench ``workload``, ``onebeat``       open
-                      on the window table each, halving the rate            table; the SRAM carries one read per message
-R2           high     issue and retire both read-modify-write a hazard      the retire writes the count without reading it;       bench ``workload``, ``conflict``;     open
-                      bank through one read port                            two-entry write queue per bank with forwarding        hazard unit assertions
-R3           high     a post between two messages of one origin lets the    retry fence of 16 entries; later messages of that     bench ``epochs``; message model       open
-                      second overtake the retried first                     origin to that window are retried until the tag
-                                                                            returns
-R4           high     an FP32 sum is drained at once and a later replace    firmware operations hold their lines and window       bench ``firmware``                    open
-                      races firmware's read-modify-write                    count until FW_DONE; four outstanding
-R5           medium   many origins on one hot line run one per round trip   none, the requirements fix wait-until-retire; the     bench ``conflict``                    open
-                      and sixteen waiters stall the port                    specification states the rate and the stall
-R6           high     ``rst_n`` alone with reads outstanding: owed          the memory partner shares ``rst_n`` and drops owed    bench ``reset_core``                  open
-                      responses are taken for new reads; ``in_ready`` high  responses; handshake outputs forced inactive by the
-                      on the reset edge accepts a beat                      raw reset; ingress waits for ``in_sop``
-R7           high     a coarse clock gate closes at power-up before the     each gate's enable is ORed with its domain's reset    four-state simulation after reset;    open
-                      flops behind it see a reset edge                                                                            gate-level runs from random starts
-R8           high     ``rst_n`` alone clears the core's toggles and the     handshake registers reset by the union of both        bench ``reset_min``; AHB unit bench   open
-                      old AHB write replays                                 resets, each synchronised; outstanding transfers
-                                                                            get ERROR
-R9           high     a 64-bit window entry posted as two 32-bit writes     first word staged, second writes all 64 bits in one   bench ``epochs``                      open
-                      is seen half-written; a 16-bit epoch wraps            slot; busy post refused; serial-number compare
-R10          high     four payload macros stacked under the window macros  payload column over the full west side; window        floorplan script check; CI            open
-                      overrun the west edge                                 macros east of it in the south band                   floorplan check
-R11          high     per-read context of about 107 bits for 120 reads is   19-bit read tracker entries and a 32-entry message    first synthesis, cells per unit       open
-                      12,800 flops the estimate left out                    table, both in the estimate
-R12          medium   ``LANES`` = 3 cannot be sliced by element; the       ``LANES`` takes 2 or 4; both synthesised; outline     trial synthesis record in runs/       open
-                      outline was tied to the wrong netlist                 from the chosen netlist at RTL freeze
-13           high     AHB window access behind a match stalled on a full    the stalled match leaves the window pipe and repeats  bench ``firmware``; pipeline model    open
-                      wait list holds ``hreadyout`` low, so FW_DONE for     its lookup; FW_DONE never uses the window pipe
-                      the firmware operation that causes the stall is
-                      never written
-14           high     with the fence full, a retried message gets no        per-window overflow flag; only ``clean`` messages     bench ``epochs``; message model       open
-                      entry and a later COMPLETE of its origin overtakes it are evaluated until FENCE_CLEAR
-15           high     two messages of one origin retried, the first         the origin resends the retried message and all later  message model; bench ``epochs``       open
-                      resent opens the fence and a COMPLETE overtakes the   ones in order before anything new (specified origin
-                      second                                                rule)
-16           high     a firmware operation's event goes out before it       the FIRMWARE event waits until all its lines are      bench ``firmware``                    open
-                      holds its lines, and its operands are lost            held; operands stay in payload slots, read over
-                                                                            FW_DATA
-17           high     ``hresetn`` just before a ``clk`` edge makes the      other side's reset synchronised on assertion too;     AHB unit bench; bench ``reset_min``   open
-                      core's synchroniser and edge flops differ for one     toggles pass two extra flops
-                      cycle and replays the held write
-18           medium   a retried origin that dies leaves a fence entry that  FENCE_CLEAR removes a window's entries by origin or    bench ``epochs``                      open
-                      only a core reset removes                             all
-============ ======== ===================================================== ===================================================== ===================================== ========
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 22 8
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - R1
+     - high
+     - One-beat messages need a match and a retire access on the window table each, against one access per cycle, which halves the rate.
+     - Operation counts live in a 16-entry active-window flop table; the window table takes one read per message.
+     - bench ``workload`` and ``onebeat`` (504 beats per kcycle, 100.8% of the two-lane rate)
+     - closed
+   * - R2
+     - high
+     - Issue and retire both read-modify-write a hazard bank through one read port, capping issue near 0.8 lines per cycle.
+     - The retire writes the count without reading it; each bank has a two-entry write queue covered by forwarding.
+     - bench ``onebeat`` (two-beat line-crossing messages at full rate); hazard unit bench and its assertions
+     - closed
+   * - R3
+     - high
+     - A post between two messages of one origin lets the second overtake the retried first.
+     - Retry fence of 16 entries retries every later message of that origin to that window until the retried tag returns.
+     - bench ``epochs`` (posts racing two origins' streams); message model
+     - closed
+   * - R4
+     - high
+     - An FP32 sum is drained at once, so a later replace races firmware's read-modify-write and wait-done comes early.
+     - Firmware operations hold their lines and window count until FW_DONE; four may be outstanding.
+     - bench ``firmware``
+     - closed
+   * - R5
+     - medium
+     - Many origins on one hot line run one per round trip, and sixteen waiters stall the port.
+     - None: the requirements fix wait-until-retire. The specification states the rate and the stall.
+     - bench ``conflict`` (full wait list, stall, release order, recovery)
+     - closed
+   * - R6
+     - high
+     - ``rst_n`` alone with reads outstanding: owed responses are taken for new reads, and ``in_ready`` high on the reset edge accepts a beat.
+     - The memory partner shares ``rst_n`` and drops owed responses; handshake outputs are forced inactive by the raw reset; ingress waits for ``in_sop``.
+     - bench ``reset_core`` (about 100 reads outstanding)
+     - closed
+   * - R7
+     - high
+     - A coarse clock gate closes at power-up before the flops behind it see a reset edge.
+     - Each gate's enable is ORed with its domain's reset.
+     - four-state simulation after reset and gate-level runs from random starts
+     - open: neither has been run
+   * - R8
+     - high
+     - ``rst_n`` alone clears the core's toggles and the old AHB write replays.
+     - Handshake registers reset by the union of both resets, each synchronised; outstanding transfers get ERROR.
+     - bench ``reset_min``, ``reset_fabric``; AHB unit bench
+     - closed
+   * - R9
+     - high
+     - A 64-bit window entry posted as two 32-bit writes is seen half written; a 16-bit epoch wraps.
+     - First word staged, second writes all 64 bits in one slot; a post to a busy window is refused; serial-number compare.
+     - bench ``epochs`` (wrap from 0xFFFF to 0, busy post), ``firmware``
+     - closed
+   * - R10
+     - high
+     - Four payload macros stacked under the window macros overrun the west edge.
+     - Payload column over the full west side; window macros east of it in the south band; all boxes checked first.
+     - floorplan script (seen to fail on an overlapping box); CI floorplan check
+     - closed
+   * - R11
+     - high
+     - Per-read context of about 107 bits for 120 reads is 12,800 flops that the estimate left out.
+     - 19-bit read tracker entries and a 32-entry message table, both in the estimate.
+     - trial synthesis, cells per unit (runs, trial synthesis)
+     - closed
+   * - R12
+     - medium
+     - ``LANES`` = 3 cannot be sliced by element, and the outline was tied to the wrong netlist.
+     - ``LANES`` takes 2 or 4; both synthesised; the outline follows the chosen netlist.
+     - trial synthesis of both (runs, trial synthesis)
+     - closed
+   * - 13
+     - high
+     - An AHB window access behind a match stalled on a full wait list holds ``hreadyout`` low, so the FW_DONE that would end the stall is never written.
+     - The stalled match leaves the window pipe and repeats its lookup; FW_DONE never uses the window pipe.
+     - bench ``firmware`` (window reads and writes during the stall); pipeline model
+     - closed
+   * - 14
+     - high
+     - With the fence full a retried message gets no entry, and a later COMPLETE of its origin overtakes it.
+     - Per-window overflow flag: only ``clean`` messages are evaluated until FENCE_CLEAR.
+     - bench ``epochs`` (fence full, overflow, clean bit); message model
+     - closed
+   * - 15
+     - high
+     - Two messages of one origin are retried; the first resent opens the fence and a COMPLETE overtakes the second.
+     - The origin resends the retried message and all later ones in order before anything new; the rule is in the interface specification.
+     - message model; bench ``epochs`` (resends)
+     - closed
+   * - 16
+     - high
+     - A firmware operation's event goes out before it holds its lines, and its operands are lost.
+     - FIRMWARE waits until all its lines are held; operands stay in payload slots and are read over FW_DATA.
+     - bench ``firmware``
+     - closed
+   * - 17
+     - high
+     - ``hresetn`` just before a ``clk`` edge makes the core's synchroniser and edge flops differ for a cycle and replays the held write.
+     - The other side's reset is synchronised on assertion too, and the toggles pass two further flops.
+     - AHB unit bench with late-resolving synchronisers (fails on a copy without the extra flops); bench ``reset_min``
+     - closed
+   * - 18
+     - medium
+     - A retried origin that dies leaves a fence entry that only a core reset removes.
+     - FENCE_CLEAR removes a window's entries by origin, or all of them.
+     - bench ``epochs`` (FENCE_CLEAR)
+     - closed
+   * - 19
+     - high
+     - In fence overflow, a message retried by the overflow check takes an entry with its own tag, and the origin's resend of an earlier message is then retried for good.
+     - Only a message retried by the epoch check takes a fence entry.
+     - message model counterexample; bench ``epochs``
+     - closed
+   * - 20
+     - high
+     - Before the first post an origin whose epoch is 0x8000 or more ahead of 0 gets STALE and its operation is lost.
+     - An unposted window retries every message.
+     - message model; bench ``epochs`` and ``random``
+     - closed
+   * - 21
+     - high
+     - Two origins use one tag for firmware operations, and FW_DONE by tag retires the wrong one.
+     - FW_DONE names the firmware entry as well as the tag.
+     - message model; bench ``firmware`` and ``random``
+     - closed
+   * - 22
+     - high
+     - Two operations on one line with one idle cycle between them both issue: the first's count write leaves the write queue between the second's bank read and its compare.
+     - Every bank write also updates the count carried by each lookup in flight to that key.
+     - pipeline model; hazard unit bench (fails on copies without each forwarding path)
+     - closed
+   * - 23
+     - medium
+     - A decision and a retire writing one bank in consecutive cycles overflow a two-entry write queue.
+     - The decision waits when its write would overflow the queue.
+     - pipeline model; hazard unit assertion
+     - closed
+   * - 24
+     - high
+     - A retire and a decision on one key in one cycle leave a count that nobody releases.
+     - The decision is taken first and the retire's count includes the new waiter.
+     - pipeline model; hazard unit bench
+     - closed
+   * - 25
+     - medium
+     - Two back-to-back COMPLETEs on one window post WAIT_DONE twice without a bypass of both writes ahead of the lookup.
+     - The window bypass covers the two writes ahead of each lookup.
+     - pipeline model; bench ``epochs``
+     - closed

@@ -45,34 +45,55 @@ count of operations in flight are both zero.
 Units
 -----
 
-================= ===================================================================== ==============
-unit              job                                                                   storage
-================= ===================================================================== ==============
-ingress           skid buffer behind the registered ``in_ready``, header split, line    flops
-                  sequencer, payload slot allocation from a 128-bit free map
-epoch matcher     window lookup, serial epoch compare, fence check, accept, retry or    flops
-                  error
-window pipe       every window-table access in one ordered pipe, one per cycle:        window table,
-                  match lookups, COMPLETE updates, AHB reads and writes                 2 SRAMs
-active windows    16 entries of window, operations in flight and closing flag           flops
-retry fence       16 entries of window, origin, epoch and retried tag, and one          flops
-                  overflow flag per window
-hazard unit       line key, in-flight count read, compare, forward and stall in one     4 SRAMs
-                  cycle, 16-entry wait list, a two-entry write queue per bank
-payload buffer    128 beat slots, one per beat, one write and one read per cycle        4 SRAMs, one
-                                                                                        per element
-read tracker      in-order queue of 128 outstanding reads (slot, message, beat, keep,   flops
-                  last beat of line)
-message table     32 messages in flight (address, tag, window, origin, epoch, op,       flops
-                  beats left)
-ALU lanes         ``LANES`` lanes of integer operations and a pipelined FP64 adder      flops
-completion unit   line and message retire, window count decrement, zero detect,         flops
-                  DONE and WAIT_DONE
-firmware table    4 firmware operations, their lines held until FW_DONE                 flops
-event queue       merges the event sources into ``evt_*``                               flops
-control port      AHB-Lite slave on ``hclk``, toggle handshake into ``clk``,            flops
-                  registers
-================= ===================================================================== ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 15 65 20
+
+   * - unit
+     - job
+     - storage
+   * - ingress
+     - skid buffer behind the registered ``in_ready``, header split, line sequencer, payload slot allocation from a 128-bit free map
+     - flops
+   * - epoch matcher
+     - window lookup, serial epoch compare, fence check, accept, retry or error
+     - flops
+   * - window pipe
+     - every window-table access in one ordered pipe, one per cycle: match lookups, COMPLETE updates, AHB reads and writes
+     - window table, 2 SRAMs
+   * - active windows
+     - 16 entries of window, operations in flight and closing flag
+     - flops
+   * - retry fence
+     - 16 entries of window, origin and retried tag, and one overflow flag per window
+     - flops
+   * - hazard unit
+     - line key, in-flight count read, compare, forward and stall in one cycle, 16-entry wait list, a two-entry write queue per bank
+     - 4 SRAMs
+   * - payload buffer
+     - 128 beat slots, one write and one read per cycle
+     - 4 SRAMs, one per element
+   * - read tracker
+     - in-order queue of 128 outstanding reads (slot, message, beat, keep, last beat of line)
+     - flops
+   * - message table
+     - 32 messages in flight (address, tag, window, origin, epoch, op, beats left)
+     - flops
+   * - ALU lanes
+     - ``LANES`` lanes of integer operations and a pipelined FP64 adder
+     - flops
+   * - completion unit
+     - line and message retire, window count decrement, zero detect, DONE and WAIT_DONE
+     - flops
+   * - firmware table
+     - 4 firmware operations, their lines held until FW_DONE
+     - flops
+   * - event queue
+     - merges the event sources into ``evt_*``
+     - flops
+   * - control port
+     - AHB-Lite slave on ``hclk``, toggle handshake into ``clk``, registers
+     - flops
 
 Every SRAM is a ``fakeregfile_128x64`` behind the wrapper ``rae_sram_128x64``
 (one read and one masked write port on one clock). SRAM inputs are driven from
