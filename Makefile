@@ -6,6 +6,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG ?= signoff/rae.toml
 
 include tools/flow.mk
+include tools/sim_checks.mk
 
 .PHONY: ci test-model test-units bench model vectors
 

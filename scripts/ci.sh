@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then
-  steps=(test-model test-units bench ci_flow)
+  steps=(test-model test-units fourstate bench ci_flow scan_shift)
 fi
 
 mkdir -p build/ci
