@@ -64,7 +64,7 @@ FLOW_SETTINGS = --var 'FLOW_DONT_USE=$(FLOW_DONT_USE)' --var 'FLOW_ARGS=$(FLOW_A
 	--var FLOW_HOME=$(FLOW_HOME) --var PLATFORM_DIR=$(PLATFORM_DIR) --var 'laypnr=$(call version,laypnr)'
 
 .PHONY: synth floorplan place check_floorplan check_supply check_constraints eqcheck early picture \
-	ci_flow flow_clean FORCE
+	cts global_route route final check_clock_layers ci_flow flow_clean FORCE
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -111,10 +111,17 @@ $(FLOORPLAN_DIR)/floorplan.mk: $(STAMPS)/outline.stamp
 	  --lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	  --lef $(LEF_DIR)/fakeregfile_128x64.lef --out $(FLOORPLAN_DIR)
 
-# Hooks of placement alone leave the floorplan as it is; any other script of flow/ redoes it.
+# Hooks of placement alone leave the floorplan as it is, and those of the later stages leave both; any
+# other script of flow/ redoes it.
 PLACE_HOOKS = $(addprefix $(RAE_ROOT)/flow/,scan_stitch.tcl report_place.tcl report_global_place.tcl \
 	report_detail_place.tcl)
-FLOORPLAN_HOOKS = $(filter-out $(PLACE_HOOKS),$(wildcard $(RAE_ROOT)/flow/*.tcl))
+CTS_HOOKS = $(addprefix $(RAE_ROOT)/flow/,wire_rc.tcl clock_nets.tcl report_layout.tcl cts_prepare.tcl \
+	scan_reorder.tcl \
+	cts_finish.tcl)
+ROUTE_HOOKS = $(addprefix $(RAE_ROOT)/flow/,global_route_layers.tcl report_global_route.tcl report_route.tcl)
+FINAL_HOOKS = $(addprefix $(RAE_ROOT)/flow/,final_layer_rc.tcl report_final.tcl)
+LAYOUT_HOOKS = $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS)
+FLOORPLAN_HOOKS = $(filter-out $(PLACE_HOOKS) $(LAYOUT_HOOKS),$(wildcard $(RAE_ROOT)/flow/*.tcl))
 
 $(STAMPS)/floorplan.stamp: FORCE $(NETLIST) $(LONG_LIFE) $(FLOORPLAN_DIR)/floorplan.mk
 	$(STAMP) $@ $(NETLIST) $(FLOW_SDC) $(LONG_LIFE) $(SIGNOFF_HELPER) \
@@ -133,7 +140,7 @@ floorplan: $(FLOORPLAN_ODB)
 # placement: global placement with its timing report at the slow corner, then repair and legalization
 $(STAMPS)/place.stamp: FORCE $(FLOORPLAN_ODB)
 	$(STAMP) $@ $(FLOORPLAN_ODB) $(RESULTS)/2_floorplan.sdc $(RAE_ROOT)/flow/config.mk \
-	  $(wildcard $(RAE_ROOT)/flow/*.tcl) $(FLOW_SETTINGS)
+	  $(filter-out $(LAYOUT_HOOKS),$(wildcard $(RAE_ROOT)/flow/*.tcl)) $(FLOW_SETTINGS)
 
 $(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/place.stamp
 	rm -f $(RESULTS)/3_* $(LOGS)/3_* $(REPORTS)/3_*
@@ -143,6 +150,93 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/place.stamp
 
 place: $(PLACED_DEF)
 	cat $(REPORTS)/3_3_place_gp_timing.rpt $(REPORTS)/3_5_place_dp_timing.rpt
+
+# clock tree and the later stages, with flow/layout.mk on top of flow/config.mk
+# Each stage reads the database of the one before, its own hooks and both settings files. `-o` with the
+# placed DEF continues from the placed database without looking at the RTL.
+ORFS_LAYOUT = $(subst flow/config.mk,flow/layout.mk,$(ORFS)) TRUNK_ROUTING_TCL=$(TRUNK_ROUTING_TCL)
+TRUNK_ROUTING_TCL = $(RAE_ROOT)/tools/trunk_routing.tcl
+LAYOUT_SETTINGS = $(RAE_ROOT)/flow/config.mk $(RAE_ROOT)/flow/layout.mk $(FLOW_SETTINGS)
+CTS_ODB = $(RESULTS)/4_cts.odb
+
+$(STAMPS)/cts.stamp: FORCE $(PLACED_DEF) $(LONG_LIFE)
+	$(STAMP) $@ $(RESULTS)/3_5_place_dp.odb $(RESULTS)/2_floorplan.sdc $(FLOW_SDC) $(LONG_LIFE) \
+	  $(SIGNOFF_HELPER) $(CTS_HOOKS) $(LAYOUT_SETTINGS)
+
+$(CTS_ODB): $(STAMPS)/cts.stamp
+	rm -f $(RESULTS)/3_place.* $(RESULTS)/4_* $(LOGS)/4_* $(REPORTS)/4_*
+	$(ORFS_LAYOUT) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+
+cts: $(CTS_ODB)
+	cat $(REPORTS)/4_cts_layout.rpt
+
+# global route with its repair, on the tree's database
+GRT_ODB = $(RESULTS)/5_1_grt.odb
+SHARED_HOOKS = $(addprefix $(RAE_ROOT)/flow/,wire_rc.tcl clock_nets.tcl report_layout.tcl)
+
+$(STAMPS)/global_route.stamp: FORCE $(CTS_ODB)
+	$(STAMP) $@ $(CTS_ODB) $(RESULTS)/4_cts.sdc $(SHARED_HOOKS) $(ROUTE_HOOKS) $(TRUNK_ROUTING_TCL) $(LAYOUT_SETTINGS)
+
+$(GRT_ODB): $(STAMPS)/global_route.stamp
+	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide $(LOGS)/5_* $(REPORTS)/5_* $(REPORTS)/congestion*.rpt
+	$(ORFS_LAYOUT) do-5_1_grt
+
+global_route: $(GRT_ODB)
+	grep -h 'GRT-0096\|overflow' $(LOGS)/5_1_grt.log | tail -n 3
+	cat $(REPORTS)/5_1_grt_layout.rpt
+
+# Detailed routing starts only from a global route without overflow and with setup at the slow corner
+# no worse than ROUTE_SETUP_FLOOR (ps), since repair after it is slow and moves wires.
+ROUTE_ODB = $(RESULTS)/5_route.odb
+ROUTE_DEF = $(RESULTS)/5_2_route.def
+ROUTE_SETUP_FLOOR ?= -20
+
+$(STAMPS)/route.stamp: FORCE $(GRT_ODB)
+	$(STAMP) $@ $(GRT_ODB) $(RESULTS)/5_1_grt.sdc $(RESULTS)/route.guide $(ROUTE_HOOKS) $(LAYOUT_SETTINGS) \
+	  --var ROUTE_SETUP_FLOOR=$(ROUTE_SETUP_FLOOR)
+
+$(ROUTE_ODB) $(ROUTE_DEF) &: $(STAMPS)/route.stamp
+	python3 $(RAE_ROOT)/scripts/check_route_start.py --log $(LOGS)/5_1_grt.log \
+	  --report $(REPORTS)/5_1_grt_layout.rpt --setup-floor $(ROUTE_SETUP_FLOOR)
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(LOGS)/5_2_* $(LOGS)/5_3_* $(REPORTS)/5_route_drc.rpt*
+	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(ROUTE_ODB)
+	grep -h 'DRT-0199\|violations' $(LOGS)/5_2_route.log | tail -n 2
+
+# Every clock net above the leaf buffers on the trunk layers, with its rule
+check_clock_layers: $(ROUTE_DEF)
+	python3 $(RAE_ROOT)/scripts/check_clock_layers.py --def $(ROUTE_DEF) \
+	  $(foreach lef,$(LEFS),--lef $(lef)) --layers M6 M7 --rule clock_trunk
+
+# fill, final report and GDS, then timing in each mode at each corner in a session of its own
+FINAL_GDS = $(RESULTS)/6_final.gds
+FINAL_MODES = func_aged func
+
+$(STAMPS)/final.stamp: FORCE $(ROUTE_ODB)
+	$(STAMP) $@ $(ROUTE_ODB) $(RESULTS)/5_route.sdc $(FLOW_SDC) $(wildcard $(LONG_LIFE_DIR)/func*.sdc) \
+	  $(SHARED_HOOKS) $(FINAL_HOOKS) $(LAYOUT_SETTINGS)
+
+$(FINAL_GDS): $(STAMPS)/final.stamp
+	rm -f $(RESULTS)/6_* $(LOGS)/6_* $(REPORTS)/6_*
+	$(ORFS_LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	for mode in $(FINAL_MODES); do \
+	  for corner in slow fast; do \
+	    $(ORFS_LAYOUT) run RUN_SCRIPT=$(RAE_ROOT)/flow/report_final.tcl RUN_LOG_NAME_STEM=6_timing_$${mode}_$$corner \
+	      SIGNOFF_MODE=$$mode CORNERS=$$corner > /dev/null; \
+	    test -s $(REPORTS)/6_final_$${mode}_$${corner}_layout.rpt || exit 1; \
+	  done; \
+	done
+
+# the layout that signoff/rae.toml names
+FINAL_DEF = $(FLOW_DIR)/rae_final.def
+
+$(FINAL_DEF): $(FINAL_GDS)
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(FINAL_GDS) $(FLOW_DIR)/rae_final.gds
+
+final: $(FINAL_DEF)
+	cat $(REPORTS)/6_final_*_layout.rpt
 
 # checks of the layout
 check_floorplan: $(PLACED_DEF)
