@@ -73,6 +73,10 @@ if {$shift} {
     set_input_delay {*}$fabric -min 0 $fabric_in
     set_output_delay {*}$fabric -max 4000 $ahb_out
     set_output_delay {*}$fabric -min 0 $ahb_out
+
+    # In shift the tester holds both resets released, and in test mode they reach the reset
+    # synchronisers' first stages as asynchronous inputs, so their hold checks mean nothing.
+    set_false_path -hold -from $resets
 } else {
     # ingress, west edge
     set_input_delay {*}$core -max 500 $ingress_in
