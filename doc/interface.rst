@@ -317,9 +317,10 @@ origin acts only on the event of the newest send. With that rule, the
 fence keeps each origin's messages to a window in order across a post, and
 in overflow the window still makes progress one clean message at a time.
 
-A message stalls the decision stage only when it would be accepted and needs
-a resource that is full (message table, active-window table, firmware table,
-wait list). A message that gets RETRY, STALE, CLOSED, BAD_OP or COMPLETE_ACK
+A message stalls the decision stage only when it would be accepted and a
+resource is full: the message table, the active-window table, the firmware
+table (for a firmware operation) or the wait list. A full wait list stalls
+every operation, even one whose lines would be granted at once. A message that gets RETRY, STALE, CLOSED, BAD_OP or COMPLETE_ACK
 never stalls. An operation that finds the wait list, message
 table, active-window table or firmware table full at its match has not been
 accepted: it repeats its window lookup when the stall ends, and a post to its
