@@ -77,6 +77,12 @@ if {$shift} {
     # In shift the tester holds both resets released, and in test mode they reach the reset
     # synchronisers' first stages as asynchronous inputs, so their hold checks mean nothing.
     set_false_path -hold -from $resets
+
+    # In shift both clocks come from one source, so the functional crossings from hclk to clk
+    # would be timed for hold. Their data is held stable by the handshake, and no scan chain runs
+    # from an hclk flop to a clk flop (chains take clk flops first and cross once, through a
+    # lockup latch, from clk to hclk), so only the crossings lose their hold check.
+    set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 } else {
     # ingress, west edge
     set_input_delay {*}$core -max 500 $ingress_in
