@@ -75,14 +75,17 @@ if {$shift} {
     set_output_delay {*}$fabric -min 0 $ahb_out
 
     # In shift the tester holds both resets released, and in test mode they reach the reset
-    # synchronisers' first stages as asynchronous inputs, so their hold checks mean nothing.
+    # synchronisers' first stages as asynchronous inputs. As in function, one clk period of the
+    # functional clock bounds them in place of the setup check.
+    set_max_delay 1250 -ignore_clock_latency -from $resets
+    # Asynchronous and static during shift, so the resets keep no hold check.
     set_false_path -hold -from $resets
 
     # In shift both clocks come from one source, so the functional crossings from hclk to clk
-    # would be timed for hold. Their data is held stable by the handshake, and no scan chain runs
-    # from an hclk flop to a clk flop (chains take clk flops first and cross once, through a
-    # lockup latch, from clk to hclk), so only the crossings lose their hold check.
-    set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+    # registers would be timed for hold. Their data is held stable by the handshake, and no scan
+    # chain runs from an hclk flop to a clk flop (chains take clk flops first and cross once,
+    # through a lockup latch, from clk to hclk), so only the crossings lose their hold check.
+    set_false_path -hold -from [get_clocks hclk] -to [all_registers -clock clk]
 } else {
     # ingress, west edge
     set_input_delay {*}$core -max 500 $ingress_in
@@ -119,8 +122,11 @@ if {$shift} {
     # behind two-flop synchronisers. We bound each crossing wire to one clk period, whatever the
     # clock trees do, and check no hold across it.
     set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+    # Crossing from hclk to clk, bounded to one clk period as above.
     set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+    # No hold check across the unrelated clocks, clk to hclk.
     set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+    # No hold check across the unrelated clocks, hclk to clk.
     set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
     # resets
@@ -131,6 +137,7 @@ if {$shift} {
     set_input_delay {*}$core 0 [get_ports rst_n]
     set_input_delay {*}$fabric 0 [get_ports hresetn]
     set_max_delay 1250 -ignore_clock_latency -from $resets
+    # Asynchronous reset ports keep no hold check.
     set_false_path -hold -from $resets
 
     # While hresetn is low the port drives hreadyout high and hresp low through one gate. The AHB
