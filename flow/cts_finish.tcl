@@ -133,7 +133,7 @@ dict for {name kind} [clock_network] {
         set master $split_buffer
     }
     set copy [odb::dbInst_create $block $master "clock_trunk_split_$split"]
-    set trunk [odb::dbNet_create $block "clock_trunk_split_$split"]
+    set trunk [odb::dbNet_create $block "clock_trunk_split_${split}_net"]
     $trunk setSigType CLOCK
     [signal_term $copy Input] connect [[signal_term $driver Input] getNet]
     [signal_term $copy Output] connect $trunk
