@@ -13,4 +13,5 @@ trial-synthesis         2         synthesis   --       --                       
 trial-placement         4         placement   -24.9    -94.2                            about 90,000 `trial placement <trial_placement.rst>`_
 trial-placement         2         placement   +49.9    0                                             `trial placement <trial_placement.rst>`_
 first-route             2         routed      +113.1   0        +3.0   0          0     93,154       `first routed run <trial_route.rst>`_
+first-signoff           2         sign-off    +113.1   0        -209.3 0          0     93,144       `first full sign-off <first_signoff.rst>`_
 ======================= ========= =========== ======== ======== ====== ========== ===== ============ ==================================
