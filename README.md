@@ -13,28 +13,28 @@ NIC's long-life grade.
 The picture is the placed trial layout with two lanes (SRAMs blue, registers
 orange, logic green), drawn by `scripts/layout_picture.py`.
 
-**Status: not signed off.** The engine is written at full size and placed at
-1.25 ns. Clock tree, routing and the sign-off run have not been done yet, and
-the top-level bench does not pass on the design yet (see Open items).
+**Status: not signed off.** The engine is written at full size, its bench
+passes with mutants and coverage, and it has been routed once to GDS with no
+router or DRC markers. The first full sign-off failed (see Open items).
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup at SS, aged (`func_aged`) | met at 1.25 ns | WNS +1.9 ps after placement, ideal clocks | trial placement, two lanes |
-| hold at FF, fresh and aged | met | not measured yet (no clock tree) | |
-| cells | about 50,000; limit 100,000 | 57,607 (two lanes), 66,301 (four) | trial synthesis |
-| `LANES` | 2 to 4, nearest 50,000 cells | 2 | trial synthesis |
-| throughput | one beat per 4/`LANES` cycles, 99% | not measured yet | |
-| header to read request | 7 cycles at most | 6 cycles | control-core smoke test |
-| SLVT share | 28% of cells at most | 6 to 7% after placement | trial placement |
+| setup at SS, aged (`func_aged`) | met at 1.25 ns | +113.1 ps | first full sign-off |
+| hold at FF, fresh and aged | met | +9.1 ps fresh, +3.0 ps aged in function; -209 ps in shift | first full sign-off |
+| cells | about 50,000; limit 100,000 | 57,022 synthesized (56,487 logic) | first full sign-off |
+| `LANES` | 2 to 4, nearest 50,000 cells | 2 (57,607 against 66,301 with four) | trial synthesis |
+| throughput | one beat per 4/`LANES` cycles, 99% | 100.8% (504 beats per kcycle) | first full sign-off (bench) |
+| header to read request | 7 cycles at most | 6 cycles (bench assertion) | bench `onebeat` |
+| SLVT share | 28% of cells at most | 6 to 7% after placement; not yet measured on the routed netlist | trial placement |
 | flops behind clock gates | 90% at least | 99.5% after placement | trial placement |
-| max transition | 75 ps data, 45 ps clock | not measured yet | |
-| clock segments above the leaf | on M6 or M7 | not built yet | |
+| max transition | 75 ps data, 45 ps clock | met (`electrical`); worst clock slew 40.6 ps at SS | first full sign-off, first routed run |
+| clock segments above the leaf | on M6 or M7 | none off M6 and M7 (3,237 trunks); trunks have double spacing but minimum width | first routed run |
 | idle power | 15% of full load at most | not measured yet | |
-| static IR drop | 2.5% per rail | not measured yet | |
-| starting utilization | 54% | 53.9% at floorplan, 61.8% after placement | trial placement |
-| outline | 1.3:1, west and east long | 147.4 x 191.2 um (two lanes) | trial placement |
+| static IR drop | 2.5% per rail | not measured yet (the routed netlist could not be read) | |
+| starting utilization | 54% | 53.9% at floorplan, 69.7% routed | trial placement, first full sign-off |
+| outline | 1.3:1, west and east long | 146.9 x 190.6 um | first full sign-off |
 
 Figures come from the runs listed in [runs/](runs/README.rst).
 
@@ -74,9 +74,17 @@ models.
 
 ## Open items
 
-- The top-level bench (`tb/rae_tb.sv`, written from the interface
-  specification) does not yet pass on the RTL; the failing runs are listed in
-  `signoff/pending`.
-- Clock tree, routing, hold repair, hand-off views and `make signoff` are not
-  built yet.
-- Throughput, idle power, clock layers and IR drop are not measured yet.
+Every sign-off miss stands in `signoff/pending` with its figure.
+
+- The routed netlist of the first full sign-off could not be read, because a
+  split clock trunk buffer and its net shared one name. That stopped gate
+  simulation, equivalence, structure, crossings, power and IR drop. The name
+  is fixed in the flow; the layout has not been rerun since.
+- Shift-mode hold is not repaired: the flow repairs hold in `func_aged` only,
+  and `scan_out[7]` misses output hold by 84 ps.
+- The clock trunks' double-width rule cannot be drawn on M6 and M7, so trunks
+  have double spacing at minimum width.
+- The idle-power and SLVT-share scripts are not written yet; the clock layer,
+  floorplan, scan shift and four-state checks are.
+- Clock-domain crossing entries, hand-off views (LEF, Liberty per corner,
+  SPEF, SDC) and `make signoff` are not built yet.
