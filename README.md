@@ -65,9 +65,9 @@ models.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks: model tests, unit benches, `signoff run --only lock,design,bench,mutants`, and the flow through placement with the floorplan check, equivalence of the placed netlist and the early sign-off |
+| `make ci` | the landing checks: model tests, unit benches, the four-state reset run, `signoff run --only lock,design,bench,mutants`, the flow through placement with the floorplan check, equivalence of the placed netlist and the early sign-off, and the scan shift run |
 | `make model` | the Murphi models of the message protocol and the hazard pipeline (outside CI, a few minutes) |
-| `make synth`, `make place` | synthesis and placement of the chosen lane count |
+| `make synth`, `make place`, `make final` | synthesis, placement, and the clock tree and routing to GDS, of the chosen lane count |
 | `make picture` | the layout picture |
 
 `make ci` is the test command; `.ci/run` installs what it uses and calls it.
