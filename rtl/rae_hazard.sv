@@ -393,15 +393,15 @@ module rae_hazard #(
   assign is_desc  = is_desc_q;
 
   // checks
-  a_count_limit: assert property (@(posedge clk) disable iff (rst)
+  a_count_limit: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     slot_valid_q[0] |-> head_field <= COUNT_LIMIT)
     else $error("hazard count above 17");
 
-  a_decision_limit: assert property (@(posedge clk) disable iff (rst)
+  a_decision_limit: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     dec_event |-> 8'(dec_count) <= COUNT_LIMIT)
     else $error("hazard count written above 17");
 
-  a_retire_limit: assert property (@(posedge clk) disable iff (rst)
+  a_retire_limit: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ret_event |-> 8'(ret_count) <= COUNT_LIMIT)
     else $error("hazard count written above 17");
 
@@ -427,32 +427,32 @@ module rae_hazard #(
     end
   end
 
-  a_retire_nonzero: assert property (@(posedge clk) disable iff (rst)
+  a_retire_nonzero: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ret_event |-> retire_on_zero_slot == '0 && !retire_on_zero_queue)
     else $error("retire of a key whose count is 0");
 
   // bank reads belong to lookups only, so no decision waits on a retire
-  a_read_is_lookup: assert property (@(posedge clk) disable iff (rst)
+  a_read_is_lookup: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     read_valid |-> $past(lk_fire) && rd_en_q == BANKS'(1) << $past(lk_key[1:0]))
     else $error("hazard bank read without a lookup");
 
-  a_lookup_reads: assert property (@(posedge clk) disable iff (rst)
+  a_lookup_reads: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     lk_fire |=> read_valid)
     else $error("lookup without a bank read");
 
-  a_lookup_not_refused: assert property (@(posedge clk) disable iff (rst)
+  a_lookup_not_refused: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !clearing_q && 5'(occupancy_q) < 5'(SLOTS) |-> lk_ready)
     else $error("lookup refused with room in the pipe");
 
-  a_occupancy: assert property (@(posedge clk) disable iff (rst)
+  a_occupancy: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     3'(read_valid) + 3'(data_valid_q) + 3'($countones(slot_valid_q)) == occupancy_q)
     else $error("hazard pipe occupancy wrong");
 
-  a_no_lookup_in_clear: assert property (@(posedge clk) disable iff (rst)
+  a_no_lookup_in_clear: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     clearing_q |-> !lk_ready && !dc_ready)
     else $error("hazard unit open during clear");
 
-  a_retire_after_clear: assert property (@(posedge clk) disable iff (rst)
+  a_retire_after_clear: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     clearing_q |-> !rt_valid)
     else $error("retire during clear");
 

@@ -143,11 +143,11 @@ module rae_hazard_bank (
   );
 
   // checks
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(valid_q[1] && dec_valid && ret_valid))
     else $error("hazard bank write queue overflow");
 
-  a_no_write_in_clear: assert property (@(posedge clk) disable iff (rst)
+  a_no_write_in_clear: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     clear_valid |-> !dec_valid && !ret_valid)
     else $error("hazard bank written during clear");
 

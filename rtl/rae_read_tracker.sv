@@ -61,7 +61,7 @@ module rae_read_tracker (
   assign busy       = head_valid || push || push_q;
 
   // every read holds its own payload slot, so the tracker cannot overflow
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst) push_q |-> count < 8'd128 || pop)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) push_q |-> count < 8'd128 || pop)
     else $error("read tracker overflow");
 
 endmodule

@@ -212,20 +212,20 @@ module rae_wait_list #(
   end
 
   // checks
-  a_alloc_free: assert property (@(posedge clk) disable iff (rst)
+  a_alloc_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     alloc_take |-> !full)
     else $error("wait list allocation while full");
 
-  a_used_count: assert property (@(posedge clk) disable iff (rst)
+  a_used_count: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     used_q == 5'($countones(valid_q)))
     else $error("wait list use count wrong");
 
-  a_one_release: assert property (@(posedge clk) disable iff (rst)
+  a_one_release: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     found_valid_q && !release_none |-> $onehot(release_sel))
     else $error("wait list release is not one entry");
 
   // a key's next retire comes only after its released line has issued
-  a_retire_spacing: assert property (@(posedge clk) disable iff (rst)
+  a_retire_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     found_valid_q && search_valid_q |-> found_key_q != search_key_q)
     else $error("two retires of one key in flight");
 

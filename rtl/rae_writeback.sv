@@ -380,13 +380,13 @@ module rae_writeback
 
   assign busy = rsp_valid || r0_valid || in_flight != '0 || written || fw_read || fw_pending || fw_delay != '0;
 
-  a_tracked: assert property (@(posedge clk) disable iff (rst) r0_valid |-> track_valid)
+  a_tracked: assert property (@(posedge clk) disable iff (rst !== 1'b0) r0_valid |-> track_valid)
     else $error("read response without an outstanding read");
 
-  a_alu_ready: assert property (@(posedge clk) disable iff (rst) alu_valid |-> alu_ready)
+  a_alu_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0) alu_valid |-> alu_ready)
     else $error("ALU refused a beat");
 
-  a_queue_room: assert property (@(posedge clk) disable iff (rst) push |-> queue_count < COUNT_W'(QUEUE))
+  a_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> queue_count < COUNT_W'(QUEUE))
     else $error("write queue overflow");
 
 endmodule
