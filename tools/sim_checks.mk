@@ -8,7 +8,7 @@ endif
 SIM_THREADS ?= 4
 POPPY = poppy sim --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
-.PHONY: fourstate scan_shift
+.PHONY: fourstate scan_shift gate_idle
 
 # four-state reset: design.json's RTL, or the list in FOURSTATE_RTL, from an all-X start
 FOURSTATE_DIR ?= $(BUILD)/fourstate
@@ -57,4 +57,30 @@ scan_shift: $(SCAN_NETLIST)
 	  > $(SCAN_DIR)/run.log 2>&1 || status=1; \
 	grep -E '^(FAIL|ERROR|chain [0-9]+:)' $(SCAN_DIR)/run.log | head -n 40; \
 	test $$(grep -c '^chain [0-9]*:.* 0 wrong, 0 known' $(SCAN_DIR)/run.log) -eq 8 || status=1; \
+	test $$status -eq 0
+
+# Coarse clock gates close in the bench's quiet windows: the bench runs inside tests/gates/rae_gates_top.sv,
+# which probes every rae_icg instance. GATE_RTL replaces design.json's RTL list (a mutant's copy, say).
+GATE_DIR ?= $(BUILD)/gates
+GATE_RTL ?=
+GATE_RUNS = workload:1 reset_core:3
+
+gate_idle:
+	mkdir -p $(GATE_DIR)
+	rm -f $(GATE_DIR)/*.log
+	cd $(RAE_ROOT) && { \
+	  if [ -n "$(GATE_RTL)" ]; then cat $(abspath $(GATE_RTL)); \
+	  else python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' design.json; fi; \
+	  printf '%s\n' $(FOURSTATE_MODELS); \
+	  python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json; \
+	  echo tests/gates/rae_gates_top.sv; } > $(GATE_DIR)/files.f
+	cd $(RAE_ROOT) && status=0; \
+	for run in $(GATE_RUNS); do \
+	  test=$${run%%:*}; windows=$${run##*:}; \
+	  $(POPPY) -f $(GATE_DIR)/files.f --top rae_gates_top --timescale 1ns/1ps +test=$$test +gate_windows=$$windows \
+	    > $(GATE_DIR)/$$test.log 2>&1 || status=1; \
+	  grep -E '^(GATES|ERROR)' $(GATE_DIR)/$$test.log | head -n 20; \
+	  grep -q '^GATES PASS' $(GATE_DIR)/$$test.log || status=1; \
+	  grep -q '^BENCH PASS' $(GATE_DIR)/$$test.log || status=1; \
+	done; \
 	test $$status -eq 0
