@@ -43,7 +43,7 @@ SIGNOFF_OUT ?= build/signoff/rae
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = final views check_power_sources signoff-run check_clock_layers netlist_figures layout_figures \
-	idle_power fourstate scan_shift_final
+	idle_power fourstate gate_idle scan_shift_final
 
 signoff:
 	STEP_LOGS=build/signoff/steps STEP_LABEL=signoff bash scripts/steps.sh $(SIGNOFF_STEPS)
