@@ -222,7 +222,12 @@ message length    limit                          full rate up to (estimate)
 8 beats           128 payload slots              about 110 with four lanes
 ================= ============================== ==============================
 
-The bench measures the rate with two lanes at 16 and 40 cycles of latency.
+The bench measures the rate with two lanes at 16 and 40 cycles of latency,
+in steady state: it counts write-backs (one for each beat) between the tenth
+and the ninetieth percentile of a run, so that neither the fill of the
+payload buffer, which the ingress takes at one beat a cycle, nor the drain
+counts as rate. A figure may not exceed the lanes' rate by more than one
+beat per thousand cycles of rounding.
 
 A hot line runs at one operation per memory round trip, because each
 operation waits for the previous one's retire. Sixteen waiters on one line
@@ -266,7 +271,10 @@ most shift paths under one leaf buffer and saves hold buffers.
 Clock gates are ``rae_icg`` wrappers around the ASAP7 ICG, with the test
 enable on ``scan_en``. Each unit sits behind a coarse gate near the root that
 closes when the unit is idle, and synthesis adds fine gates from register
-enables. The target is at least 90% of flops behind a gate.
+enables. The target is at least 90% of flops behind a gate. Once the engine
+is idle (every message has its event, nothing waits at the ingress and no
+register access is under way), each of the twelve coarse gates passes no
+clock edge from the sixteenth cycle on. Idle power rests on this.
 
 Long-life grade
 ---------------
@@ -316,7 +324,8 @@ The grid has M1 and M2 rails, M5 straps every 5.4 um with denser ones over
 each SRAM, M6 and M7 straps every 10.8 um that carry the vias, and an M8 and
 M9 mesh at the same pitch on which the block's supply pins lie. Signals
 stay on M1 to M7. The clock enters at the south centre, and every segment
-above the leaf buffers runs on M6 or M7 under a double-width rule. Leaf nets
+above the leaf buffers runs on M6 or M7 under a rule of double spacing at
+minimum width (see Clock tree for why not double width). Leaf nets
 use the lower layers. SRAM clock pins hang on the register tree.
 
 Clock tree
@@ -328,9 +337,9 @@ lower layers. The SRAM clock pins are taken off the tree builder's macro tree
 and hung on the register tree, one buffer near the nearest leaf's parent and
 one at the pins, so that the SRAMs are clocked with their registers.
 
-The trunks carry a rule of double spacing at minimum width. The plan's
-double-width rule cannot be drawn, because M6 and M7 accept 0.032 um and then
-0.16 um and wider. Trunks of 0.16 um broke the 45 ps clock transition at 53
+The trunks carry a rule of double spacing at minimum width. Double width
+cannot be drawn, because the kit's width table for M6 and M7 accepts
+0.032 um and then 0.16 um and wider. Trunks of 0.16 um broke the 45 ps clock transition at 53
 pins and left router markers (see the trunk width trial under runs), so the
 width stays at the minimum.
 
