@@ -1,0 +1,69 @@
+"""The cell census script on made-up cell lists."""
+
+import subprocess
+import sys
+from pathlib import Path
+
+SCRIPT = Path(__file__).resolve().parents[1] / 'scripts' / 'cell_census.py'
+
+NETLIST = [('u_a/_1_', 'NAND2x1_ASAP7_75t_L', 0.1), ('u_a/_2_', 'BUFx2_ASAP7_75t_L', 0.1),
+           ('u_b/q$_DFF_P_', 'SDFHx1_ASAP7_75t_L', 0.3), ('u_m/u_macro', 'fakeregfile_128x64', 500.0)]
+
+
+def cell_list(name, cells, count=None):
+    lines = [f'# cells of {name}.odb: {len(cells) if count is None else count}']
+    lines += [f'{n} {m} {a:.4f}' for n, m, a in cells]
+    return '\n'.join(lines) + '\n'
+
+
+def run(tmp_path, stages):
+    args = [sys.executable, str(SCRIPT), '--exclude', 'fill and decap']
+    for label, text in stages:
+        path = tmp_path / f'{label}.cells'
+        path.write_text(text)
+        args += ['--stage', f'{label}={path}']
+    return subprocess.run(args, capture_output=True, text=True)
+
+
+def test_steps_and_classes(tmp_path):
+    placed = NETLIST[:1] + NETLIST[2:] + [('TAP_1', 'TAPCELL_ASAP7_75t_L', 0.05), ('input3', 'BUFx3_ASAP7_75t_SL', 0.1),
+                                         ('rebuffer7', 'BUFx2_ASAP7_75t_L', 0.1)]
+    final = placed + [('hold9', 'BUFx2_ASAP7_75t_L', 0.1), ('clkbuf_leaf_3_clk', 'BUFx4_ASAP7_75t_L', 0.2),
+                      ('FILLER_1', 'FILLERxp5_ASAP7_75t_R', 0.02)]
+    result = run(tmp_path, [('synthesis', cell_list('1_synth', NETLIST)), ('placement', cell_list('3', placed)),
+                            ('final', cell_list('6', final))])
+    assert result.returncode == 0, result.stdout
+    out = result.stdout
+    assert 'placement           port buffers' in out
+    assert 'placement           netlist                                               0        0.0       1' in out
+    assert 'hold buffers' in out and 'clock tree' in out and 'SRAM macros' in out
+    assert 'final               fill and decap                                        1' in out
+    # the last table leaves fill out: 8 cells
+    assert 'total                                                   8' in out
+
+
+def test_unknown_cell_fails(tmp_path):
+    result = run(tmp_path, [('synthesis', cell_list('1', NETLIST)),
+                            ('placement', cell_list('3', NETLIST + [('mystery5', 'BUFx2_ASAP7_75t_L', 0.1)]))])
+    assert result.returncode == 1
+    assert 'in no class, first: placement: mystery5' in result.stdout
+
+
+def test_unparsed_line_fails(tmp_path):
+    bad = cell_list('3', NETLIST).replace('u_a/_1_ NAND2x1_ASAP7_75t_L', 'u_a/_1_ NAND2x1 ASAP7_75t_L')
+    result = run(tmp_path, [('synthesis', cell_list('1', NETLIST)), ('placement', bad)])
+    assert result.returncode == 1
+    assert 'cannot parse' in result.stdout
+
+
+def test_cut_list_fails(tmp_path):
+    result = run(tmp_path, [('synthesis', cell_list('1', NETLIST, count=9)), ('placement', cell_list('3', NETLIST))])
+    assert result.returncode == 1
+    assert 'the title gives 9 cells' in result.stdout
+
+
+def test_missing_list_fails(tmp_path):
+    result = subprocess.run([sys.executable, str(SCRIPT), '--stage', f'a={tmp_path}/none', '--stage',
+                             f'b={tmp_path}/none'], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert 'FAIL' in result.stdout
