@@ -64,7 +64,7 @@ FLOW_SETTINGS = --var 'FLOW_DONT_USE=$(FLOW_DONT_USE)' --var 'FLOW_ARGS=$(FLOW_A
 	--var FLOW_HOME=$(FLOW_HOME) --var PLATFORM_DIR=$(PLATFORM_DIR) --var 'laypnr=$(call version,laypnr)'
 
 .PHONY: macro_view synth floorplan place check_floorplan check_supply check_constraints eqcheck early picture \
-	cts global_route route final check_clock_layers ci_flow flow_clean FORCE
+	cts global_route route final check_clock_layers cell_census timing_triage ci_flow flow_clean FORCE
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -250,6 +250,29 @@ $(FINAL_DEF): $(FINAL_GDS)
 
 final: $(FINAL_DEF)
 	cat $(REPORTS)/6_final_*_layout.rpt
+
+# Where the cells come from: each stage's database listed by laypnr, then sorted by step and kind
+CENSUS_DIR = $(FLOW_DIR)/census
+CENSUS_STAGES = synthesis:1_synth floorplan:2_1_floorplan taps:2_3_floorplan_tapcell \
+	scan_stitch:3_1_place_gp_skip_io global_placement:3_3_place_gp design_repair:3_4_place_resized \
+	clock_tree:4_1_cts global_route:5_1_grt final:6_final
+
+cell_census: $(FINAL_DEF)
+	mkdir -p $(CENSUS_DIR)
+	rm -f $(CENSUS_DIR)/*.cells $(CENSUS_DIR)/census.rpt
+	for entry in $(CENSUS_STAGES); do \
+	  CENSUS_ODB=$(RESULTS)/$${entry#*:}.odb CENSUS_OUT=$(CENSUS_DIR)/$${entry#*:}.cells \
+	    laypnr -exit $(RAE_ROOT)/flow/dump_cells.tcl > $(CENSUS_DIR)/$${entry#*:}.log 2>&1 || exit 1; \
+	done
+	python3 $(RAE_ROOT)/scripts/cell_census.py --exclude 'fill and decap' --out $(CENSUS_DIR)/census.rpt \
+	  $(foreach entry,$(CENSUS_STAGES),--stage $(firstword $(subst :, ,$(entry)))=$(CENSUS_DIR)/$(lastword $(subst :, ,$(entry))).cells)
+
+# Worst setup and hold in func_aged by path group of the engine, from the final endpoint reports
+TRIAGE = $(FLOW_DIR)/timing_triage.rpt
+
+timing_triage: $(FINAL_DEF)
+	python3 $(RAE_ROOT)/scripts/timing_triage.py --setup $(REPORTS)/6_final_func_aged_slow_setup_ends.rpt \
+	  --hold $(REPORTS)/6_final_func_aged_fast_hold_ends.rpt --out $(TRIAGE)
 
 # checks of the layout
 check_floorplan: $(PLACED_DEF)
