@@ -40,6 +40,10 @@ export POST_GLOBAL_PLACE_TCL = $(RAE_ROOT)/flow/report_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RAE_ROOT)/flow/report_detail_place.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement weights nets by slack but keeps none of the buffers that its own repair passes
+# try: kept, they were 20,779 buffers (1,948 um2) at a worst slack of +107 ps, and left the block 8,300
+# cells larger and 5 ps slower at global route than repair after placement alone (cell census run).
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SCAN_CHAINS = 8

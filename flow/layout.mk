@@ -11,8 +11,12 @@ export SETUP_SLACK_MARGIN = 5
 # clock tree
 # The tree gets no rule of its own making: the trunk rule is given in the hook after the tree, where
 # the SRAM clocks are hung on the register tree and timing is repaired.
+# The root buffer also roots the tree behind each of the 2,934 clock gates: BUFx24 there led the tree
+# builder to leaves of three or four registers and 5,900 clock buffers; BUFx12f gives leaves of six or
+# seven, 3,460 buffers and less skew, with the clock transition met (cell census run).
+CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_L
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -root_buf BUFx24_ASAP7_75t_L -apply_ndr none
+  -root_buf $(CTS_ROOT_BUFFER) -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(RAE_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(RAE_ROOT)/flow/cts_finish.tcl
