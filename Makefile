@@ -43,7 +43,7 @@ SIGNOFF_OUT ?= build/signoff/rae
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = final views check_power_sources signoff-run check_clock_layers netlist_figures layout_figures \
-	idle_power fourstate gate_idle scan_shift_final
+	cell_census timing_triage idle_power fourstate gate_idle scan_shift_final
 
 signoff:
 	STEP_LOGS=build/signoff/steps STEP_LABEL=signoff bash scripts/steps.sh $(SIGNOFF_STEPS)
@@ -85,6 +85,8 @@ excerpts:
 	$(PYTHON) scripts/report_excerpts.py --signoff $(SIGNOFF_OUT) \
 	  --clock-layers build/signoff/steps/check_clock_layers.log \
 	  --idle-power $(patsubst $(RAE_ROOT)/%,%,$(BUILD))/power/idle_power.rpt \
+	  --census $(patsubst $(RAE_ROOT)/%,%,$(CENSUS_DIR))/census.rpt \
+	  --triage $(patsubst $(RAE_ROOT)/%,%,$(TRIAGE)) \
 	  --out runs/excerpts
 
 # picture of the routed layout for the README

@@ -30,6 +30,8 @@ def main():
     parser.add_argument('--signoff', required=True, help='out folder of a whole sign-off run')
     parser.add_argument('--clock-layers', required=True, help='log of the clock layer check')
     parser.add_argument('--idle-power', required=True, help='report of the idle power script')
+    parser.add_argument('--census', required=True, help='report of the cell census')
+    parser.add_argument('--triage', required=True, help='table of the timing triage')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
@@ -43,6 +45,8 @@ def main():
         ('clock_layers.txt', Path(args.clock_layers), lambda text: '\n'.join(
             line for line in text.splitlines() if line.startswith('check_clock_layers:'))),
         ('idle_power.txt', Path(args.idle_power), lambda text: text.rstrip()),
+        ('cell_census.txt', Path(args.census), lambda text: text.rstrip()),
+        ('timing_triage.txt', Path(args.triage), lambda text: text.rstrip()),
     ]
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
