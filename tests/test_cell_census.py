@@ -35,11 +35,11 @@ def test_steps_and_classes(tmp_path):
     assert result.returncode == 0, result.stdout
     out = result.stdout
     assert 'placement           port buffers' in out
-    assert 'placement           netlist                                               0        0.0       1' in out
+    assert f'{"placement":<19} {"netlist":<47} {0:>7} {0.0:>10.1f} {1:>7}' in out
     assert 'hold buffers' in out and 'clock tree' in out and 'SRAM macros' in out
-    assert 'final               fill and decap                                        1' in out
+    assert f'{"final":<19} {"fill and decap":<47} {1:>7}' in out
     # the last table leaves fill out: 8 cells
-    assert 'total                                                   8' in out
+    assert f'{"total":<47} {8:>7}' in out
 
 
 def test_unknown_cell_fails(tmp_path):
