@@ -22,7 +22,7 @@ test has not been run, or fails, is marked open.
      - high
      - One-beat messages need a match and a retire access on the window table each, against one access per cycle, which halves the rate.
      - Operation counts live in a 16-entry active-window flop table; the window table takes one read per message.
-     - bench ``workload`` and ``onebeat`` (504 beats per kcycle, 100.8% of the two-lane rate)
+     - bench ``workload`` and ``onebeat`` (500 beats per kcycle in steady state, 100.0% of the two-lane rate, fourth sign-off)
      - closed
    * - R2
      - high
