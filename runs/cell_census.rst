@@ -48,8 +48,12 @@ Trials, judged at global route
 ------------------------------
 
 Each trial ran from synthesis to global route in a build of its own at 4
-threads. Figures are the flow's global-route report at SS (setup) and FF
-(hold) in ``func_aged``.
+threads, from the files of commit 6f737cc. Figures are the flow's
+global-route report at SS (setup) and FF (hold) in ``func_aged``. From
+commit af47b01 on, each is repeated by ``make global_route FLOW_VARIANT=NAME
+FLOW_CORES=4 FLOW_ARGS="..."`` with, in the order of the table,
+``GPL_KEEP_OVERFLOW=1 CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L``,
+``CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L``, ``GPL_KEEP_OVERFLOW=1`` and nothing.
 
 =============================== ======== ========= ====== ============ =================
 trial                           cells    setup     hold   clock cells  clock transition

@@ -5,6 +5,9 @@ First full sign-off
 first routed run), with the RTL and constraints of that hour. It ended
 SIGNOFF FAIL with 17 checks passed.
 
+Commit: not recorded. The run read the work tree as it stood before commit
+07f8ddb, which records it, so its figures belong to no single commit.
+
 Passed: lock, design, bench (12 runs), coverage, mutants, size, placement,
 macros, grid, routing (no router markers), drc, lvs, corners, electrical,
 clocks, sdc, goals. Not applicable: frozen, antenna, rebuilt, levels,

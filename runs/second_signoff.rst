@@ -5,6 +5,9 @@ Second full sign-off
 M9 straps at 21.6 um) with an empty pending list. It ended SIGNOFF FAIL with
 25 checks passed and three failed: equiv, rtl and ir.
 
+Commit: not recorded. The run read the work tree as it stood before commit
+8afb27c, which records it, so its figures belong to no single commit.
+
 =============================== ======================================
 figure                          value
 =============================== ======================================

@@ -6,6 +6,9 @@ of the repository with an empty build folder: synthesis to GDS, the views,
 the feed-point check, ``signoff run signoff/rae.toml`` and the own checks. It
 took 85 minutes, 72 of them in sign-off.
 
+Commit: 3526da0 or 8afb27c, which the run did not print; the second changed
+records only, so both build the same files.
+
 ::
 
     PASS  final  184 s
