@@ -16,10 +16,17 @@ foreach {check corner} $::layout_checks {
     foreach end $ends {
         set total [expr {$total + [get_property $end slack]}]
     }
-    set worst [find_timing_paths -path_delay $check -corner $corner -group_path_count 1 -endpoint_path_count 1]
-    set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+    # one path for each path group (clk, hclk, gated clock, path delay and the rest): the worst of them
+    set worst [lmap end [find_timing_paths -path_delay $check -corner $corner -group_path_count 1 \
+                           -endpoint_path_count 1] { get_property $end slack }]
     set name [expr {$check eq "max" ? "setup" : "hold"}]
-    lappend lines [format "%s %s: worst %.1f ps, tns %.1f ps, %d failing ends" $name $corner $wns $total [llength $ends]]
+    if {![llength $worst]} {
+        lappend lines "$name $corner: worst none, no path found"
+        continue
+    }
+    set wns [tcl::mathfunc::min {*}$worst]
+    lappend lines [format "%s %s: worst %.1f ps, tns %.1f ps, %d failing ends, %d path groups" $name $corner $wns \
+                     $total [llength $ends] [llength $worst]]
 }
 
 # clock arrivals at register, latch and macro clock pins, then at registers and latches alone, and
