@@ -7,7 +7,10 @@ before the stage that measures them. Cells are placed cells without taps and
 macros (the flow's own count at global route in the census trials); area is
 the cell area without taps and macros, in um2. Commit is the commit whose
 files made the run; runs before the third sign-off did not record theirs,
-and their area was not recorded either.
+and their area was not recorded either. Up to commit 7831596 the flow's stage
+reports gave the worst path of the first path group only, so the WNS of the
+routed and placement rows before the census rows may stand above the true
+worst; sign-off rows give sign-off's own worst.
 
 ======================= ===== =========== ======== ======== ====== ======== ===== ============ ========= ======= ==================================
 run                     LANES stage       WNS      TNS      hold   overflow DRC   cells        area um2  commit  record
@@ -25,9 +28,9 @@ second-signoff          2     sign-off    +147.1   0        +5.7   0        0   
 grid-m6m7-10.8          2     routed      +133.7   0        +6.8   0        0                  --        --      `static drop trials <drop.rst>`_
 grid-m6m9-10.8          2     routed      +127.3   0        +4.6   0        0     91,809       15,535    --      `static drop trials <drop.rst>`_
 third-signoff           2     sign-off    +127.0   0        +4.7   0        0     91,809       15,535    3526da0 `third sign-off <third_signoff.rst>`_
-census-base             2     global rt.  +105.0   0        +10.0  0              91,819       --        6f737cc `cell census <cell_census.rst>`_
-census-keep-none        2     global rt.  +110.3   0        +10.0  0              83,482       --        6f737cc `cell census <cell_census.rst>`_
-census-root-x12         2     global rt.  +139.0   0        +10.0  0              89,632       --        6f737cc `cell census <cell_census.rst>`_
-census-both             2     global rt.  +128.0   0        +10.0  0              80,937       --        6f737cc `cell census <cell_census.rst>`_
-fourth-route            2     routed      +131.1   0        +8.6   0        0     80,927       15,083    af47b01 `cell census <cell_census.rst>`_
+census-base             2     global rt.  +77.0    0        +10.0  0              91,819       --        7831596 `cell census <cell_census.rst>`_
+census-keep-none        2     global rt.  +95.8    0        +10.0  0              83,482       --        7831596 `cell census <cell_census.rst>`_
+census-root-x12         2     global rt.  +128.4   0        +10.0  0              89,632       --        7831596 `cell census <cell_census.rst>`_
+census-both             2     global rt.  +98.1    0        +10.0  0              80,937       --        7831596 `cell census <cell_census.rst>`_
+fourth-route            2     routed      +104.8   0        +8.6   0        0     80,927       15,083    7831596 `cell census <cell_census.rst>`_
 ======================= ===== =========== ======== ======== ====== ======== ===== ============ ========= ======= ==================================

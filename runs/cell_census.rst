@@ -48,9 +48,12 @@ Trials, judged at global route
 ------------------------------
 
 Each trial ran from synthesis to global route in a build of its own at 4
-threads, from the files of commit 6f737cc. Figures are the flow's
-global-route report at SS (setup) and FF (hold) in ``func_aged``. From
-commit af47b01 on, each is repeated by ``make global_route FLOW_VARIANT=NAME
+threads. The first runs (from the files of commit 6f737cc) were judged on the
+stage report's setup figure, which then gave the first path group's worst
+only; the same four layouts were built again from commit 7831596, whose
+report takes the worst over every group, and the table gives those figures
+(the cell counts came out the same). Setup is at SS and hold at FF in
+``func_aged``. Each is repeated by ``make global_route FLOW_VARIANT=NAME
 FLOW_CORES=4 FLOW_ARGS="..."`` with, in the order of the table,
 ``GPL_KEEP_OVERFLOW=1 CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L``,
 ``CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L``, ``GPL_KEEP_OVERFLOW=1`` and nothing.
@@ -58,24 +61,25 @@ FLOW_CORES=4 FLOW_ARGS="..."`` with, in the order of the table,
 =============================== ======== ========= ====== ============ =================
 trial                           cells    setup     hold   clock cells  clock transition
 =============================== ======== ========= ====== ============ =================
-flow of the third sign-off      91,819   +105.0    +10.0  5,812        44.5 ps
-placement keeps no repair       83,482   +110.3    +10.0  4,003        44.8 ps
-root buffer ``BUFx12f``         89,632   +139.0    +10.0  3,489        45.8 ps (2 pins)
-both                            80,937   +128.0    +10.0  3,449        44.7 ps
+flow of the third sign-off      91,819   +77.0     +10.0  5,812        44.5 ps
+placement keeps no repair       83,482   +95.8     +10.0  4,003        44.8 ps
+root buffer ``BUFx12f``         89,632   +128.4    +10.0  3,489        47.2 ps (4 pins)
+both                            80,937   +98.1     +10.0  3,449        44.7 ps
 =============================== ======== ========= ====== ============ =================
 
-Cell counts here are the flow report's, which leaves out taps, ties and the
-lockup latch differently from the census. A fourth trial with
-``PNR_AREA_PER_PERIOD`` = 0.3 gave a layout identical to the first, so the
-price of period was not what bought the buffers. With placement keeping no
-repair, design repair after placement put in 9,788 buffers for 5,952 slew
-and 92 load violations of the 75 ps data transition at SS, about half of
-what placement had kept. The tree builder then used ``BUFx24`` on 2,598
-gated trees, which the BUFx12f root ends; alone, the BUFx12f root left two
-clock pins over 45 ps. Both changes together went into the flow
-(``GPL_KEEP_OVERFLOW = 0`` in ``flow/config.mk``, ``CTS_ROOT_BUFFER`` in
-``flow/layout.mk``), and the same build at the flow's 8 threads gave the same
-global route to the cell (+128.0 ps).
+Cell counts here are the flow report's, which leaves out taps but counts the
+macros. The worst setup path of each is a clock gating check at a coarse
+gate's enable (``u_icg_issue`` in the first, ``u_icg_hazard`` in the last).
+A further trial with ``PNR_AREA_PER_PERIOD`` = 0.3 gave a layout identical to
+the first, so the price of period was not what bought the buffers. With
+placement keeping no repair, design repair after placement put in 9,788
+buffers for 5,952 slew and 92 load violations of the 75 ps data transition at
+SS, about half of what placement had kept. The tree builder then used
+``BUFx24`` on 2,598 gated trees, which the BUFx12f root ends; alone, the
+BUFx12f root left four clock pins over 45 ps. Both changes together went into
+the flow (``GPL_KEEP_OVERFLOW = 0`` in ``flow/config.mk``,
+``CTS_ROOT_BUFFER`` in ``flow/layout.mk``), and the same build at the flow's 8
+threads gave the same global route to the cell.
 
 After: the flow of commit af47b01
 ---------------------------------
@@ -96,11 +100,15 @@ scan lockup latch                                    1       0.2
 
 The routed block has 80,927 placed cells against 91,809 (-10,882) and
 15,083 um2 of cell area without taps against 15,535 (-2.9%). The flow's
-final report gives setup +131.1 ps at SS in ``func_aged`` (+127.3 ps
-before), +155.7 ps in ``func``, hold +8.6 ps aged and +10.0 ps fresh at FF,
-clock transition 39.9 ps at worst, no global-route overflow and no marker
-after detailed routing. The sign-off figures of this layout are in the
-fourth sign-off record.
+final report (commit 7831596, same layout to the byte as af47b01's) gives
+setup +104.8 ps at SS in ``func_aged`` and +128.2 ps in ``func``, hold
++8.6 ps aged and +10.0 ps fresh at FF, clock transition 39.9 ps at worst, no
+global-route overflow and no marker after detailed routing. The worst setup
+path is the clock gating check of ``u_icg_hazard`` from ``mem_wr_req_ready``.
+Sign-off of the layout before gave setup +127.0 ps and hold +4.7 ps aged
+(third sign-off); of this one, +104.1 ps and +8.3 ps (fourth sign-off), so
+the change cost 23 ps of setup at a coarse gate's enable and gave 3.6 ps of
+aged hold, with both limits met.
 
 Causes of the classes that remain
 ---------------------------------
