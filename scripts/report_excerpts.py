@@ -1,21 +1,30 @@
 #!/usr/bin/env python3
-"""Short excerpts of the sign-off and own-check reports, for runs/excerpts/."""
+"""Short excerpts of the sign-off and own-check reports, for runs/excerpts/: the worst path of each timing report."""
 
 import argparse
 import sys
 from pathlib import Path
 
 
-def first_path(text):
-    """The first timing path of an OpenSTA report, up to its slack line."""
+def worst_path(text):
+    """The path of an OpenSTA report with the least slack, from its Startpoint line to its slack line."""
     lines = text.splitlines()
-    start = next((i for i, line in enumerate(lines) if line.startswith('Startpoint:')), None)
-    if start is None:
-        raise ValueError('no Startpoint line')
-    end = next((i for i in range(start, len(lines)) if lines[i].rstrip().endswith(('(MET)', '(VIOLATED)'))), None)
-    if end is None:
-        raise ValueError('no slack line after the first Startpoint')
-    return '\n'.join(lines[start:end + 1])
+    paths = []
+    start = None
+    for i, line in enumerate(lines):
+        if line.startswith('Startpoint:'):
+            start = i
+        elif start is not None and line.rstrip().endswith(('(MET)', '(VIOLATED)')):
+            try:
+                slack = float(line.split()[0])
+            except (IndexError, ValueError):
+                raise ValueError(f'cannot read the slack of {line.strip()!r}')
+            paths.append((slack, start, i))
+            start = None
+    if not paths:
+        raise ValueError('no path from a Startpoint line to a slack line')
+    slack, first, last = min(paths)
+    return '\n'.join(lines[first:last + 1])
 
 
 def head(text, count):
@@ -37,10 +46,10 @@ def main():
 
     timing = Path(args.signoff) / 'timing'
     excerpts = [
-        ('aged_setup.txt', timing / 'func_aged/SS/setup.rpt', first_path),
-        ('fresh_hold.txt', timing / 'func/FF/hold.rpt', first_path),
-        ('aged_hold.txt', timing / 'func_aged/FF/hold.rpt', first_path),
-        ('shift_aged_hold.txt', timing / 'shift_aged/FF/hold.rpt', first_path),
+        ('aged_setup.txt', timing / 'func_aged/SS/setup.rpt', worst_path),
+        ('fresh_hold.txt', timing / 'func/FF/hold.rpt', worst_path),
+        ('aged_hold.txt', timing / 'func_aged/FF/hold.rpt', worst_path),
+        ('shift_aged_hold.txt', timing / 'shift_aged/FF/hold.rpt', worst_path),
         ('transition.txt', timing / 'func_aged/SS/max_slew.rpt', lambda text: head(text, 8)),
         ('clock_layers.txt', Path(args.clock_layers), lambda text: '\n'.join(
             line for line in text.splitlines() if line.startswith('check_clock_layers:'))),
