@@ -103,6 +103,37 @@ chains are 2,602 to 2,608 flops long and end on a ``clk`` flop. The scan
 cells pass each bit on inverted, and every chain has an even length, so each
 chain's output has the polarity of its input.
 
+Timing margins by path group
+----------------------------
+
+``make timing_triage`` sorts every endpoint of the final layout's timing in
+``func_aged`` into the engine's path groups (``scripts/timing_triage.py``),
+setup at SS and hold at FF, from the flow's extracted timing with
+``scan_en`` left free. Sign-off holds ``scan_en`` at 0 in function, so the
+first row is a test figure. Figures from the fourth sign-off (slack in ps),
+made from commit 91e7a9c.
+
+======================================================= ======= ======== ======= ==============================================
+path group                                              ends    setup    hold    worst setup path
+======================================================= ======= ======== ======= ==============================================
+scan shift and enable                                   44,670  +131.1   +8.6    ``scan_en`` to a reset synchroniser's SE pin
+reset paths                                             161     +137.9   +19.1   ``rst_n`` to ``mem_rd_req_valid``
+clock crossing bounds (``clk`` and ``hclk``)            84      +976.0   none    AHB response to ``hrdata`` (bound 1.25 ns)
+FP64 alignment and normalization stages                 904     +153.5   +12.1   split pending flag to the alignment shift
+east read data through the lanes to the write data      6,162   +133.1   +10.3   ``mem_rd_rsp_valid`` to the response gate
+hazard decision into the banks and ``in_ready``         2,052   +158.2   +11.8   message table head to the wait list
+window counter update                                   1,238   +161.7   +11.6   window pipe to the active-window table
+header to read request                                  3,518   +175.8   +10.1   ``in_sop`` to the match unit's gate
+other port paths                                        190     +104.8   +9.3    ``mem_wr_req_ready`` to the hazard gate
+other register to register                              10,935  +152.4   +11.2   active-window count to the message table
+======================================================= ======= ======== ======= ==============================================
+
+Crossings have no hold check (they are bounded for setup only). The
+smallest setup margins are at the enables of the coarse clock gates, which
+sit near the clock root and so see the clock earlier than the registers;
+inputs that decide a gate (``mem_wr_req_ready``, ``mem_rd_rsp_valid``,
+``in_sop``) therefore have the least room of the input budgets.
+
 Hand-off views
 --------------
 
@@ -130,7 +161,8 @@ Each timing model was written with its corner alone loaded and no driving
 cell on the ports. Its setup and hold arcs include the mode's derates, while
 its delay arcs carry none, so the chip's own ``set_timing_derate`` must apply
 the 5% OCV and the aging derate to them. The models include the block's clock
-insertion delay (about 355 ps at SS), which shows as large input hold times.
+insertion delay (about 330 ps at SS, mean over the registers in ``func_aged``,
+fourth sign-off), which shows as large input hold times.
 The false path from ``hresetn`` to ``hreadyout`` and ``hresp`` does not reach
 the models, so the chip's constraints must repeat it. ``scan_en`` and
 ``scan_mode`` are held at 0 in the functional models and have no arcs.

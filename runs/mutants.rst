@@ -45,9 +45,9 @@ copy of the RTL, fails it:
 ====== ================================================ ================================================
 number copy                                             result of ``make gate_idle GATE_RTL=...``
 ====== ================================================ ================================================
-18     ``.test_enable (!scan_en)`` at ``u_icg_windows``  fails: ``u_icg_windows`` passes 2,183 edges
+18     ``u_icg_windows``, test enable ``!scan_en``      fails: ``u_icg_windows`` passes 2,183 edges
                                                          after the workload and 283 in each reset round
-18     ``.SE (!test_enable)`` in ``rae_icg`` (all gates) fails: all twelve gates pass every edge
+18     ``.SE (!test_enable)`` in every ``rae_icg``      fails: all twelve gates pass every edge
 19     the lookup count's decrement stuck at 1          fails: ``u_icg_hazard`` passes 1,911 edges after
                                                          the workload and 175 in each reset round
 ====== ================================================ ================================================
