@@ -33,9 +33,9 @@ Global placement added 20,779 buffers (1,948 um2, named ``rebuffer*``) and
 took out 1,627 of synthesis' cells; 18,556 of them were still there at the
 end, and the setup repair after the tree took out 3,658 more and put in
 1,435 of its own. These came from the repair passes that timing-driven
-placement runs while it spreads the cells ("buffers and sizes for the clock
-and for limits of slew, load and fanout", which the placer keeps at an
-overflow of 0.3). The placement met timing with +107 ps at that point, so
+placement runs while it spreads the cells, for the limits of slew, load and
+fanout and for timing, whose buffers the placer kept from an overflow of
+0.3 on. The placement met timing with +107 ps at that point, so
 the buffers had no cause in the timing.
 
 The clock tree had 5,793 buffers on ``clk`` for 20,765 sinks, with leaves
@@ -70,8 +70,10 @@ both                            80,937   +98.1     +10.0  3,449        44.7 ps
 Cell counts here are the flow report's, which leaves out taps but counts the
 macros. The worst setup path of each is a clock gating check at a coarse
 gate's enable (``u_icg_issue`` in the first, ``u_icg_hazard`` in the last).
-A further trial with ``PNR_AREA_PER_PERIOD`` = 0.3 gave a layout identical to
-the first, so the price of period was not what bought the buffers. With
+A further trial with a quarter of the default price of period for the
+router's repairs (the setting is named in the tools notes) gave the same
+cell counts, clock figures and slack as the first, so that price was not
+what bought the buffers. With
 placement keeping no repair, design repair after placement put in 9,788
 buffers for 5,952 slew and 92 load violations of the 75 ps data transition at
 SS, about half of what placement had kept. The tree builder then used
