@@ -49,6 +49,47 @@ figure below comes from that run unless its row names another.
 | outline | 1.3:1, west and east long; at most 27,960 um2 | 146.88 x 190.35 um die (27,958.6 um2), frozen | fourth sign-off (goal) |
 | four-state reset, scan shift | no unknown control output; every chain shifts | 1,185 samples, no X or Z; 8 chains of 2,602 to 2,608 flops, no wrong bit, through the routed netlist | fourth sign-off |
 
+Figures come from the runs listed in [runs/](runs/README.rst), with short
+excerpts of the sign-off reports in [runs/excerpts/](runs/excerpts/).
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| `rtl/` | SystemVerilog RTL, one module per file; top `rae` |
+| `models/` | the project's simulation models of the SRAM macro and the clock-gate cell |
+| `tb/` | the top-level bench (`rae_tb`) and unit benches in `tb/unit/` |
+| `model/` | the Python reference model, the vector generator and the Murphi models |
+| `tests/` | pytest tests of the model and the own scripts, the four-state, scan, power and clock-gate harnesses; `tests/cases/` holds the generated operation vectors |
+| `constraints/` | the SDC for the modes `func`, `func_aged`, `shift` and `shift_aged` |
+| `flow/` | floorplan, grid, scan, clock tree, routing, views and report scripts for OpenROAD-flow-scripts |
+| `scripts/` | the long-life settings, the own checks (floorplan, clock layers, netlist, layout and idle-power figures, views), the cell census and the timing triage, bump feed points, step runner |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
+| `signoff/` | the sign-off configuration, the locked limits, the bump feed points and the pending list |
+| `doc/` | specification, interface, integration notes, design review, model checking |
+| `runs/` | the run table, a record of each run that decided something, and report excerpts |
+
+## How to build and test
+
+The tools that the project needs are the sign-off command `signoff`, the
+synthesis, layout, simulation and equivalence tools listed in
+[tools/README.rst](tools/README.rst), OpenROAD-flow-scripts with its ASAP7
+platform, Verilator, KLayout, Python 3 with pytest, and rumur for the protocol
+models.
+
+| command | what it does |
+| --- | --- |
+| `make ci` | the landing checks: model and script tests, unit benches, the four-state reset run, the coarse clock gate check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan check, equivalence of the placed netlist and the early sign-off, and the scan shift run |
+| `make signoff` | from a clean checkout: the layout to GDS, the hand-off views, `signoff run signoff/rae.toml` over all four modes and every corner, then the own checks (clock layers, SLVT share and gated flops, skew, insertion and utilization, idle power, four-state, coarse clock gates, scan shift through the routed netlist) and the reports of the cell census and the timing triage; every step's log and a summary in `build/signoff/steps/` |
+| `make views` | the hand-off views in `build/views/`: GDS, LEF abstract, routed netlist (with and without supplies), SPEF, a Liberty timing model for `func_aged` at SS and for `func` and `func_aged` at FF, each written in a session of its own, and the SDC of each mode |
+| `make model` | the Murphi models of the message protocol and the hazard pipeline (outside CI, a few minutes) |
+| `make synth`, `make place`, `make final` | synthesis, placement, and the clock tree and routing to GDS |
+| `make excerpts` | the report excerpts of the last `make signoff` into `runs/excerpts/` |
+| `make layout_image` | the layout picture `doc/layout.png` from the routed DEF |
+| `make cell_census` | the placed cells by the step that added them and by kind ([cell census](runs/cell_census.rst)) |
+| `make timing_triage` | worst setup at SS and hold at FF in `func_aged` by path group of the engine, from the final endpoint reports |
+| `make gate_idle` | every coarse clock gate closed from the sixteenth idle cycle on, in a harness around the bench |
+
 `make ci` is the test command; `.ci/run` installs what it uses and calls it.
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
