@@ -113,4 +113,8 @@ Sign-off has no open item, and `signoff/pending` is empty.
   The requirements' trunk layers and clock transition are both met.
 
 The RTL is frozen: from here on an RTL change needs a reason from a report, a
-review or a failing test, written in its commit.
+review or a failing test, written in its commit. One change has been made since the
+freeze: the design's assertions are disabled while the reset is unknown as
+well as asserted (commit 6f737cc), because four-state runs of the bench saw
+them fire at the first clock edge. Synthesis of the RTL before and after it
+gives the same netlist, byte for byte.
