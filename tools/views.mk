@@ -59,6 +59,19 @@ $(VIEWS_DIR)/rae_%.lib: $(VIEWS_STAMP) $(VIEW_LAYOUT)
 	  $(call views_log,views_model_$*)
 	test -s $@
 
+# The block's own timing at some ports of each interface, each model's session repeated, for the check
+# of the models. The figures stand outside the views' folder.
+VIEWS_PROBE_DIR ?= $(BUILD)/views_probe
+VIEW_PROBES = $(VIEW_MODELS:%=$(VIEWS_PROBE_DIR)/rae_%.probe)
+
+$(VIEWS_PROBE_DIR)/rae_%.probe: $(VIEWS_STAMP) $(VIEW_LAYOUT)
+	mkdir -p $(VIEWS_PROBE_DIR)
+	rm -f $@
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=views_probe_$* VIEWS_STEP=probe SIGNOFF_MODE=$(call view_mode,$*) \
+	  CORNERS=$(call view_corner,$*) VIEWS_SDC=$(abspath $(VIEWS_SDC)) NO_PORT_DRIVERS=1 \
+	  VIEWS_PROBE=$(abspath $@) > /dev/null $(call views_log,views_probe_$*)
+	test -s $@
+
 # constraints of each mode, with both corners loaded as in the flow
 $(VIEWS_DIR)/rae_%.sdc: $(VIEWS_STAMP) $(VIEW_LAYOUT)
 	rm -f $@
@@ -66,35 +79,45 @@ $(VIEWS_DIR)/rae_%.sdc: $(VIEWS_STAMP) $(VIEW_LAYOUT)
 	  > /dev/null $(call views_log,views_sdc_$*)
 	test -s $@
 
-VIEW_ROW = printf '%-24s %-8s %-12s %s\n'
+VIEW_ROW = printf '%-24s %-8s %-12s %-14s %s\n'
 
-$(VIEWS_DIR)/README.txt: $(VIEWS_STAMP)
+# The commit is the checkout's at the time the README is written, marked when files differ from it. The
+# views themselves are rebuilt only when their inputs' content changes.
+VIEWS_COMMIT = $(shell git -C $(RAE_ROOT) describe --always --abbrev=12 --dirty=+uncommitted 2>/dev/null || echo unknown)
+
+$(VIEWS_DIR)/README.txt: FORCE $(VIEWS_STAMP)
 	mkdir -p $(VIEWS_DIR)
 	{ \
 	  echo "rae hand-off views"; \
 	  echo; \
-	  echo "Written by 'make views' from $(patsubst $(RAE_ROOT)/%,%,$(abspath $(VIEWS_ODB)))."; \
+	  echo "Written by 'make views' from $(patsubst $(RAE_ROOT)/%,%,$(abspath $(VIEWS_ODB))), built from commit"; \
+	  echo "$(VIEWS_COMMIT) of the rae repository. Every file below comes from that commit."; \
 	  echo "The slow corner is ASAP7 SS (0.63 V, 100 C) and the fast corner FF (0.77 V, 0 C), LVT and SLVT,"; \
 	  echo "with the fakeregfile_128x64 SRAMs by their typical view, derated, at both. Times are in ps and"; \
 	  echo "loads in fF. The kit's extraction rules have one model, so both SPEF files hold the same extraction."; \
 	  echo; \
 	  echo "Each timing model was written with its corner alone loaded and no drivers on the ports. Its setup"; \
 	  echo "and hold arcs include the mode's derates, while its delay arcs (clock to output, reset to output)"; \
-	  echo "carry none, so the chip's own set_timing_derate applies to them as to any cell."; \
+	  echo "carry none, so the chip's own set_timing_derate applies to them as to any cell. Clock to output"; \
+	  echo "leaves out the wire from the output buffer to the pin, so it reads a few ps early where that wire"; \
+	  echo "is long. scripts/check_views.py holds each model to the block's own timing at the same corner."; \
 	  echo; \
-	  $(VIEW_ROW) file corner mode contents; \
-	  $(VIEW_ROW) rae.gds - - "layout"; \
-	  $(VIEW_ROW) rae.lef - - "abstract, signal pins on the edges, supply pins on M8 and M9"; \
-	  $(VIEW_ROW) rae.v - - "routed netlist"; \
-	  $(VIEW_ROW) rae_pg.v - - "routed netlist with supply pins"; \
-	  $(foreach corner,$(VIEW_CORNERS),$(VIEW_ROW) rae_$(corner).spef $(corner) - "extracted parasitics";) \
+	  $(VIEW_ROW) file corner mode commit contents; \
+	  $(VIEW_ROW) rae.gds - - $(VIEWS_COMMIT) "layout"; \
+	  $(VIEW_ROW) rae.lef - - $(VIEWS_COMMIT) "abstract, signal pins on the edges, supply pins on M8 and M9"; \
+	  $(VIEW_ROW) rae.v - - $(VIEWS_COMMIT) "routed netlist"; \
+	  $(VIEW_ROW) rae_pg.v - - $(VIEWS_COMMIT) "routed netlist with supply pins"; \
+	  $(foreach corner,$(VIEW_CORNERS),$(VIEW_ROW) rae_$(corner).spef $(corner) - $(VIEWS_COMMIT) "extracted parasitics";) \
 	  $(foreach model,$(VIEW_MODELS),$(VIEW_ROW) rae_$(model).lib $(call view_corner,$(model)) \
-	    $(call view_mode,$(model)) "timing model, cell rae";) \
-	  $(foreach mode,$(VIEW_MODES),$(VIEW_ROW) rae_$(mode).sdc - $(mode) "constraints, flattened";) \
+	    $(call view_mode,$(model)) $(VIEWS_COMMIT) "timing model, cell rae";) \
+	  $(foreach mode,$(VIEW_MODES),$(VIEW_ROW) rae_$(mode).sdc - $(mode) $(VIEWS_COMMIT) "constraints, flattened";) \
 	} > $@
 
-views: $(VIEW_FILES)
-	python3 $(RAE_ROOT)/scripts/check_views.py --views $(VIEWS_DIR) --def $(VIEWS_DEF)
+CHECK_VIEWS = python3 $(RAE_ROOT)/scripts/check_views.py --views $(VIEWS_DIR) --def $(VIEWS_DEF) \
+	--plan $(FLOORPLAN_DIR)/floorplan.json --probes $(VIEWS_PROBE_DIR)
+
+views: $(VIEW_FILES) $(VIEW_PROBES)
+	$(CHECK_VIEWS)
 
 check_views:
-	python3 $(RAE_ROOT)/scripts/check_views.py --views $(VIEWS_DIR) --def $(VIEWS_DEF)
+	$(CHECK_VIEWS)
