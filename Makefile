@@ -10,7 +10,7 @@ include tools/sim_checks.mk
 include tools/power.mk
 include tools/views.mk
 
-.PHONY: ci test-model test-units bench model vectors signoff signoff-run netlist_figures layout_figures \
+.PHONY: ci test-model test-units bench model vectors signoff release signoff-run netlist_figures layout_figures \
 	scan_shift_final power_sources check_power_sources excerpts layout_image
 
 # landing checks
@@ -48,8 +48,16 @@ SIGNOFF_STEPS = final views check_power_sources signoff-run check_clock_layers n
 signoff:
 	STEP_LOGS=build/signoff/steps STEP_LABEL=signoff bash scripts/steps.sh $(SIGNOFF_STEPS)
 
+# the release: every step of the sign-off, with the sign-off command's release bars, under which nothing
+# may be open and the review's faults must still be caught
+release:
+	SIGNOFF_RELEASE=1 STEP_LOGS=build/signoff/steps STEP_LABEL=release bash scripts/steps.sh $(SIGNOFF_STEPS)
+
+SIGNOFF_RELEASE ?= 0
+
 signoff-run: $(FINAL_DEF) $(MACRO_VIEW)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
+	  $(if $(filter 1,$(SIGNOFF_RELEASE)),--release) $(SIGNOFF_ARGS)
 
 # SLVT share and flops behind clock gates in the routed netlist
 netlist_figures: $(FINAL_DEF)
@@ -81,8 +89,11 @@ check_power_sources: $(FINAL_DEF)
 	diff $(POWER_SOURCES) build/signoff/power_sources.toml
 
 # excerpts of the last sign-off for runs/excerpts/, committed after a decisive run
+EXCERPT_RUN ?= the last make signoff or make release
+
 excerpts:
-	$(PYTHON) scripts/report_excerpts.py --signoff $(SIGNOFF_OUT) \
+	$(PYTHON) scripts/report_excerpts.py --signoff $(SIGNOFF_OUT) --run "$(EXCERPT_RUN)" \
+	  --commit $(shell git describe --always --abbrev=12 --dirty=+uncommitted) \
 	  --clock-layers build/signoff/steps/check_clock_layers.log \
 	  --idle-power $(patsubst $(RAE_ROOT)/%,%,$(BUILD))/power/idle_power.rpt \
 	  --census $(patsubst $(RAE_ROOT)/%,%,$(CENSUS_DIR))/census.rpt \

@@ -14,6 +14,7 @@ label=${STEP_LABEL:-ci}
 
 mkdir -p "$logs"
 exec > >(tee "$logs/summary.txt")
+echo "$label from commit $(git describe --always --abbrev=12 --dirty=+uncommitted 2>/dev/null || echo unknown)"
 passed=0
 failed=0
 for step in "${steps[@]}"; do
