@@ -1,35 +1,103 @@
 Ingwiller-RAE integration notes
 ===============================
 
-The engine is one hard block per NIC port. These notes list what the chip
-around it must provide. Port and register definitions are in the interface
-specification (Ingwiller-RAE interface).
+The engine is one hard block per NIC port, 146.88 um wide and 190.35 um tall,
+closed at the NIC's long-life grade. These notes give what the chip around it
+must provide and what it can rely on. Port and register definitions are in the
+interface specification (Ingwiller-RAE interface). Figures come from the
+release run (see the run table under runs) unless a paragraph names another.
 
 Clocks
 ------
 
-``clk`` is the 800 MHz core clock and ``hclk`` the 200 MHz fabric clock. They
-are asynchronous, and the block needs no phase relation between them in
-function. In scan shift both run at 100 MHz from one source, in phase. Both
-clock pins are on the south edge near its centre.
+=========== ========= ================== ================ ========================
+clock       period    setup uncertainty  hold uncertainty insertion delay at SS
+=========== ========= ================== ================ ========================
+``clk``     1.25 ns   35 ps              10 ps            331.6 ps mean, 352.0 ps
+                                                          latest (``func_aged``)
+``hclk``    5.0 ns    100 ps             10 ps            110.0 ps mean, 111.8 ps
+                                                          latest (``func_aged``)
+=========== ========= ================== ================ ========================
+
+The clocks are asynchronous, and the block needs no phase relation between
+them in function. Both clock pins are on the south edge near its centre. The
+insertion delay is the mean arrival at the block's registers, latches and SRAM
+clock pins, measured from the clock pin at SS (``scripts/layout_figures.py``).
+In ``func`` it is 317.4 ps on ``clk`` and 105.7 ps on ``hclk``. The skew over
+those pins is 56.5 ps on ``clk`` and 10.3 ps on ``hclk``.
+
+Every port budget below counts from the mean arrival of its clock at the
+block's registers, not from the clock pin. A chip that balances its own
+registers to the block's mean arrival therefore sees the budgets as written.
+A chip that times the block from its timing models needs no extra step, since
+the models carry the insertion delay in their arcs.
+
+Pins and port budgets
+---------------------
+
+Signal pins are on M4 along the west and east edges and on M5 along the south
+edge. The north edge has none. The input budget is the latest arrival of an
+input after the clock edge at the block's registers, which the chip must meet.
+The output budget is the time that the chip may use after a block output,
+which leaves the block the period minus the budget. Every input must also hold
+until the edge itself, and every output holds until the edge (minimum delay 0
+both ways).
+
+=========== ================================ ======== ========= =========
+edge        interface and ports              clock    input     output
+=========== ================================ ======== ========= =========
+west        ingress stream ``in_*``          ``clk``  500 ps    500 ps
+east        memory interface ``mem_*``,      ``clk``  625 ps    625 ps
+            request addresses at the south
+            end
+south       events ``evt_*``                 ``clk``  550 ps    550 ps
+south       AHB-Lite ``h*``                  ``hclk`` 2.5 ns    2.5 ns
+south       scan ``scan_*``                  ``clk``  500 ps    500 ps
+south       clocks and resets                         see below
+=========== ================================ ======== ========= =========
+
+In shift every port has 4 ns of the 10 ns period on both sides. The resets are
+timed as inputs of their own clock with no outside delay, and each path from a
+reset pin is bounded to one ``clk`` period. Port budgets leave the engine
+715 ps from an ingress pin to its first register, 590 ps for memory pins and
+665 ps for event pins, so every port meets a register within a few gates.
+``in_ready`` and every handshake output come straight from a register, ANDed
+with the reset pin.
 
 Resets
 ------
 
-Both resets are active low, may assert asynchronously, and must be held for
-at least 20 ns and at least 8 ``clk`` and 4 ``hclk`` cycles with both clocks
-running. Each may be asserted alone. The block synchronises the release
-internally.
+Both resets are active low and may assert at any time relative to either
+clock. Each must be held low for at least 20 ns, and for at least 8 ``clk``
+and 4 ``hclk`` cycles, with both clocks running. The block synchronises the
+release internally.
+
+``rst_n`` alone resets the engine. Every message in flight is dropped without
+an event, the window table, fence, active-window table and firmware table are
+emptied, and an AHB transfer that waits for the core gets an ERROR response.
+The AHB side keeps running. After the release the block clears its window
+table and hazard banks, which takes at most 140 ``clk`` cycles.
+``STATUS.READY`` tells firmware when it may post windows, and until then AHB
+transfers other than reads of ``ID`` and ``STATUS`` get ERROR responses.
+Ingress beats are dropped until the next beat with ``in_sop``.
+
+``hresetn`` alone returns the AHB side to idle. A register access that the
+core has already started completes in the core, and one that it has not seen
+is dropped. Traffic on the other ports continues. The AHB master must start
+no transfer before the fourth ``hclk`` edge after ``hresetn`` rises.
+
+While a reset is low, every handshake output (``in_ready``,
+``mem_rd_req_valid``, ``mem_rd_rsp_ready``, ``mem_wr_req_valid`` and
+``evt_valid`` for ``rst_n``) is held inactive from the cycle in which the
+reset falls, and ``hreadyout`` is 1 while ``hresetn`` is low. The false path
+from ``hresetn`` to ``hreadyout`` and ``hresp`` is not in the timing models,
+so the chip's constraints must repeat it.
 
 The memory system's port that faces this block must be in the ``rst_n``
 domain. When ``rst_n`` asserts, it must drop every read response that it
 still owes the block, and accept no further request from it until the reset
 ends. Otherwise a response owed before the reset would be taken as the data
 of a new read.
-
-After ``rst_n`` the block clears its window table and hazard banks, which
-takes at most 140 ``clk`` cycles. ``STATUS.READY`` tells firmware when it may
-post windows. AHB transfers before then get ERROR responses.
 
 Memory system
 -------------
@@ -44,8 +112,8 @@ Full rate with one-beat messages needs a read latency of about 25 cycles or
 less, because 32 messages can be in flight. Longer messages tolerate more (see
 the specification, section Rate and latency).
 
-Firmware
---------
+Firmware and origins
+--------------------
 
 Firmware posts an epoch on a window with no operations in flight, by writing
 WIN_INDEX, WIN_LO and then WIN_HI. It finishes firmware operations (FP32 sums
@@ -58,39 +126,11 @@ operations can be outstanding. When a job ends or an origin fails, firmware
 writes FENCE_CLEAR for its windows, so that fence entries of an origin that
 will never resend are removed.
 
-Origins
--------
-
 An origin that receives RETRY resends the retried message and every later
 message to that window, in the original order, before anything new to that
 window, and ignores the events of those later messages from the first round.
 It sets the header's ``clean`` bit only when every earlier message to that
 window has had its event.
-
-Pins
-----
-
-=========== ============================================================
-edge        ports
-=========== ============================================================
-west        ingress stream ``in_*``
-east        memory interface ``mem_*``; request addresses at the south end
-south       events ``evt_*``, AHB, scan, clocks and resets
-north       none
-=========== ============================================================
-
-The supply pins are on the M8 and M9 mesh. Signals use M1 to M7 only, so the
-chip can route over the block on M8 and above between the straps.
-
-Power
------
-
-The static drop inside the block is held to 2.5% of the supply per rail, with
-1.5 mW per macro. The block's drop is analysed with its supply fed from bumps
-in a checkerboard of VDD and VSS at a 35 um pitch (about 50 um between bumps
-of one rail), each bump on the nearest M9 strap of its rail. The chip must
-feed the mesh at least that densely. Its own drop down to the block's M9 pins
-comes on top and must be budgeted at the chip level.
 
 Test
 ----
@@ -98,10 +138,73 @@ Test
 Scan has eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, enabled by
 ``scan_en``, with ``scan_mode`` high throughout test. In shift both clocks run
 at 100 MHz from one source in phase, and both resets must be held released.
-Chain 0 holds the 93 ``hclk`` flops first and a lockup latch after them; all
-chains are 2,602 to 2,608 flops long and end on a ``clk`` flop. The scan
-cells pass each bit on inverted, and every chain has an even length, so each
-chain's output has the polarity of its input.
+Chain 0 holds the 93 ``hclk`` flops first and a lockup latch after them, which
+opens on the falling ``hclk`` edge. The chains are 2,602 to 2,608 flops long
+and each ends on a ``clk`` flop. The scan cells pass each bit on inverted, and
+every chain has an even length, so each chain's output has the polarity of its
+input. In ``scan_mode`` the internal resets come straight from the reset pins,
+and the clock gates' test enable is ``scan_en``. ``scan_en`` and ``scan_mode``
+must be held at 0 in function.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the block's M8 and M9 mesh, with
+straps every 10.8 um. The chip connects to them from above, and may route its
+own signals over the block on M8 and M9 between the straps. Signals inside the
+block use M1 to M7 only, and the abstract closes those layers over the whole
+block.
+
+The static drop was analysed with the supply fed from bumps in a
+checkerboard of VDD and VSS at a 35 um pitch (about 50 um between bumps of one
+rail), each bump's 16 um pad on the nearest M9 strap of its rail. The feed
+points are listed in ``signoff/power_sources.toml``, which
+``scripts/bump_sources.py`` writes from the routed grid. The chip must feed
+the mesh at least that densely.
+
+=========== ============ ================= =====================================
+rail        limit        block's own drop  left for the chip's grid to the pins
+=========== ============ ================= =====================================
+``VSS``     2.5% (17.5   1.37% (9.6 mV)    1.13% (7.9 mV)
+            mV at 0.7 V)
+``VDD``     2.5%         1.19% (8.3 mV)    1.31% (9.2 mV)
+=========== ============ ================= =====================================
+
+The drop was taken at 37.3 mW, the full-load power over the sustained
+workload's traffic, with 1.5 mW for each SRAM. Idle power is 2.24% of full
+load (0.506 mW against 22.546 mW, standard cells at TT), because every coarse
+clock gate closes from the sixteenth idle cycle on.
+
+SRAM views
+----------
+
+The ten 128x64 two-port SRAMs are the kit's ``fakeregfile_128x64``, which has
+a typical timing view only. The block is timed with that view at every corner,
+derated by a further 10% each way, so paths into and out of the macros are
+estimates. Their power is taken as the 1.5 mW a macro that the requirements
+give, in place of the view's clock energy (about 4 mW a macro at full rate), so
+the block's power and drop are estimates too. A real memory's views must
+replace these before the chip signs off.
+
+Long-life settings
+------------------
+
+The block was closed under the settings below, which the build writes from the
+kit's Liberty and the specification (``scripts/longlife.py``). The chip's own
+timing of the block must apply the same derates to the models' delay arcs.
+
+=============================== ==================================================
+setting                         value
+=============================== ==================================================
+OCV, every mode                 5% early and late, on cells and nets
+aging, ``*_aged`` modes         5% more late derate on every cell (1.05 x 1.05)
+SRAMs (typical view only)       10% more each way
+max transition                  75 ps on data, 45 ps on clock nets, at SS
+modes                           ``func`` and ``func_aged``, ``shift`` and
+                                ``shift_aged``, each at SS, TT and FF
+setup and hold                  aged setup at SS, fresh and aged hold at FF
+clock trunks                    M6 and M7, double spacing at minimum width
+=============================== ==================================================
 
 Timing margins by path group
 ----------------------------
@@ -110,8 +213,7 @@ Timing margins by path group
 ``func_aged`` into the engine's path groups (``scripts/timing_triage.py``),
 setup at SS and hold at FF, from the flow's extracted timing with
 ``scan_en`` left free. Sign-off holds ``scan_en`` at 0 in function, so the
-first row is a test figure. Figures from the fourth sign-off (slack in ps),
-made from commit 91e7a9c.
+first row is a test figure. Slack in ps, from the release run.
 
 ======================================================= ======= ======== ======= ==============================================
 path group                                              ends    setup    hold    worst setup path
@@ -130,15 +232,15 @@ other register to register                              10,935  +152.4   +11.2  
 
 Crossings have no hold check (they are bounded for setup only). The
 smallest setup margins are at the enables of the coarse clock gates, which
-sit near the clock root and so see the clock earlier than the registers;
-inputs that decide a gate (``mem_wr_req_ready``, ``mem_rd_rsp_valid``,
+sit near the clock root and so see the clock earlier than the registers.
+Inputs that decide a gate (``mem_wr_req_ready``, ``mem_rd_rsp_valid``,
 ``in_sop``) therefore have the least room of the input budgets.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into ``build/views/``,
-with a README that gives each file's corner and mode.
+with a README that gives each file's corner, mode and commit.
 
 =============================== ==============================================
 view                            contents
@@ -161,8 +263,17 @@ Each timing model was written with its corner alone loaded and no driving
 cell on the ports. Its setup and hold arcs include the mode's derates, while
 its delay arcs carry none, so the chip's own ``set_timing_derate`` must apply
 the 5% OCV and the aging derate to them. The models include the block's clock
-insertion delay (about 330 ps at SS, mean over the registers in ``func_aged``,
-fourth sign-off), which shows as large input hold times.
-The false path from ``hresetn`` to ``hreadyout`` and ``hresp`` does not reach
-the models, so the chip's constraints must repeat it. ``scan_en`` and
+insertion delay, which shows as large input hold times. ``scan_en`` and
 ``scan_mode`` are held at 0 in the functional models and have no arcs.
+
+``scripts/check_views.py`` holds the views to the routed block. Every signal
+pin of the abstract lies on its edge, layer and span in the floorplan's pin
+plan. Each model's setup and hold at sampled inputs of every interface match
+the block's own timing at the same corner, with that corner alone loaded,
+within 1 ps (they agree to 0.02 ps). Its clock to output at every output lies
+within 10 ps. The models leave out the wire from an output buffer to its pin,
+which is up to 30 um long on the east edge, so their clock to output reads up
+to 8.2 ps early at SS and 5.5 ps at FF. A chip that closes setup on the block's
+outputs with less margin than that should time the block flat, from
+``rae.v`` and the SPEF. The full comparison is in
+``build/views_probe/comparison.txt``.
