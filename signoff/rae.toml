@@ -96,3 +96,52 @@ scheme = "reset"
 from = ["hresetn"]
 to = ["u_resets.u_fabric_clk.capture", "u_resets.u_fabric_hclk.capture"]
 reason = "fabric reset, asserted asynchronously and released through a synchroniser in each clock"
+
+# faults
+
+# R2: retire takes the bank read port
+# At two lanes the engine needs half a line a cycle, under the 0.8 that this leaves, so only the
+# hazard unit bench at a line a cycle shows it.
+[[fault]]
+name = "r2_retire_reads_bank"
+patch = "tests/faults/r2_retire_reads_bank.patch"
+command = "bash tb/unit/run_hazard.sh"
+says = "decision rate below 0.97 per cycle"
+release = true
+
+# R3: retry fence removed
+[[fault]]
+name = "r3_no_retry_fence"
+patch = "tests/faults/r3_no_retry_fence.patch"
+fails = "bench:run/test=epochs"
+release = true
+
+# R6: handshakes ignore raw rst_n
+[[fault]]
+name = "r6_raw_reset_ungated"
+patch = "tests/faults/r6_raw_reset_ungated.patch"
+fails = "bench:run/test=reset_core"
+release = true
+
+# R8: no reset union
+[[fault]]
+name = "r8_no_reset_union"
+patch = "tests/faults/r8_no_reset_union.patch"
+fails = "bench:run/test=reset_min"
+release = true
+
+# 13: window access behind a stall
+[[fault]]
+name = "f13_window_access_behind_stall"
+patch = "tests/faults/f13_window_access_behind_stall.patch"
+fails = "bench:run/test=firmware"
+release = true
+
+# 17: raw reset, no extra toggle flops
+# The top bench's synchronisers resolve at once, so only the unit bench's late-resolving ones show it.
+[[fault]]
+name = "f17_raw_other_reset"
+patch = "tests/faults/f17_raw_other_reset.patch"
+command = "bash tb/unit/run_ahb.sh"
+says = "late seed 1: fail, expected pass"
+release = true
