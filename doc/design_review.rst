@@ -6,7 +6,9 @@ had no part in it. They worked concrete cases through it and reported only
 faults they could show (R1 to R12). A second reading of the plan added cases
 13 to 18, and the Murphi models added 19 to 25 (see Ingwiller-RAE model
 checking). Each finding names the test or run that covers it. A finding whose
-test has not been run, or fails, is marked open.
+test has not been run, or fails, is marked open. For six high findings a
+release fault (``tests/faults/``) plants the unfixed behaviour, and
+``make release`` holds that the named test still fails on it.
 
 .. list-table::
    :header-rows: 1
@@ -28,13 +30,13 @@ test has not been run, or fails, is marked open.
      - high
      - Issue and retire both read-modify-write a hazard bank through one read port, capping issue near 0.8 lines per cycle.
      - The retire writes the count without reading it; each bank has a two-entry write queue covered by forwarding.
-     - bench ``onebeat`` (two-beat line-crossing messages at full rate); hazard unit bench and its assertions
+     - hazard unit bench at one line a cycle, which a retire that reads its bank caps at 0.8 (release fault ``r2_retire_reads_bank``); bench ``onebeat`` (two-beat line-crossing messages at full rate), which at two lanes needs only half a line a cycle and so passes with that fault too
      - closed
    * - R3
      - high
      - A post between two messages of one origin lets the second overtake the retried first.
      - Retry fence of 16 entries retries every later message of that origin to that window until the retried tag returns.
-     - bench ``epochs`` (posts racing two origins' streams); message model
+     - bench ``epochs`` (posts racing two origins' streams; release fault ``r3_no_retry_fence``); message model
      - closed
    * - R4
      - high
@@ -52,7 +54,7 @@ test has not been run, or fails, is marked open.
      - high
      - ``rst_n`` alone with reads outstanding: owed responses are taken for new reads, and ``in_ready`` high on the reset edge accepts a beat.
      - The memory partner shares ``rst_n`` and drops owed responses; handshake outputs are forced inactive by the raw reset; ingress waits for ``in_sop``.
-     - bench ``reset_core`` (about 100 reads outstanding)
+     - bench ``reset_core`` (about 100 reads outstanding; release fault ``r6_raw_reset_ungated``, and each of its two parts alone)
      - closed
    * - R7
      - high
@@ -64,7 +66,7 @@ test has not been run, or fails, is marked open.
      - high
      - ``rst_n`` alone clears the core's toggles and the old AHB write replays.
      - Handshake registers reset by the union of both resets, each synchronised; outstanding transfers get ERROR.
-     - bench ``reset_min``, ``reset_fabric``; AHB unit bench
+     - bench ``reset_min`` (release fault ``r8_no_reset_union``); AHB unit bench. Bench ``reset_fabric`` passes with that fault, because the replayed write rewrites the value it last wrote
      - closed
    * - R9
      - high
@@ -94,7 +96,7 @@ test has not been run, or fails, is marked open.
      - high
      - An AHB window access behind a match stalled on a full wait list holds ``hreadyout`` low, so the FW_DONE that would end the stall is never written.
      - The stalled match leaves the window pipe and repeats its lookup; FW_DONE never uses the window pipe.
-     - bench ``firmware`` (window reads and writes during the stall); pipeline model
+     - bench ``firmware`` (window reads and writes during the stall; release fault ``f13_window_access_behind_stall``); pipeline model
      - closed
    * - 14
      - high
@@ -118,7 +120,7 @@ test has not been run, or fails, is marked open.
      - high
      - ``hresetn`` just before a ``clk`` edge makes the core's synchroniser and edge flops differ for a cycle and replays the held write.
      - The other side's reset is synchronised on assertion too, and the toggles pass two further flops.
-     - AHB unit bench with late-resolving synchronisers (fails on a copy without the extra flops); bench ``reset_min``
+     - AHB unit bench with late-resolving synchronisers (fails on a copy without the extra flops; release fault ``f17_raw_other_reset``). Bench ``reset_min`` passes with that fault, because its synchronisers never resolve late
      - closed
    * - 18
      - medium
