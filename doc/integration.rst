@@ -5,7 +5,8 @@ The engine is one hard block per NIC port, 146.88 um wide and 190.35 um tall,
 closed at the NIC's long-life grade. These notes give what the chip around it
 must provide and what it can rely on. Port and register definitions are in the
 interface specification (Ingwiller-RAE interface). Figures come from the
-release run (see the run table under runs) unless a paragraph names another.
+release 1.0 run of commit 9496d6f (see the run table under runs) unless a
+paragraph names another.
 
 Clocks
 ------
@@ -213,7 +214,7 @@ Timing margins by path group
 ``func_aged`` into the engine's path groups (``scripts/timing_triage.py``),
 setup at SS and hold at FF, from the flow's extracted timing with
 ``scan_en`` left free. Sign-off holds ``scan_en`` at 0 in function, so the
-first row is a test figure. Slack in ps, from the release run.
+first row is a test figure. Slack in ps, from the release 1.0 run.
 
 ======================================================= ======= ======== ======= ==============================================
 path group                                              ends    setup    hold    worst setup path

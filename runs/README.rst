@@ -34,4 +34,6 @@ census-root-x12         2     global rt.  +128.4   0        +10.0  0            
 census-both             2     global rt.  +98.1    0        +10.0  0              80,937       --        7831596 `cell census <cell_census.rst>`_
 fourth-route            2     routed      +104.8   0        +8.6   0        0     80,927       15,083    7831596 `cell census <cell_census.rst>`_
 fourth-signoff          2     sign-off    +104.1   0        +8.3   0        0     80,927       15,083    91e7a9c `fourth sign-off <fourth_signoff.rst>`_
+fifth-signoff           2     sign-off    +104.1   0        +8.3   0        0     80,927       15,083    f636bce `release run <release.rst>`_
+release-1.0             2     release     +104.1   0        +8.3   0        0     80,927       15,083    9496d6f `release run <release.rst>`_
 ======================= ===== =========== ======== ======== ====== ======== ===== ============ ========= ======= ==================================

@@ -10,47 +10,76 @@ long-life grade. The RTL is frozen with two ALU lanes.
 
 <img src="doc/layout.png" width="320" alt="routed layout: payload SRAMs on the west side, window and hazard SRAMs in the south band, clock trunks on M6 and M7">
 
-The picture is the routed block drawn by OpenROAD's `save_image`
-(`make layout_image`): the ten SRAMs hatched, four payload macros down the
+The picture is the routed block of the release run, drawn by OpenROAD's
+`save_image` (`make layout_image`): the ten SRAMs hatched, four payload macros down the
 west side and the window and hazard macros in the south band, with the clock
 trunks on M6 (blue) and M7 (pink). Supply, signal and fill wiring are hidden.
 
-**Status: signed off at the block level.** `make signoff` from a clean
-checkout of commit 91e7a9c ended `SIGNOFF PASS rae: 28 passed` in all four
-modes at every corner, with both goals met (throughput and the frozen
-outline), and all thirteen of the project's own steps passed (fourth
-sign-off, in [runs/](runs/README.rst)). `signoff/pending` is empty. Every
-figure below comes from that run unless its row names another.
+**Status: release 1.0, signed off at the block level.** `make release` from
+a clean checkout of commit 9496d6f ended `SIGNOFF PASS rae: 30 passed` under
+`signoff run --release`, in all four modes at every corner, with both goals
+met (throughput and the frozen outline), the six review faults caught, and
+all thirteen of the project's own steps passed ([release run](runs/release.rst)).
+`signoff/pending` is empty. Every figure below comes from that run unless its
+row names another.
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup at SS, aged (`func_aged`) | met at 1.25 ns | +104.1 ps (+127.4 ps fresh); worst at a coarse clock gate's enable from `mem_wr_req_ready` | fourth sign-off |
-| hold at FF, fresh and aged | met | +9.7 ps fresh, +8.3 ps aged | fourth sign-off |
-| every mode (`func`, `func_aged`, `shift`, `shift_aged`) at SS, TT and FF | met | 72 of 72 slack items; shift setup +4.79 ns, shift hold as function | fourth sign-off |
-| timing by path group (`func_aged`) | met | least setup +104.8 ps (port paths to coarse gate enables), FP64 stages +153.5 ps, read data to write data +133.1 ps; least hold +8.6 ps ([integration notes](doc/integration.rst), `make timing_triage`) | fourth sign-off |
-| cells | about 50,000; limit 100,000 | 57,073 synthesized (56,429 logic); 80,927 placed with port, repair, tree and hold buffers ([cell census](runs/cell_census.rst)) | fourth sign-off |
-| cell area | | 15,083 um2 without taps and macros; SRAMs 2,809 um2 | fourth sign-off |
+| setup at SS, aged (`func_aged`) | met at 1.25 ns | +104.1 ps (+127.4 ps fresh); worst at a coarse clock gate's enable from `mem_wr_req_ready` | release run |
+| hold at FF, fresh and aged | met | +9.7 ps fresh, +8.3 ps aged | release run |
+| every mode (`func`, `func_aged`, `shift`, `shift_aged`) at SS, TT and FF | met | 72 of 72 slack items; shift setup +4.79 ns, shift hold as function | release run |
+| timing by path group (`func_aged`) | met | least setup +104.8 ps (port paths to coarse gate enables), FP64 stages +153.5 ps, read data to write data +133.1 ps; least hold +8.6 ps ([integration notes](doc/integration.rst), `make timing_triage`) | release run |
+| cells | about 50,000; limit 100,000 | 57,073 synthesized (56,429 logic); 80,927 placed with port, repair, tree and hold buffers ([cell census](runs/cell_census.rst)) | release run |
+| cell area | | 15,083 um2 without taps and macros; SRAMs 2,809 um2 | release run |
 | `LANES` | 2 to 4, nearest 50,000 cells | 2 (57,607 against 66,301 with four) | trial synthesis |
-| throughput | one beat per 4/`LANES` cycles, 99% | 100.0% (500 beats per kcycle in steady state; the bench also fails a rate above the lane rate) | fourth sign-off (bench) |
+| throughput | one beat per 4/`LANES` cycles, 99% | 100.0% (500 beats per kcycle in steady state; the bench also fails a rate above the lane rate) | release run (bench) |
 | header to read request | 7 cycles at most | 6 cycles (bench assertion) | bench `onebeat` |
-| SLVT share | 28% of cells at most | 2.4% of 80,927 (`scripts/netlist_figures.py`) | fourth sign-off |
-| flops behind clock gates | 90% at least | 99.5% (20,759 of 20,858) (`scripts/netlist_figures.py`) | fourth sign-off |
-| coarse clock gates closed when idle | 16 cycles at most (specification) | one cycle into each of four quiet windows (`make gate_idle`) | fourth sign-off |
-| idle power | 15% of full load at most | 2.24% (0.506 mW idle against 22.546 mW, standard cells at TT) (`scripts/idle_power.py`) | fourth sign-off |
-| max transition at SS | 75 ps data, 45 ps clock | met (`electrical`, 25 of 25); worst data slew 72.7 ps; worst clock slew 39.9 ps in the flow's final report | fourth sign-off |
-| clock segments above the leaf | on M6 or M7 | all 3,105 trunks on M6 and M7 (`scripts/check_clock_layers.py`), double spacing at minimum width | fourth sign-off |
-| clock skew and insertion at SS | 100 ps and 400 ps (own targets) | 56.5 ps and 331.6 ps at the registers (`scripts/layout_figures.py`); sign-off skew 54.5 ps, port skew 25.0 ps | fourth sign-off |
-| static IR drop | 2.5% per rail, 1.5 mW per macro | 1.37% (9.6 mV, VSS), 1.19% (VDD) at 37.3 mW | fourth sign-off |
-| coverage | 90% of lines and branches | 99.7% and 98.9% (in CI too) | fourth sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors fail the gate check ([survivors](runs/mutants.rst)) | fourth sign-off |
-| starting utilization | 54% | 54.0% at the floorplan, 66.1% routed | fourth sign-off |
-| outline | 1.3:1, west and east long; at most 27,960 um2 | 146.88 x 190.35 um die (27,958.6 um2), frozen | fourth sign-off (goal) |
-| four-state reset, scan shift | no unknown control output; every chain shifts | 1,185 samples, no X or Z; 8 chains of 2,602 to 2,608 flops, no wrong bit, through the routed netlist | fourth sign-off |
+| SLVT share | 28% of cells at most | 2.4% of 80,927 (`scripts/netlist_figures.py`) | release run |
+| flops behind clock gates | 90% at least | 99.5% (20,759 of 20,858) (`scripts/netlist_figures.py`) | release run |
+| coarse clock gates closed when idle | 16 cycles at most (specification) | one cycle into each of four quiet windows (`make gate_idle`) | release run |
+| idle power | 15% of full load at most | 2.24% (0.506 mW idle against 22.546 mW, standard cells at TT) (`scripts/idle_power.py`) | release run |
+| max transition at SS | 75 ps data, 45 ps clock | met (`electrical`, 25 of 25); worst data slew 72.7 ps; worst clock slew 39.9 ps in the flow's final report | release run |
+| clock segments above the leaf | on M6 or M7 | all 3,105 trunks on M6 and M7 (`scripts/check_clock_layers.py`), double spacing at minimum width | release run |
+| clock skew and insertion at SS | 100 ps and 400 ps (own targets) | 56.5 ps and 331.6 ps at the registers (`scripts/layout_figures.py`); sign-off skew 54.5 ps, port skew 25.0 ps | release run |
+| static IR drop | 2.5% per rail, 1.5 mW per macro | 1.37% (9.6 mV, VSS), 1.19% (VDD) at 37.3 mW | release run |
+| coverage | 90% of lines and branches | 99.7% and 98.9% (in CI too) | release run |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors fail the gate check ([survivors](runs/mutants.rst)) | release run |
+| starting utilization | 54% | 54.0% at the floorplan, 66.1% routed | release run |
+| outline | 1.3:1, west and east long; at most 27,960 um2 | 146.88 x 190.35 um die (27,958.6 um2), frozen | release run (goal) |
+| hand-off views | pins on the pin plan; models against the block's own timing | pins on their edge, layer and span; setup and hold within 0.02 ps (1 ps allowed), clock to output within 8.2 ps at SS and 5.5 ps at FF (10 ps allowed) (`scripts/check_views.py`) | release run |
+| four-state reset, scan shift | no unknown control output; every chain shifts | 1,185 samples, no X or Z; 8 chains of 2,602 to 2,608 flops, no wrong bit, through the routed netlist | release run |
 
 Figures come from the runs listed in [runs/](runs/README.rst), with short
 excerpts of the sign-off reports in [runs/excerpts/](runs/excerpts/).
+
+## Release 1.0
+
+Release 1.0 is commit 9496d6f, tagged `v1.0`. It holds the routed block and
+everything that rebuilds it: `make views` writes the hand-off views (GDS, LEF
+abstract, routed netlists, SPEF per corner, timing models for `func_aged` at
+SS and `func` and `func_aged` at FF, and the SDC of each mode), and the
+[integration notes](doc/integration.rst) tell a chip integrator how to use
+them.
+
+Closed: every sign-off check under the release bars, both goals, the thirteen
+own checks, the views' check (the abstract's pins on the floorplan's pin plan,
+and each model's setup and hold within 0.02 ps of the block's own timing), and
+the six review findings whose fixes the release faults undo.
+
+Open, none of them a sign-off item:
+
+- The timing models' clock to output leaves out the wire from an output
+  buffer to its pin, so it reads up to 8.2 ps early at SS and 5.5 ps at FF
+  (the views' check allows 10 ps). A chip that closes setup on the block's
+  outputs with less margin should time the block flat.
+- The SRAM views are typical only, so macro paths, power (15.1 mW of the
+  37.3 mW) and drop are estimates until a real memory's views replace them.
+- Three mutants survive sign-off's bench (two fail the coarse clock gate
+  check instead), and the release faults of findings R2 and 17 fail only
+  their unit benches: `onebeat` passes with R2's fault at two lanes,
+  `reset_min` with 17's and `reset_fabric` with R8's.
 
 ## Layout of the repository
 
@@ -81,7 +110,8 @@ models.
 | --- | --- |
 | `make ci` | the landing checks: model and script tests, unit benches, the four-state reset run, the coarse clock gate check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan check, equivalence of the placed netlist and the early sign-off, and the scan shift run |
 | `make signoff` | from a clean checkout: the layout to GDS, the hand-off views, `signoff run signoff/rae.toml` over all four modes and every corner, then the own checks (clock layers, SLVT share and gated flops, skew, insertion and utilization, idle power, four-state, coarse clock gates, scan shift through the routed netlist) and the reports of the cell census and the timing triage; every step's log and a summary in `build/signoff/steps/` |
-| `make views` | the hand-off views in `build/views/`: GDS, LEF abstract, routed netlist (with and without supplies), SPEF, a Liberty timing model for `func_aged` at SS and for `func` and `func_aged` at FF, each written in a session of its own, and the SDC of each mode |
+| `make release` | everything that `make signoff` does, with `signoff run --release`: nothing may be open, and the six review faults under `tests/faults/` must each fail their test |
+| `make views` | the hand-off views in `build/views/`: GDS, LEF abstract, routed netlist (with and without supplies), SPEF, a Liberty timing model for `func_aged` at SS and for `func` and `func_aged` at FF, each written in a session of its own, and the SDC of each mode, with a README that names their commit; `scripts/check_views.py` then holds the abstract's pins to the floorplan's pin plan and each model's setup, hold and clock to output to the block's own timing at its corner |
 | `make model` | the Murphi models of the message protocol and the hazard pipeline (outside CI, a few minutes) |
 | `make synth`, `make place`, `make final` | synthesis, placement, and the clock tree and routing to GDS |
 | `make excerpts` | the report excerpts of the last `make signoff` into `runs/excerpts/` |
@@ -107,6 +137,15 @@ Sign-off has no open item, and `signoff/pending` is empty.
   held open) fail the coarse clock gate check that stands beside the bench,
   since sign-off's bench may not reach inside the design; the third (105)
   has no test that can show it ([mutant survivors](runs/mutants.rst)).
+- The timing models' clock to output leaves out the wire from an output
+  buffer to its pin (up to 8.2 ps at SS), as the views' check shows
+  ([integration notes](doc/integration.rst), section Hand-off views).
+- Review findings R2 and 17 are caught only by the hazard and AHB unit
+  benches. The top bench's `onebeat` run passes with R2's fault, because at
+  two lanes the engine needs only half a line a cycle, and `reset_min` passes
+  with 17's, because the bench's synchronisers never resolve late.
+  `reset_fabric` passes with R8's fault, which `reset_min` catches
+  ([design review](doc/design_review.rst)).
 - The clock trunks carry double spacing at minimum width: the kit's width
   table for M6 and M7 has no width of twice the minimum, and 0.16 um trunks
   broke the 45 ps clock transition ([trunk width trial](runs/trunk_width.rst)).
