@@ -2,7 +2,7 @@
 module rae
   import rae_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = ENGINE_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -55,7 +55,12 @@ module rae
   output logic [7:0]   scan_out
 );
 
-  localparam int DESC_W = 31;
+  localparam int DESC_W = MSG_W + 26;
+
+  // the tables take their depths from RAE_LANES, so the parameter must agree with it
+  if (LANES != ENGINE_LANES) begin : g_lanes_mismatch
+    $error("rae: LANES must equal RAE_LANES");
+  end
   localparam int SIDE_W = ADDR_W + MSG_W + 1 + 4;
 
   // resets
@@ -441,7 +446,7 @@ module rae
   logic [WINDOW_W-1:0] wait_window;
   logic [EPOCH_W-1:0]  wait_epoch;
   logic                wait_taken;
-  logic [4:0]          active_count;
+  logic [WIN_W-1:0]    active_count;
 
   rae_active_windows u_active_windows (
     .clk             (clk_windows),
@@ -626,9 +631,9 @@ module rae
   logic [ADDR_W-1:0] issue_addr;
   logic              rd_req_valid;
   logic              track_push;
-  logic [19:0]       track_entry;
+  logic [TRACK_W-1:0] track_entry;
   logic              track_valid;
-  logic [19:0]       track_head;
+  logic [TRACK_W-1:0] track_head;
   logic              track_pop;
 
   rae_read_issue #(

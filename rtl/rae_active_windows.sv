@@ -1,4 +1,4 @@
-// Active-window table: sixteen windows with operations in flight.
+// Active-window table: WIN_ENTRIES windows with operations in flight.
 //
 // Each entry counts the accepted operations of its window that have not retired, plus a closing
 // COMPLETE until its acknowledge is posted. The decision adds one, and up to three retires take
@@ -34,28 +34,31 @@ module rae_active_windows
   output logic [EPOCH_W-1:0]  wait_epoch,
   input  logic                wait_taken,
 
-  output logic [4:0]          active,
+  output logic [WIN_W-1:0]    active,
   output logic                busy
 );
 
-  logic [15:0]                valid;
-  logic [15:0][WINDOW_W-1:0]  window;
-  logic [15:0][5:0]           count;
-  logic [15:0]                closing;
-  logic [15:0][EPOCH_W-1:0]   epoch;
+  // a window can hold every message-table entry and its closing COMPLETE
+  localparam int COUNT_W = MSG_W + 1;
+
+  logic [WIN_ENTRIES-1:0]                valid;
+  logic [WIN_ENTRIES-1:0][WINDOW_W-1:0]  window;
+  logic [WIN_ENTRIES-1:0][COUNT_W-1:0]   count;
+  logic [WIN_ENTRIES-1:0]                closing;
+  logic [WIN_ENTRIES-1:0][EPOCH_W-1:0]   epoch;
 
   // lookup
-  logic [15:0] look_hit;
-  logic [15:0] alloc_onehot;
+  logic [WIN_ENTRIES-1:0] look_hit;
+  logic [WIN_ENTRIES-1:0] alloc_onehot;
 
   always_comb begin
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < WIN_ENTRIES; k++) begin
       look_hit[k] = valid[k] && window[k] == look_window;
     end
     alloc_onehot = '0;
-    for (int k = 15; k >= 0; k--) begin
+    for (int k = WIN_ENTRIES - 1; k >= 0; k--) begin
       if (!valid[k]) begin
-        alloc_onehot = 16'(1) << k;
+        alloc_onehot = WIN_ENTRIES'(1) << k;
       end
     end
   end
@@ -64,19 +67,19 @@ module rae_active_windows
   assign free_any = !(&valid);
 
   // WAIT_DONE request, lowest entry first
-  logic [15:0] wait_ready;
-  logic [15:0] wait_onehot;
+  logic [WIN_ENTRIES-1:0] wait_ready;
+  logic [WIN_ENTRIES-1:0] wait_onehot;
 
   always_comb begin
     wait_onehot = '0;
     wait_window = '0;
     wait_epoch  = '0;
-    for (int k = 0; k < 16; k++) begin
-      wait_ready[k] = valid[k] && closing[k] && count[k] == 6'd0;
+    for (int k = 0; k < WIN_ENTRIES; k++) begin
+      wait_ready[k] = valid[k] && closing[k] && count[k] == COUNT_W'(0);
     end
-    for (int k = 15; k >= 0; k--) begin
+    for (int k = WIN_ENTRIES - 1; k >= 0; k--) begin
       if (wait_ready[k]) begin
-        wait_onehot = 16'(1) << k;
+        wait_onehot = WIN_ENTRIES'(1) << k;
         wait_window = window[k];
         wait_epoch  = epoch[k];
       end
@@ -112,28 +115,28 @@ module rae_active_windows
   end
 
   // entry update
-  logic [15:0] target;
+  logic [WIN_ENTRIES-1:0] target;
 
   assign target = present ? look_hit : alloc_onehot;
 
-  logic [15:0]      up;
-  logic [15:0][5:0] kept;
-  logic [15:0][5:0] kept_plus;
-  logic [15:0]      kept_any;
-  logic [15:0]      kept_plus_any;
-  logic [15:0][5:0] count_next;
-  logic [15:0]      closing_next;
+  logic [WIN_ENTRIES-1:0]      up;
+  logic [WIN_ENTRIES-1:0][COUNT_W-1:0] kept;
+  logic [WIN_ENTRIES-1:0][COUNT_W-1:0] kept_plus;
+  logic [WIN_ENTRIES-1:0]      kept_any;
+  logic [WIN_ENTRIES-1:0]      kept_plus_any;
+  logic [WIN_ENTRIES-1:0][COUNT_W-1:0] count_next;
+  logic [WIN_ENTRIES-1:0]      closing_next;
 
   always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      logic [5:0] down;
-      down = 6'(done_q && valid[k] && window[k] == done_window_q)
-           + 6'(firmware_q && valid[k] && window[k] == firmware_window_q)
-           + 6'(ack_q && valid[k] && window[k] == ack_window_q);
-      kept[k]          = (valid[k] ? count[k] : 6'd0) - down;
-      kept_plus[k]     = kept[k] + 6'd1;
-      kept_any[k]      = kept[k] != 6'd0;
-      kept_plus_any[k] = kept_plus[k] != 6'd0;
+    for (int k = 0; k < WIN_ENTRIES; k++) begin
+      logic [COUNT_W-1:0] down;
+      down = COUNT_W'(done_q && valid[k] && window[k] == done_window_q)
+           + COUNT_W'(firmware_q && valid[k] && window[k] == firmware_window_q)
+           + COUNT_W'(ack_q && valid[k] && window[k] == ack_window_q);
+      kept[k]          = (valid[k] ? count[k] : COUNT_W'(0)) - down;
+      kept_plus[k]     = kept[k] + COUNT_W'(1);
+      kept_any[k]      = kept[k] != COUNT_W'(0);
+      kept_plus_any[k] = kept_plus[k] != COUNT_W'(0);
       up[k]            = add && target[k];
       count_next[k]    = up[k] ? kept_plus[k] : kept[k];
       closing_next[k]  = (valid[k] && closing[k] && !(wait_taken && wait_onehot[k]))
@@ -147,7 +150,7 @@ module rae_active_windows
       closing <= '0;
       count   <= '0;
     end else begin
-      for (int k = 0; k < 16; k++) begin
+      for (int k = 0; k < WIN_ENTRIES; k++) begin
         count[k]   <= count_next[k];
         closing[k] <= closing_next[k];
         valid[k]   <= (up[k] ? kept_plus_any[k] : kept_any[k]) || closing_next[k];
@@ -156,7 +159,7 @@ module rae_active_windows
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < WIN_ENTRIES; k++) begin
       if (up[k] && add_closing) begin
         epoch[k] <= add_epoch;
       end
@@ -166,7 +169,7 @@ module rae_active_windows
     end
   end
 
-  assign active = 5'($countones(valid));
+  assign active = WIN_W'($countones(valid));
 
   assign busy = add || done_valid || firmware_valid || ack_valid || done_q || firmware_q || ack_q || wait_valid;
 

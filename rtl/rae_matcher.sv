@@ -251,7 +251,7 @@ module rae_matcher
   always_ff @(posedge clk) begin
     if (rst) begin
       msg_retired <= 1'b0;
-      msg_credits <= (MSG_W + 1)'(32);
+      msg_credits <= (MSG_W + 1)'(MSG_ENTRIES);
     end else begin
       msg_retired <= msg_retire;
       msg_credits <= msg_credits + (MSG_W + 1)'(msg_retired) - (MSG_W + 1)'(commit && operation);

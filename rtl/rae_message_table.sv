@@ -1,4 +1,4 @@
-// Message table: the context of 32 accepted operations, allocated and retired in order.
+// Message table: the context of MSG_ENTRIES accepted operations, allocated and retired in order.
 //
 // A hardware operation counts its beats down as their writes are accepted. A firmware operation
 // counts the lines decided but not yet held, and is complete once its last line is decided and
@@ -56,17 +56,17 @@ module rae_message_table
   output logic                busy
 );
 
-  logic [31:0]                valid;
-  logic [31:0]                decided;
-  logic [31:0][3:0]           count;
-  logic [31:0][ADDR_W-1:0]    addr;
-  logic [31:0][TAG_W-1:0]     tag;
-  logic [31:0][WINDOW_W-1:0]  window;
-  logic [31:0][ORIGIN_W-1:0]  origin;
-  logic [31:0][EPOCH_W-1:0]   epoch;
-  logic [31:0][3:0]           op;
-  logic [31:0]                firmware;
-  logic [31:0][1:0]           slot;
+  logic [MSG_ENTRIES-1:0]                valid;
+  logic [MSG_ENTRIES-1:0]                decided;
+  logic [MSG_ENTRIES-1:0][3:0]           count;
+  logic [MSG_ENTRIES-1:0][ADDR_W-1:0]    addr;
+  logic [MSG_ENTRIES-1:0][TAG_W-1:0]     tag;
+  logic [MSG_ENTRIES-1:0][WINDOW_W-1:0]  window;
+  logic [MSG_ENTRIES-1:0][ORIGIN_W-1:0]  origin;
+  logic [MSG_ENTRIES-1:0][EPOCH_W-1:0]   epoch;
+  logic [MSG_ENTRIES-1:0][3:0]           op;
+  logic [MSG_ENTRIES-1:0]                firmware;
+  logic [MSG_ENTRIES-1:0][1:0]           slot;
 
   logic [MSG_W-1:0] tail;
   logic [MSG_W-1:0] head;
@@ -95,7 +95,7 @@ module rae_message_table
       decided <= '0;
       count   <= '0;
     end else begin
-      for (int m = 0; m < 32; m++) begin
+      for (int m = 0; m < MSG_ENTRIES; m++) begin
         logic alloc_here;
         logic up;
         logic [1:0] down;
@@ -124,7 +124,7 @@ module rae_message_table
 
   // context
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 32; m++) begin
+    for (int m = 0; m < MSG_ENTRIES; m++) begin
       if (alloc && tail == MSG_W'(m)) begin
         addr[m]     <= alloc_addr;
         tag[m]      <= alloc_tag;

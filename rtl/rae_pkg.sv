@@ -1,4 +1,18 @@
+// The lane count of the engine: 2 for the released block, 4 for the four-lane derivative. One define,
+// RAE_LANES, sets it for the RTL and the bench; the tables that carry the beat rate take their depth
+// from it.
+`ifndef RAE_LANES
+`define RAE_LANES 2
+`endif
+
 package rae_pkg;
+
+  localparam int ENGINE_LANES = `RAE_LANES;
+
+  // message table: one one-beat message a cycle over the whole round trip at four lanes
+  localparam int MSG_ENTRIES = (ENGINE_LANES == 4) ? 64 : 32;
+  // active-window table: as many windows as messages can be in flight at four lanes
+  localparam int WIN_ENTRIES = (ENGINE_LANES == 4) ? 32 : 16;
 
   // header fields
   localparam int HDR_OP_LSB      = 0;
@@ -17,7 +31,9 @@ package rae_pkg;
   localparam int TAG_W    = 16;
   localparam int KEY_W    = 12;
   localparam int SLOT_W   = 7;
-  localparam int MSG_W    = 5;
+  localparam int MSG_W    = $clog2(MSG_ENTRIES);
+  localparam int WIN_W    = $clog2(WIN_ENTRIES) + 1;
+  localparam int TRACK_W  = MSG_W + 15;
 
   // opcodes
   typedef enum logic [3:0] {

@@ -32,7 +32,7 @@ module rae_read_issue
 
   // tracker
   output logic              track_push,
-  output logic [19:0]       track_entry,
+  output logic [TRACK_W-1:0] track_entry,
 
   output logic              busy
 );

@@ -1,16 +1,18 @@
 // Read tracker: outstanding reads in request order, one entry per read
-module rae_read_tracker (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        push,
-  input  logic [19:0] push_entry,
-  input  logic        pop,
-  output logic        head_valid,
-  output logic [19:0] head_entry,
-  output logic        busy
+module rae_read_tracker
+  import rae_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               push,
+  input  logic [TRACK_W-1:0] push_entry,
+  input  logic               pop,
+  output logic               head_valid,
+  output logic [TRACK_W-1:0] head_entry,
+  output logic               busy
 );
 
-  logic [127:0][19:0] entries;
+  logic [127:0][TRACK_W-1:0] entries;
   logic [6:0]         head;
   logic [6:0]         tail;
   logic [7:0]         count;
@@ -18,7 +20,7 @@ module rae_read_tracker (
   // A push comes from the request port, so it is registered first. The response it belongs to is
   // registered too before it reads the head, so the entry is always in place in time.
   logic        push_q;
-  logic [19:0] push_entry_q;
+  logic [TRACK_W-1:0] push_entry_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin

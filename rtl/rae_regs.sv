@@ -19,7 +19,7 @@ module rae_regs
   // status
   input  logic                ready,
   input  logic [3:0]          fw_in_use,
-  input  logic [4:0]          active,
+  input  logic [WIN_W-1:0]    active,
   input  logic [4:0]          wait_used,
   input  logic                frame_error,
   input  logic                fence_overflow_error,
@@ -166,8 +166,10 @@ module rae_regs
   logic        now_err;
   logic [31:0] now_data;
   logic        later;
+  logic [5:0]  active_wide;
 
-  assign later = win_read_req || win_write_req || data_req;
+  assign later       = win_read_req || win_write_req || data_req;
+  assign active_wide = 6'(active);
 
   always_comb begin
     case (creq_addr)
@@ -188,7 +190,7 @@ module rae_regs
     end else begin
       case (creq_addr)
         REG_ID:           now_data = ID_VALUE;
-        REG_STATUS:       now_data = {17'd0, wait_used, active, fw_in_use, ready};
+        REG_STATUS:       now_data = {16'd0, active_wide[5], wait_used, active_wide[4:0], fw_in_use, ready};
         REG_ERRORS:       now_data = {30'd0, errors};
         REG_WIN_INDEX:    now_data = {24'd0, win_index};
         REG_WIN_HI:       now_data = win_kept;

@@ -20,7 +20,7 @@ module rae_writeback
 
   // tracker
   input  logic              track_valid,
-  input  logic [19:0]       track_entry,
+  input  logic [TRACK_W-1:0] track_entry,
   output logic              track_pop,
 
   // payload
@@ -42,10 +42,10 @@ module rae_writeback
   output logic [3:0]        alu_keep,
   output logic [255:0]      alu_mem,
   output logic [255:0]      alu_pay,
-  output logic [52:0]       alu_side,
+  output logic [ADDR_W+MSG_W+4:0] alu_side,
   input  logic              alu_out_valid,
   input  logic [255:0]      alu_out_data,
-  input  logic [52:0]       alu_out_side,
+  input  logic [ADDR_W+MSG_W+4:0] alu_out_side,
 
   // memory write request
   output logic              wr_valid,
@@ -150,9 +150,9 @@ module rae_writeback
   end
 
   // stage 1: tracker entry and data
-  logic         s1_valid;
-  logic [19:0]  s1_entry;
-  logic [255:0] s1_data;
+  logic               s1_valid;
+  logic [TRACK_W-1:0] s1_entry;
+  logic [255:0]       s1_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -169,7 +169,7 @@ module rae_writeback
     end
   end
 
-  assign msg_index  = s1_entry[11:7];
+  assign msg_index  = s1_entry[7 +: MSG_W];
   assign free_valid = s1_valid;
   assign free_slot  = s1_entry[6:0];
 
@@ -212,11 +212,11 @@ module rae_writeback
 
   always_ff @(posedge clk) begin
     if (s1_valid) begin
-      s2_chunk <= add_beat(msg_addr, s1_entry[14:12]);
+      s2_chunk <= add_beat(msg_addr, s1_entry[MSG_W + 7 +: 3]);
       s2_op    <= msg_op;
-      s2_keep  <= s1_entry[18:15];
-      s2_msg   <= s1_entry[11:7];
-      s2_last  <= s1_entry[19];
+      s2_keep  <= s1_entry[MSG_W + 10 +: 4];
+      s2_msg   <= s1_entry[7 +: MSG_W];
+      s2_last  <= s1_entry[TRACK_W-1];
       s2_data  <= s1_data;
     end
   end
