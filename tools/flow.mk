@@ -63,7 +63,7 @@ ORFS = cd $(RAE_ROOT) && $(MAKE) -f $(FLOW_HOME)/Makefile \
 FLOW_SETTINGS = --var 'FLOW_DONT_USE=$(FLOW_DONT_USE)' --var 'FLOW_ARGS=$(FLOW_ARGS)' \
 	--var FLOW_HOME=$(FLOW_HOME) --var PLATFORM_DIR=$(PLATFORM_DIR) --var 'laypnr=$(call version,laypnr)'
 
-.PHONY: macro_view synth floorplan place check_floorplan check_supply check_constraints eqcheck early picture \
+.PHONY: macro_view synth release_netlist eqcheck_release floorplan place check_floorplan check_supply check_constraints eqcheck early picture \
 	cts global_route route final check_clock_layers cell_census timing_triage ci_flow flow_clean FORCE
 .DELETE_ON_ERROR:
 
@@ -116,12 +116,12 @@ synth: $(NETLIST)
 
 # floorplan: outline, macros and pin sides first, then the flow's floorplan steps
 $(STAMPS)/outline.stamp: FORCE $(NETLIST)
-	$(STAMP) $@ $(NETLIST) $(RAE_ROOT)/flow/floorplan.py $(LEFS)
+	$(STAMP) $@ $(NETLIST) $(RAE_ROOT)/flow/floorplan.py $(LEFS) --var LANES=$(LANES)
 
 $(FLOORPLAN_DIR)/floorplan.mk: $(STAMPS)/outline.stamp
 	python3 $(RAE_ROOT)/flow/floorplan.py --netlist $(NETLIST) \
 	  --lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
-	  --lef $(LEF_DIR)/fakeregfile_128x64.lef --out $(FLOORPLAN_DIR)
+	  --lef $(LEF_DIR)/fakeregfile_128x64.lef --lanes $(LANES) --out $(FLOORPLAN_DIR)
 
 # Each stage is redone when its own hooks or an earlier stage's change. Other scripts of flow/ (views,
 # power, reports of the final layout) redo no stage.
@@ -319,7 +319,7 @@ $(EQ_DIR)/eqcheck.stamp: FORCE $(RTL_LIST) $(EQ_NETLIST) $(NETLIST)
 $(EQ_DIR)/pass: $(EQ_DIR)/eqcheck.stamp
 	rm -rf $@ $(EQ_DIR)/in
 	mkdir -p $(EQ_DIR)/in
-	cd $(RAE_ROOT) && gatesyn ref --top rae -G LANES=$(LANES) \
+	cd $(RAE_ROOT) && gatesyn ref --top rae -D RAE_LANES=$(LANES) -G LANES=$(LANES) \
 	  --lib $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib --lib $(MACRO_LIB) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $$(cat $(RTL_LIST)) > $(EQ_DIR)/ref.log 2>&1 \
 	  || (tail -20 $(EQ_DIR)/ref.log; exit 1)
@@ -333,6 +333,56 @@ $(EQ_DIR)/pass: $(EQ_DIR)/eqcheck.stamp
 	touch $@
 
 eqcheck: $(EQ_DIR)/pass
+
+# The two-lane synthesis against release 1.0's, synthesized again from its commit in a folder of its
+# own (its synthesis script reads the build folder inside its checkout), register by register. Every change for the four-lane derivative must leave it equal.
+RELEASE_COMMIT ?= 9496d6f9eeb1d2b29b749a157dc9d54633a98c09
+RELEASE_BUILD = $(BUILD)/release
+RELEASE_SRC = $(RELEASE_BUILD)/src
+RELEASE_NETLIST = $(RELEASE_SRC)/build/flow/lanes2/synth/rae.v
+RELEASE_EQ_DIR = $(BUILD)/flow/lanes2/eqcheck_release
+
+$(RELEASE_BUILD)/release.stamp: FORCE
+	mkdir -p $(RELEASE_BUILD)
+	$(STAMP) $@ --var RELEASE_COMMIT=$(RELEASE_COMMIT) --var 'gatesyn=$(call version,gatesyn)'
+
+$(RELEASE_NETLIST): $(RELEASE_BUILD)/release.stamp
+	rm -rf $(RELEASE_SRC)
+	mkdir -p $(RELEASE_SRC)
+	cd $(RAE_ROOT) && git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_SRC)
+	$(MAKE) -C $(RELEASE_SRC) -f tools/flow.mk synth RAE_ROOT=$(abspath $(RELEASE_SRC)) \
+	  BUILD=$(abspath $(RELEASE_SRC))/build LANES=2 FLOW_VARIANT=lanes2 FLOW_CORES=$(FLOW_CORES) FLOW_ARGS= FILE_LIST=
+
+release_netlist: $(RELEASE_NETLIST)
+
+$(RELEASE_EQ_DIR)/eqcheck.stamp: FORCE $(RELEASE_NETLIST) $(NETLIST)
+	mkdir -p $(RELEASE_EQ_DIR)
+	$(STAMP) $@ $(RELEASE_NETLIST) $(NETLIST) $(EQ_LIBS) --var EQ_BUDGET=$(EQ_BUDGET) \
+	  --var 'eqcheck=$(call version,eqcheck)'
+
+$(RELEASE_EQ_DIR)/pass: $(RELEASE_EQ_DIR)/eqcheck.stamp
+	test "$(LANES)" = 2 || { echo "eqcheck_release: LANES must be 2"; exit 1; }
+	rm -rf $@ $(RELEASE_EQ_DIR)/in
+	mkdir -p $(RELEASE_EQ_DIR)/in
+	cp $(RELEASE_NETLIST) $(RELEASE_EQ_DIR)/in/released.v
+	cp $(NETLIST) $(RELEASE_EQ_DIR)/in/rebuilt.v
+	real=$$(realpath $(RELEASE_EQ_DIR)) && cd $$real && \
+	{ echo "input_paths: ['in/released.v', 'in/rebuilt.v']"; \
+	  echo "verilog_design1_top: 'rae'"; \
+	  echo "verilog_design2_top: 'rae'"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: [clk, hclk]"; \
+	  echo "control_rule: off"; \
+	  echo "budget_wall_s: $(EQ_BUDGET)"; \
+	  echo "threads: $(FLOW_CORES)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > job.yaml && \
+	{ eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -n 15 run.log; echo "eqcheck_release: exit $$status"; test $$status -eq 0; }
+	touch $@
+
+eqcheck_release: $(RELEASE_EQ_DIR)/pass
 
 # early sign-off: constraints and taps on the placed DEF
 EARLY_DIR = $(FLOW_DIR)/early

@@ -30,7 +30,7 @@ foreach line [split [read $handle] \n] {
     }
 }
 close $handle
-read_rtl -top rae -parameter LANES=$lanes {*}$files
+read_rtl -top rae -define RAE_LANES=$lanes -parameter LANES=$lanes {*}$files
 
 # design rules
 # The read tracker and message table are register files by design, not SRAMs.
