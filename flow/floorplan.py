@@ -11,12 +11,13 @@ from pathlib import Path
 MACRO = "fakeregfile_128x64"
 
 # outline
-# Frozen at RTL freeze: the core that the scan netlist of two lanes and the macros filled to 54%. A
-# netlist that fills it to more than three points off the starting utilization stops the floorplan.
+# Frozen at each lane count's RTL freeze: the core that its scan netlist and the macros filled to 54%.
+# A netlist that fills it to more than three points off the starting utilization stops the floorplan.
+# A lane count without a frozen core is sized from its netlist.
 UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.03
 ASPECT = 1.3
-FROZEN_CORE = (144.720, 188.190)
+FROZEN_CORES = {2: (144.720, 188.190), 4: None}
 CORE_MARGIN = 1.08
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
@@ -318,6 +319,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--dbu", type=int, default=1000)
+    parser.add_argument("--lanes", type=int, required=True, choices=sorted(FROZEN_CORES))
     args = parser.parse_args()
 
     sizes, macro_pins = read_lef_sizes(args.lef)
@@ -330,6 +332,7 @@ def main():
     scan_area = 0.0
     macros = []
     units = {}
+    unit_area = {}
     unknown = set()
     flops = 0
     for master, path in flatten(modules, args.top):
@@ -348,6 +351,7 @@ def main():
             flops += 1
         unit = path.split("/")[0] if "/" in path else "(top)"
         units[unit] = units.get(unit, 0) + 1
+        unit_area[unit] = unit_area.get(unit, 0.0) + width * height
     if unknown:
         fail(f"cells without a LEF size: {sorted(unknown)[:10]}")
     lockup = sizes[f"{LOCKUP}_ASAP7_75t_L"]
@@ -361,8 +365,9 @@ def main():
     macro_area = 10 * macro_width * macro_height
 
     # outline at the starting utilization, west and east the long edges
-    if FROZEN_CORE:
-        core_width, core_height = FROZEN_CORE
+    frozen_core = FROZEN_CORES[args.lanes]
+    if frozen_core:
+        core_width, core_height = frozen_core
     else:
         core_area = (cell_area + scan_area + macro_area) / UTILIZATION
         core_width = snap(math.sqrt(core_area / ASPECT), SITE_WIDTH, up=True)
@@ -399,6 +404,8 @@ def main():
     plan = {
         "die": [die.x0, die.y0, die.x1, die.y1],
         "core": [core.x0, core.y0, core.x1, core.y1],
+        "lanes": args.lanes,
+        "frozen": bool(frozen_core),
         "utilization": utilization,
         "cell_area_um2": cell_area,
         "scan_area_um2": scan_area,
@@ -413,11 +420,12 @@ def main():
         "pins": [{"group": label, "edge": edge, "span": [low, high], "ports": names}
                  for label, edge, low, high, names in pins],
         "units": dict(sorted(units.items(), key=lambda item: -item[1])),
+        "unit_area_um2": {unit: round(unit_area[unit], 3) for unit in sorted(units, key=lambda name: -units[name])},
     }
     (args.out / "floorplan.json").write_text(json.dumps(plan, indent=1) + "\n")
 
     print(f"floorplan: cells {cell_area:.0f} um2 + scan {scan_area:.0f} um2 + macros {macro_area:.0f} um2, "
-          f"core {core_width:.3f} x {core_height:.3f} um at {100 * utilization:.1f}%, "
+          f"{'frozen' if frozen_core else 'sized'} core {core_width:.3f} x {core_height:.3f} um at {100 * utilization:.1f}%, "
           f"die {die_width:.3f} x {die_height:.3f} um")
     for entry in entries:
         print(f"floorplan: {entry['orient']:2} {entry['box']}")
