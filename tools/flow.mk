@@ -7,13 +7,20 @@ FLOW_MK := $(RAE_ROOT)/tools/flow.mk
 BUILD ?= $(RAE_ROOT)/build
 LANES ?= 2
 FLOW_VARIANT ?= lanes$(LANES)
+
+# The level that the lane count builds: rae at two lanes, the derivative rae_lanes4 at four, each with
+# its design file and a folder of its own for the checks after the flow.
+LEVEL = $(if $(filter 4,$(LANES)),rae_lanes4,rae)
+DESIGN_FILE = $(if $(filter 4,$(LANES)),design_lanes4.json,design.json)
+LEVEL_BUILD = $(if $(filter 4,$(LANES)),$(BUILD)/lanes4,$(BUILD))
+RAE_DEFINE = -DRAE_LANES=$(LANES)
 FLOW_DIR ?= $(BUILD)/flow/$(FLOW_VARIANT)
 FLOW_CORES ?= 8
 FLOW_ARGS ?=
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_SDC ?= $(RAE_ROOT)/constraints/rae.sdc
-SIGNOFF_CONFIG ?= signoff/rae.toml
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 SIGNOFF_HELPER = /opt/signoff/sdc.tcl
 
 # RTL: a given file list, else design.json's list, else the package first and every other file of rtl/
@@ -388,7 +395,7 @@ eqcheck_release: $(RELEASE_EQ_DIR)/pass
 EARLY_DIR = $(FLOW_DIR)/early
 
 $(STAMPS)/early.stamp: FORCE $(PLACED_DEF) $(LONG_LIFE) $(MACRO_VIEW)
-	$(STAMP) $@ $(PLACED_DEF) $(MACRO_VIEW) $(wildcard $(RAE_ROOT)/signoff/*.toml) $(RAE_ROOT)/design.json $(FLOW_SDC) \
+	$(STAMP) $@ $(PLACED_DEF) $(MACRO_VIEW) $(wildcard $(RAE_ROOT)/signoff/*.toml) $(RAE_ROOT)/$(DESIGN_FILE) $(FLOW_SDC) \
 	  $(wildcard $(LONG_LIFE_DIR)/*.sdc) $(SIGNOFF_HELPER) --var 'SIGNOFF_CONFIG=$(SIGNOFF_CONFIG)' \
 	  --var 'signoff=$(call version,signoff)'
 

@@ -6,7 +6,7 @@ ifndef FLOW_MK
 include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
 endif
 
-POWER_DIR ?= $(BUILD)/power
+POWER_DIR ?= $(LEVEL_BUILD)/power
 POWER_STAMPS = $(POWER_DIR)/stamps
 POWER_NETLIST ?= $(RESULTS)/6_final.v
 POWER_SPEF ?= $(RESULTS)/6_final.spef
@@ -47,14 +47,14 @@ $(POWER_CELLS)/cells.f: $(POWER_STAMPS)/cells.stamp
 # (the harness, the bench and rae), and --trace-underscore keeps the netlist's nets named _NNNNN_.
 POWER_SIM = $(POWER_DIR)/sim/Vrae_power_top
 POWER_FILES = $(POWER_DIR)/files.f
-POWER_VERILATE = poppy verilate --binary --timing --top-module rae_power_top --timescale 1ns/1ps \
+POWER_VERILATE = poppy verilate --binary --timing --top-module rae_power_top --timescale 1ns/1ps $(RAE_DEFINE) \
 	--x-initial unique --x-assign unique --trace-vcd --trace-underscore --trace-depth 3 \
 	-Wno-fatal -Wno-lint -Wno-style -j $(POWER_THREADS)
 
 $(POWER_FILES): FORCE $(POWER_CELLS)/cells.f
 	cd $(RAE_ROOT) && { \
 	  echo rtl/rae_pkg.sv; \
-	  python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json; \
+	  python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_FILE); \
 	  cat $(POWER_CELLS)/cells.f; \
 	  printf '%s\n' models/fakeregfile_128x64.v models/ICGx1_ASAP7_75t_L.v $(abspath $(POWER_NETLIST)) \
 	    tests/power/rae_power_top.sv; } > $@.$$$$; \

@@ -6,12 +6,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
 endif
 
 SIM_THREADS ?= 4
-POPPY = poppy sim --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+POPPY = poppy sim --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(RAE_DEFINE)
 
 .PHONY: fourstate scan_shift gate_idle
 
-# four-state reset: design.json's RTL, or the list in FOURSTATE_RTL, from an all-X start
-FOURSTATE_DIR ?= $(BUILD)/fourstate
+# four-state reset: the design file's RTL, or the list in FOURSTATE_RTL, from an all-X start
+FOURSTATE_DIR ?= $(LEVEL_BUILD)/fourstate
 FOURSTATE_RTL ?=
 FOURSTATE_MODELS = models/fakeregfile_128x64.v models/ICGx1_ASAP7_75t_L.v
 
@@ -20,7 +20,7 @@ fourstate:
 	rm -f $(FOURSTATE_DIR)/run.log
 	cd $(RAE_ROOT) && { \
 	  if [ -n "$(FOURSTATE_RTL)" ]; then cat $(abspath $(FOURSTATE_RTL)); \
-	  else python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' design.json; fi; \
+	  else python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE); fi; \
 	  printf '%s\n' $(FOURSTATE_MODELS) tests/fourstate/rae_fourstate_tb.sv; } > $(FOURSTATE_DIR)/files.f
 	cd $(RAE_ROOT) && { $(POPPY) -f $(FOURSTATE_DIR)/files.f --top rae_fourstate_tb --timescale 1ns/1ps \
 	  > $(FOURSTATE_DIR)/run.log 2>&1; status=$$?; \
@@ -30,7 +30,7 @@ fourstate:
 # Scan shift on the stitched netlist. The kit's models carry the RVT suffix, so they are copied with
 # the suffixes of the netlist's cells (L, SL). The stitch lines of the placement log give the expected
 # lengths; the netlist is traced against them and both findings fail the target.
-SCAN_DIR ?= $(BUILD)/scan
+SCAN_DIR ?= $(LEVEL_BUILD)/scan
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_LOG ?= $(LOGS)/3_1_place_gp_skip_io.log
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
@@ -60,8 +60,8 @@ scan_shift: $(SCAN_NETLIST)
 	test $$status -eq 0
 
 # Coarse clock gates close in the bench's quiet windows: the bench runs inside tests/gates/rae_gates_top.sv,
-# which probes every rae_icg instance. GATE_RTL replaces design.json's RTL list (a mutant's copy, say).
-GATE_DIR ?= $(BUILD)/gates
+# which probes every rae_icg instance. GATE_RTL replaces the design file's RTL list (a mutant's copy, say).
+GATE_DIR ?= $(LEVEL_BUILD)/gates
 GATE_RTL ?=
 GATE_RUNS = workload:1 reset_core:3
 
@@ -70,9 +70,9 @@ gate_idle:
 	rm -f $(GATE_DIR)/*.log
 	cd $(RAE_ROOT) && { \
 	  if [ -n "$(GATE_RTL)" ]; then cat $(abspath $(GATE_RTL)); \
-	  else python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' design.json; fi; \
+	  else python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE); fi; \
 	  printf '%s\n' $(FOURSTATE_MODELS); \
-	  python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json; \
+	  python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_FILE); \
 	  echo tests/gates/rae_gates_top.sv; } > $(GATE_DIR)/files.f
 	cd $(RAE_ROOT) && status=0; \
 	for run in $(GATE_RUNS); do \

@@ -8,7 +8,7 @@ endif
 
 .PHONY: views check_views
 
-VIEWS_DIR ?= $(BUILD)/views
+VIEWS_DIR ?= $(LEVEL_BUILD)/views
 VIEWS_ODB ?= $(RESULTS)/6_final.odb
 VIEWS_DEF ?= $(RESULTS)/6_final.def
 VIEWS_GDS ?= $(FINAL_GDS)
@@ -61,7 +61,7 @@ $(VIEWS_DIR)/rae_%.lib: $(VIEWS_STAMP) $(VIEW_LAYOUT)
 
 # The block's own timing at some ports of each interface, each model's session repeated, for the check
 # of the models. The figures stand outside the views' folder.
-VIEWS_PROBE_DIR ?= $(BUILD)/views_probe
+VIEWS_PROBE_DIR ?= $(LEVEL_BUILD)/views_probe
 VIEW_PROBES = $(VIEW_MODELS:%=$(VIEWS_PROBE_DIR)/rae_%.probe)
 
 $(VIEWS_PROBE_DIR)/rae_%.probe: $(VIEWS_STAMP) $(VIEW_LAYOUT)
