@@ -1,16 +1,18 @@
 # Ingwiller-RAE: tests, models, flow and sign-off. The flow's targets come from
-# tools/flow.mk; LANES is the chosen lane count.
+# tools/flow.mk. LANES = 2 builds the released block rae, LANES = 4 the four-lane derivative
+# rae_lanes4, each with its own configuration and result folders.
 
 LANES ?= 2
 PYTHON ?= python3
-SIGNOFF_CONFIG ?= signoff/rae.toml
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
+CHECKS_OUT = $(if $(filter 4,$(LANES)),build/signoff/lanes4,build/signoff)
 
 include tools/flow.mk
 include tools/sim_checks.mk
 include tools/power.mk
 include tools/views.mk
 
-.PHONY: ci test-model test-units bench model vectors signoff release signoff-run netlist_figures layout_figures \
+.PHONY: ci test-model test-units bench bench_lanes4 model vectors signoff release signoff-run netlist_figures layout_figures \
 	scan_shift_final power_sources check_power_sources excerpts layout_image
 
 # landing checks
@@ -26,7 +28,11 @@ test-units:
 	bash tb/unit/run_hazard.sh
 
 bench: $(MACRO_VIEW)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECKS_OUT)/function
+
+# the derivative's lock, design, bench, coverage and mutants, for the landing checks
+bench_lanes4:
+	$(MAKE) --no-print-directory bench LANES=4
 
 # protocol models, outside CI
 model:
@@ -39,19 +45,20 @@ vectors:
 # sign-off: the layout to GDS and its views, the sign-off command over every mode and corner, then the
 # project's own checks. Each step's log and the summary are in build/signoff/steps/.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_OUT ?= build/signoff/rae
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = final views check_power_sources signoff-run check_clock_layers netlist_figures layout_figures \
 	cell_census timing_triage idle_power fourstate gate_idle scan_shift_final
 
 signoff:
-	STEP_LOGS=build/signoff/steps STEP_LABEL=signoff bash scripts/steps.sh $(SIGNOFF_STEPS)
+	STEP_LOGS=$(CHECKS_OUT)/steps STEP_LABEL="signoff of $(LEVEL)" LANES=$(LANES) bash scripts/steps.sh $(SIGNOFF_STEPS)
 
 # the release: every step of the sign-off, with the sign-off command's release bars, under which nothing
 # may be open and the review's faults must still be caught
 release:
-	SIGNOFF_RELEASE=1 STEP_LOGS=build/signoff/steps STEP_LABEL=release bash scripts/steps.sh $(SIGNOFF_STEPS)
+	SIGNOFF_RELEASE=1 STEP_LOGS=$(CHECKS_OUT)/steps STEP_LABEL="release of $(LEVEL)" LANES=$(LANES) \
+	  bash scripts/steps.sh $(SIGNOFF_STEPS)
 
 SIGNOFF_RELEASE ?= 0
 
@@ -61,32 +68,32 @@ signoff-run: $(FINAL_DEF) $(MACRO_VIEW)
 
 # SLVT share and flops behind clock gates in the routed netlist
 netlist_figures: $(FINAL_DEF)
-	mkdir -p build/signoff
+	mkdir -p $(CHECKS_OUT)
 	$(PYTHON) scripts/netlist_figures.py --netlist $(RESULTS)/6_final.v $(foreach lef,$(LEFS),--lef $(lef)) \
-	  --report build/signoff/netlist_figures.rpt
+	  --report $(CHECKS_OUT)/netlist_figures.rpt
 
 # skew, insertion delay and utilization from the final reports at the slow corner
 layout_figures: $(FINAL_DEF)
-	mkdir -p build/signoff
+	mkdir -p $(CHECKS_OUT)
 	$(PYTHON) scripts/layout_figures.py --clock clk --clock hclk \
 	  $(foreach mode,func_aged func,--report $(REPORTS)/6_final_$(mode)_slow_layout.rpt) \
-	  --out build/signoff/layout_figures.rpt
+	  --out $(CHECKS_OUT)/layout_figures.rpt
 
 # scan shift through the routed netlist
 scan_shift_final: $(FINAL_DEF)
-	$(MAKE) scan_shift SCAN_NETLIST=$(RESULTS)/6_final.v SCAN_LOG=$(LOGS)/4_1_cts.log SCAN_DIR=$(BUILD)/scan_final
+	$(MAKE) scan_shift SCAN_NETLIST=$(RESULTS)/6_final.v SCAN_LOG=$(LOGS)/4_1_cts.log SCAN_DIR=$(LEVEL_BUILD)/scan_final
 
 # supply feed points from the routed grid; the committed copy must equal a fresh one
-POWER_SOURCES = signoff/power_sources.toml
+POWER_SOURCES = signoff/power_sources$(if $(filter 4,$(LANES)),_lanes4).toml
 
 power_sources: $(FINAL_DEF)
 	$(PYTHON) scripts/bump_sources.py --def $(patsubst $(RAE_ROOT)/%,%,$(FINAL_DEF)) --out $(POWER_SOURCES)
 
 check_power_sources: $(FINAL_DEF)
-	mkdir -p build/signoff
+	mkdir -p $(CHECKS_OUT)
 	$(PYTHON) scripts/bump_sources.py --def $(patsubst $(RAE_ROOT)/%,%,$(FINAL_DEF)) \
-	  --out build/signoff/power_sources.toml
-	diff $(POWER_SOURCES) build/signoff/power_sources.toml
+	  --out $(CHECKS_OUT)/power_sources.toml
+	diff $(POWER_SOURCES) $(CHECKS_OUT)/power_sources.toml
 
 # excerpts of the last sign-off for runs/excerpts/, committed after a decisive run
 EXCERPT_RUN ?= the last make signoff or make release
@@ -94,13 +101,13 @@ EXCERPT_RUN ?= the last make signoff or make release
 excerpts:
 	$(PYTHON) scripts/report_excerpts.py --signoff $(SIGNOFF_OUT) --run "$(EXCERPT_RUN)" \
 	  --commit $(shell git describe --always --abbrev=12 --dirty=+uncommitted) \
-	  --clock-layers build/signoff/steps/check_clock_layers.log \
-	  --idle-power $(patsubst $(RAE_ROOT)/%,%,$(BUILD))/power/idle_power.rpt \
+	  --clock-layers $(CHECKS_OUT)/steps/check_clock_layers.log \
+	  --idle-power $(patsubst $(RAE_ROOT)/%,%,$(POWER_DIR))/idle_power.rpt \
 	  --census $(patsubst $(RAE_ROOT)/%,%,$(CENSUS_DIR))/census.rpt \
 	  --triage $(patsubst $(RAE_ROOT)/%,%,$(TRIAGE)) \
-	  --out runs/excerpts
+	  --out runs/excerpts$(if $(filter 4,$(LANES)),_lanes4)
 
 # picture of the routed layout for the README
 layout_image: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS)" IMAGE_DEF=$(FINAL_DEF) IMAGE_WIDTH=480 IMAGE_OUT=doc/layout.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS)" IMAGE_DEF=$(FINAL_DEF) IMAGE_WIDTH=480 IMAGE_OUT=doc/layout$(if $(filter 4,$(LANES)),_lanes4).png \
 	  openroad -no_splash -exit flow/layout_image.tcl
