@@ -67,3 +67,10 @@ def test_missing_list_fails(tmp_path):
                              f'b={tmp_path}/none'], capture_output=True, text=True)
     assert result.returncode == 1
     assert 'FAIL' in result.stdout
+
+
+def test_long_wire_repeater_is_design_repair(tmp_path):
+    placed = NETLIST + [('u_a/wire17', 'BUFx2_ASAP7_75t_L', 0.1)]
+    result = run(tmp_path, [('synthesis', cell_list('1', NETLIST)), ('placement', cell_list('3', placed))])
+    assert result.returncode == 0, result.stdout
+    assert f'{"placement":<19} {"buffers of design repair (slew, load, fanout)":<47} {1:>7}' in result.stdout
