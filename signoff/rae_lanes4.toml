@@ -1,4 +1,4 @@
-include = ["signoff/rae_lanes4.limits.toml"]
+include = ["signoff/rae_lanes4.limits.toml", "signoff/power_sources_lanes4.toml"]
 design = "design_lanes4.json"
 
 # the flow's build folder, named after the lane count
