@@ -5,7 +5,8 @@ The plan was given with the requirements, and nothing else, to reviewers who
 had no part in it. They worked concrete cases through it and reported only
 faults they could show (R1 to R12). A second reading of the plan added cases
 13 to 18, and the Murphi models added 19 to 25 (see Ingwiller-RAE model
-checking). Each finding names the test or run that covers it. A finding whose
+checking). The plan's four-lane derivative was reviewed in the same way
+(D1 to D4). Each finding names the test or run that covers it. A finding whose
 test has not been run, or fails, is marked open. For six high findings a
 release fault (``tests/faults/``) plants the unfixed behaviour, and
 ``make release`` holds that the named test still fails on it.
@@ -169,4 +170,28 @@ release fault (``tests/faults/``) plants the unfixed behaviour, and
      - Two back-to-back COMPLETEs on one window post WAIT_DONE twice without a bypass of both writes ahead of the lookup.
      - The window bypass covers the two writes ahead of each lookup.
      - pipeline model; bench ``epochs``
+     - closed
+   * - D1
+     - high
+     - At four lanes a one-beat message holds its message-table entry about 54 cycles at 40 cycles of read latency, so 32 entries carry 0.59 beat per cycle on a one-beat stream and 0.88 on an even one- and two-beat mix. With a match in every cycle, AHB window accesses would wait for a free window-pipe slot.
+     - The message table has 64 entries at four lanes, from ``RAE_LANES``. Register accesses take the window pipe's next slot ahead of matches, and the interface states the bound (a WIN_LO read in at most 10 ``hclk`` cycles).
+     - bench ``onebeat`` at four lanes: 1,000 beats per kcycle on 1,000 one-beat messages and on the one- and two-beat mix at 40 cycles, and WIN_LO reads of 9 cycles under a one-beat stream (533 and 800 with 32 entries, which fail)
+     - closed
+   * - D2
+     - medium
+     - One- to three-beat messages round-robin over 20 windows hold an active-window entry about 51 cycles each, so 16 entries carry 0.31 beat per cycle for one-beat messages. The released block has the same limit against its 0.5.
+     - The active-window table has 32 entries at four lanes, and the header-to-read latency stays within 7 cycles (bench ``onebeat`` checks it at both lane counts). The released block's limit is stated in the specification and the interface.
+     - bench ``onebeat`` at four lanes: 1,000 beats per kcycle for one to three beats and for one beat over 20 windows; at two lanes one beat over 20 windows measures 262 and is printed as the known limit of release 1.0
+     - closed at four lanes; open at two lanes as a known limit
+   * - D3
+     - medium
+     - A derivative RTL change that alters the two-lane engine would give a new netlist, layout and timing model under the name of release 1.0, which chip integration already holds.
+     - Every derivative change takes effect only at four lanes (depths and widths derived from ``RAE_LANES``). A change that cannot be kept out of the two-lane engine waits for a release of its own.
+     - ``make eqcheck_release``: the two-lane synthesis proved equal, register by register, to release 1.0's synthesis rebuilt from its commit, after the table change
+     - closed
+   * - D4
+     - low
+     - 54% of the four-lane netlist needs 6.3 to 7.1% more core than the released block before the tables grow, not the 5% that the plan assumed.
+     - The outline is taken from the four-lane netlist at its RTL freeze.
+     - four-lane RTL freeze in the specification: the tables took the core 27% above the released block's
      - closed

@@ -216,12 +216,19 @@ registers below are accepted. Any other transfer gets a two-cycle ERROR
 response. Accesses cross into ``clk``, so a transfer takes several ``hclk``
 cycles with ``hreadyout`` low. Reads of reserved bits return 0.
 
+A register access takes the window pipe's next slot ahead of any waiting
+match, so traffic does not hold it up. A WIN_LO read takes 9 ``hclk`` cycles
+from its address phase to ``hreadyout`` high at 800 and 200 MHz, and at most
+10 with the engine taking one message per cycle. A synchronizer that resolves
+late adds one cycle.
+
 ================ ====== ====== ===============================================================
 register         offset access description
 ================ ====== ====== ===============================================================
 ID               0x000  RO     0x52414501
 STATUS           0x004  RO     [0] READY, [4:1] firmware entries in use (one bit each),
-                               [9:5] active windows, [14:10] wait-list entries in use
+                               [9:5] active windows, [14:10] wait-list entries in use,
+                               [15] bit 5 of the active-window count (four lanes only)
 ERRORS           0x008  RW1C   [0] FRAME, [1] FENCE_OVERFLOW; reset 0
 WIN_INDEX        0x010  RW     [7:0] window for WIN_LO and WIN_HI; reset 0
 WIN_LO           0x014  RW     read: reads the entry, returns bits 31:0 and keeps 63:32;
@@ -366,13 +373,37 @@ Latency and rate
 
 With no contention, the first read request of a message leaves the port at
 most 7 ``clk`` cycles after its header is accepted (6 as built). The ingress
-takes one beat every ``4 / LANES`` cycles, and ``LANES`` is 2, so the engine
-takes one beat every two cycles. With the memory always ready it sustains that
-rate for messages of every length up to about 50 cycles of read latency. With
-four lanes the rate would be one beat per cycle, held up to about 16 cycles of
-latency for one-beat messages (32 messages in flight), about 50 for two-beat
-ones and about 110 for eight-beat ones (128 payload slots). Operations on one
-hot line run at one per memory round trip.
+takes one beat every ``4 / LANES`` cycles. ``LANES`` is 2 in the released
+block, so the engine takes one beat every two cycles. With the memory always
+ready it sustains that rate for messages of every length up to about 50
+cycles of read latency, when they go to at most 16 windows at a time. The
+four-lane derivative takes one beat per cycle (see Four lanes). Operations on
+one hot line run at one per memory round trip.
+
+With two lanes, one-beat messages spread round-robin over more windows than
+the 16 active-window entries run below the lane rate, because each window
+holds its entry from match to last retire (about 51 cycles at 40 cycles of
+read latency). Over 20 windows the bench measures 262 beats per 1,000 cycles
+against 500. This is a known limit of release 1.0.
+
+Four lanes
+----------
+
+The four-lane derivative (``rae_lanes4``) has the same ports, registers and
+events. It takes one beat per cycle, and two tables are deeper:
+
+=============================== ============= ==========================================
+table                           four lanes    stall when full
+=============================== ============= ==========================================
+message table                   64 entries    the 65th message stalls the decision stage
+active-window table             32 entries    a 33rd window stalls the decision stage
+=============================== ============= ==========================================
+
+STATUS[15] then carries bit 5 of the active-window count, which reaches 32.
+The rate of one beat per cycle holds at 40 cycles of read latency for
+one-beat messages, an even mix of one- and two-beat messages and one- to
+three-beat messages over 20 windows. The WIN_LO bound above holds at both
+lane counts. Nothing else differs.
 
 Test port (south edge)
 ----------------------

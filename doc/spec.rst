@@ -208,26 +208,40 @@ Each lane takes one element per cycle, so four lanes carry one beat per cycle
 and two lanes one beat every two cycles. The ingress is throttled to the
 lanes' rate.
 
-Full rate needs enough messages and payload slots in flight to cover the read
-latency ``L``. A message-table entry is held for about ``L + 14`` cycles, and
-a payload slot for about the same. With two lanes a beat enters every second
-cycle, so 32 messages cover twice the time that they would with four.
+Full rate needs enough messages, windows and payload slots in flight to
+cover the read latency ``L``. A one-beat message holds its message-table
+entry for about ``L + 14`` cycles (read request at cycle 6, response at
+``L + 6``, four lane stages, write, counter), and a payload slot for about
+the same. A window holds its active-window entry from its match to its last
+retire, about ``L + 11`` cycles. The tables take their depth from the lane
+count:
 
-================= ============================== ==============================
-message length    limit                          full rate up to (estimate)
-================= ============================== ==============================
-1 beat            32 messages in flight          about 16 cycles with four
-                                                 lanes, about 50 with two
-2 beats           32 messages, 64 beats          about 50 with four lanes
-8 beats           128 payload slots              about 110 with four lanes
-================= ============================== ==============================
+=================== ========= ========== ==========================================
+table               two lanes four lanes full rate at 40 cycles of read latency
+=================== ========= ========== ==========================================
+message table       32        64         one-beat messages need ``(L + 14) / (4 / LANES)``,
+                                         27 at two lanes and 54 at four
+active-window table 16        32         one message per window in turn needs as many
+                                         windows as messages
+payload slots       128       128        eight-beat messages up to about 110 cycles
+=================== ========= ========== ==========================================
 
-The bench measures the rate with two lanes at 16 and 40 cycles of latency,
-in steady state: it counts write-backs (one for each beat) between the tenth
-and the ninetieth percentile of a run, so that neither the fill of the
-payload buffer, which the ingress takes at one beat a cycle, nor the drain
-counts as rate. A figure may not exceed the lanes' rate by more than one
-beat per thousand cycles of rounding.
+With two lanes, one-beat messages that go round-robin to more than 16
+windows are limited by the active-window table, since each window keeps its
+entry for the whole round trip. Over 20 windows the bench measures 262 beats
+per 1,000 cycles at 40 cycles of latency, against the lane rate of 500 (the
+plan reckoned about 310 from 16 entries over 51 cycles). This is a known
+limit of release 1.0. It is printed by the ``onebeat`` bench run and not
+checked. At four lanes the same case runs at the lane rate.
+
+The bench measures the rate at 16 and 40 cycles of latency, in steady state:
+it counts write-backs (one for each beat) between the tenth and the
+ninetieth percentile of a run, so that neither the fill of the payload
+buffer, which the ingress takes at one beat a cycle, nor the drain counts as
+rate. A figure may not exceed the lanes' rate by more than one beat per
+thousand cycles of rounding. At 40 cycles it holds the engine to 99% of the
+lane rate on 1,000 one-beat messages, on one- and two-beat messages in turn,
+and on one- to three-beat messages over 20 windows, at both lane counts.
 
 A hot line runs at one operation per memory round trip, because each
 operation waits for the previous one's retire. Sixteen waiters on one line
