@@ -30,9 +30,10 @@ test-units:
 bench: $(MACRO_VIEW)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECKS_OUT)/function
 
-# the derivative's lock, design, bench, coverage and mutants, for the landing checks
-bench_lanes4:
-	$(MAKE) --no-print-directory bench LANES=4
+# The derivative's lock, design and bench, for the landing checks. Its coverage and mutants would take
+# the landing checks past 20 minutes, so they run in its sign-off (make signoff LANES=4).
+bench_lanes4: $(MACRO_VIEW)
+	signoff run signoff/rae_lanes4.toml --only lock,design,bench --out build/signoff/lanes4/function
 
 # protocol models, outside CI
 model:

@@ -403,3 +403,50 @@ area that scan flops and lockup latches add (1,522 um2) and the ten macros
 stops when a netlist fills it to more than three points off 54%. From here on
 an RTL change needs a reason from a report, a review or a failing test,
 written in its commit.
+
+Four-lane derivative
+--------------------
+
+The derivative ``rae_lanes4`` is the same engine with ``LANES`` = 4: one beat
+per cycle, 25.6 GB/s, which is the NIC's line rate. It is built from the same
+RTL with the define ``RAE_LANES`` set to 4 by its own design file
+(``design_lanes4.json``), and has its own configuration
+(``signoff/rae_lanes4.toml``), flow variant (``lanes4``), outline and layout.
+Clocks, modes, ports, port budgets and the long-life settings are those of
+the released block. ``make ... LANES=4`` builds and checks it, and every
+result goes to a folder of its own.
+
+Slice ``k`` already holds payload macro ``k``, lane ``k`` and memory element
+``k``, so with four lanes each element has its own lane and nothing is muxed
+between lanes. One window-table access per message, one hazard decision per
+line and one payload write and read per cycle serve one beat per cycle. The
+two tables that carry the rate take their depth from ``RAE_LANES`` (see Rate
+and latency): 64 message-table entries hold one one-beat message per cycle
+over its round trip of about 54 cycles at 40 cycles of read latency, and 32
+active-window entries hold as many windows as that leaves in flight when
+each message goes to a new window. The index and count widths follow the
+depths, and ``STATUS[15]`` carries the sixth bit of the active-window count.
+At two lanes every depth and width is as before: the two-lane synthesis of
+the derivative's RTL is byte-identical to release 1.0's, and
+``make eqcheck_release`` proves it equal register by register to release
+1.0's synthesis rebuilt from its commit.
+
+Register accesses take the window pipe's next slot ahead of matches at both
+lane counts, so a match in every cycle delays a WIN_LO read by at most one
+core cycle. The request crosses into ``clk`` in two synchronizer stages and
+two more flops, takes the register stage, the slot and the three pipe stages,
+and its acknowledge crosses back the same way, so the read takes 9 ``hclk``
+cycles and at most 10 (see Ingwiller-RAE interface, Control port). The bench
+times it idle and under a full-rate one-beat stream.
+
+Trial synthesis at four lanes gave 78,280 cells and 13,939 um2 of cells
+before scan, against 57,083 and 10,368 um2 at two lanes (see the four-lane
+trial record under runs). The estimate of 50,000 cells was made for four
+lanes, and it is missed by 57%: the lanes add 7,300 cells, the doubled
+tables 7,600 and the deeper write queue of four lanes 2,700. Nothing was
+padded or cut. The floorplan keeps the released block's structure, made by
+the same script with the lane count as a parameter: the payload column on the
+west, the window and hazard macros in the south band, the lanes between the
+payload macros and the memory data pins, and the memory data registers at the
+east pins. Placed at 1.25 ns in ``func_aged`` at SS, the derivative met
+setup with 62.7 ps to spare, so no RTL change was needed for timing.
