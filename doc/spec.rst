@@ -450,3 +450,16 @@ west, the window and hazard macros in the south band, the lanes between the
 payload macros and the memory data pins, and the memory data registers at the
 east pins. Placed at 1.25 ns in ``func_aged`` at SS, the derivative met
 setup with 62.7 ps to spare, so no RTL change was needed for timing.
+
+The four-lane RTL is frozen at the RTL of commit 0d9080c, the first with the
+deeper tables, and no RTL change followed it. The derivative's
+outline is a die of 165.456 x 214.650 um (35,515 um2), 1.30:1 with west and
+east the long edges, around a core of 163.296 x 212.490 um. The synthesized
+cells (13,939 um2), the area that scan adds (1,967 um2) and the ten macros
+(2,809 um2) fill it to 53.9%. That is 27% more die than the released block,
+where the plan reckoned 6 to 7% before the tables grew. The floorplan script
+keeps this core at four lanes as it does at two.
+
+Full-load power rises with the beat rate: the standard cells take 36.7 mW at
+TT on the sustained workload against 22.5 mW with two lanes, while idle power
+hardly moves, so the idle ratio falls from 2.24% to 1.67%.

@@ -36,4 +36,8 @@ fourth-route            2     routed      +104.8   0        +8.6   0        0   
 fourth-signoff          2     sign-off    +104.1   0        +8.3   0        0     80,927       15,083    91e7a9c `fourth sign-off <fourth_signoff.rst>`_
 fifth-signoff           2     sign-off    +104.1   0        +8.3   0        0     80,927       15,083    f636bce `release run <release.rst>`_
 release-1.0             2     release     +104.1   0        +8.3   0        0     80,927       15,083    9496d6f `release run <release.rst>`_
+lanes4-trial-synthesis  4     synthesis   --       --                             78,280       13,939    0d9080c `four-lane trial <lanes4_trial.rst>`_
+lanes4-trial-placement  4     placement   +62.7    0                                           --        d088476 `four-lane trial <lanes4_trial.rst>`_
+lanes4-first-route      4     routed      +76.8    0        +8.0   0        20    123,559      21,030    a0aa56a `first pass <lanes4_first_pass.rst>`_
+lanes4-first-pass       4     sign-off    +92.8    0        +8.6   0        20    123,559      21,031    a0aa56a `first pass <lanes4_first_pass.rst>`_
 ======================= ===== =========== ======== ======== ====== ======== ===== ============ ========= ======= ==================================

@@ -6,7 +6,9 @@ operations on one 64-byte line in order, reads the line, applies integer or
 FP64 operations in its ALU lanes and writes the line back, then posts
 completion and wait-done events. Firmware sets it up over AHB-Lite. It is
 built in ASAP7 at 800 MHz with ten 128x64 two-port SRAMs, closed at the NIC's
-long-life grade. The RTL is frozen with two ALU lanes.
+long-life grade. The released block is frozen with two ALU lanes (one beat
+every two cycles). A four-lane derivative, `rae_lanes4`, which takes one beat
+per cycle, is built from the same RTL and repository (see below).
 
 <img src="doc/layout.png" width="320" alt="routed layout: payload SRAMs on the west side, window and hazard SRAMs in the south band, clock trunks on M6 and M7">
 
@@ -70,6 +72,12 @@ the six review findings whose fixes the release faults undo.
 
 Open, none of them a sign-off item:
 
+- Known limit: one-beat messages sent round-robin to more windows than the
+  16 active-window entries run below the lane rate, since each window holds
+  its entry for the whole round trip. Over 20 windows at 40 cycles of read
+  latency the bench measures 262 beats per kcycle against 500 (`onebeat`
+  prints it and does not check it). The four-lane derivative's deeper table
+  removes it there.
 - The timing models' clock to output leaves out the wire from an output
   buffer to its pin, so it reads up to 8.2 ps early at SS and 5.5 ps at FF
   (the views' check allows 10 ps). A chip that closes setup on the block's
@@ -80,6 +88,54 @@ Open, none of them a sign-off item:
   check instead), and the release faults of findings R2 and 17 fail only
   their unit benches: `onebeat` passes with R2's fault at two lanes,
   `reset_min` with 17's and `reset_fabric` with R8's.
+
+## Four-lane derivative `rae_lanes4`
+
+The derivative is the engine with `LANES` = 4: one payload beat per cycle,
+25.6 GB/s, the NIC's line rate. The define `RAE_LANES` sets the lane count
+for the RTL and the bench (2 by default), and `design_lanes4.json` sets it to
+4. Its message table has 64 entries and its active-window table 32, against
+32 and 16 in the released block. Every change takes effect only at four
+lanes: the two-lane synthesis is byte-identical to release 1.0's, and `make
+eqcheck_release` proves it equal register by register to release 1.0's
+synthesis rebuilt from commit 9496d6f. `make TARGET LANES=4` builds and
+checks the derivative (configuration `signoff/rae_lanes4.toml`, flow variant
+`lanes4`, results under `build/lanes4/` and `build/signoff/lanes4/`).
+
+**Status: first full pass and RTL freeze.** The outline is frozen at a die of
+165.456 x 214.650 um (35,515 um2). The first pass routed to GDS, and
+`signoff run signoff/rae_lanes4.toml` over every mode and corner ended
+`SIGNOFF FAIL rae_lanes4: 23 passed; failed: routing, clocks, sdc,
+constrained, exceptions, record`: 20 router markers at one SRAM's pin edge,
+the shift_aged timing audit stopped at its 60-minute time-out (the four
+checks that read it), and no recorded row yet. Slack, electrical, IR drop,
+power, gate-level runs, coverage and mutants passed. Closure, views and
+release 1.1 are the next steps.
+
+<img src="doc/layout_lanes4.png" width="320" alt="routed four-lane layout: payload SRAMs on the west side, window and hazard SRAMs in the south band">
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| throughput | 99% of one beat per cycle | 100.0% (1,000 beats per kcycle on the workload; also on 1,000 one-beat messages, a one- and two-beat mix and one to three beats over 20 windows, all at 40 cycles of read latency) | first pass (bench) |
+| AHB window read under a one-beat stream | 10 `hclk` cycles (interface) | 9 cycles, idle and under the stream | first pass (bench) |
+| cells | limit 100,000 synthesized cells times 1.5 | 78,280 synthesized, 123,559 placed (estimate of 50,000 missed by 57%) | four-lane trial, first pass |
+| setup at SS, aged | met at 1.25 ns | +76.8 ps (+62.7 ps placed) | first pass |
+| hold at FF, fresh and aged | met | +10.5 ps, +8.0 ps | first pass |
+| every mode at every corner | met | 72 of 72 slack items; sign-off setup +92.8 ps aged, +120.3 ps fresh at SS; hold +8.6 ps aged, +10.0 ps fresh at FF; shift setup +4.79 ns | first pass |
+| static IR drop | 2.5% per rail | 1.73% (12.1 mV, VSS), 1.48% (VDD) at 51.6 mW | first pass |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7% and 98.9%; 27 of 30, 19 of 20 (survivor 29 answered by a later bench check, not yet re-run) | first pass |
+| idle power | 15% of full load | 1.67% (0.612 mW against 36.710 mW) | first pass |
+| SLVT share, gated flops | 28%, 90% | 1.6%, 99.6% | first pass |
+| clock skew, insertion at SS | 100 ps, 400 ps (own) | 66.0 ps, 356.4 ps | first pass |
+| utilization | 54% at the floorplan | 53.9%, 69.1% routed | first pass |
+| clock segments above the leaf | on M6 or M7 | six segments of under 0.3 um on M5 (open) | first pass |
+| router DRC | none | 20 markers at hazard bank 2's pin edge (open) | first pass |
+
+Runs: [four-lane trial](runs/lanes4_trial.rst), [first full
+pass](runs/lanes4_first_pass.rst). The derivative's coverage and mutants run
+in its sign-off, not in `make ci`, which runs its lock, design and bench
+checks only: with them the landing checks took 42 minutes beside a sign-off
+run, and without them 29.
 
 ## Layout of the repository
 
@@ -108,7 +164,7 @@ models.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks: model and script tests, unit benches, the four-state reset run, the coarse clock gate check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan check, equivalence of the placed netlist and the early sign-off, and the scan shift run |
+| `make ci` | the landing checks: model and script tests, unit benches, the four-state reset run, the coarse clock gate check, `signoff run --only lock,design,bench,coverage,mutants`, the derivative's lock, design and bench, the flow through placement with the floorplan check, equivalence of the placed netlist and the early sign-off, and the scan shift run |
 | `make signoff` | from a clean checkout: the layout to GDS, the hand-off views, `signoff run signoff/rae.toml` over all four modes and every corner, then the own checks (clock layers, SLVT share and gated flops, skew, insertion and utilization, idle power, four-state, coarse clock gates, scan shift through the routed netlist) and the reports of the cell census and the timing triage; every step's log and a summary in `build/signoff/steps/` |
 | `make release` | everything that `make signoff` does, with `signoff run --release`: nothing may be open, and the six review faults under `tests/faults/` must each fail their test |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF abstract, routed netlist (with and without supplies), SPEF, a Liberty timing model for `func_aged` at SS and for `func` and `func_aged` at FF, each written in a session of its own, and the SDC of each mode, with a README that names their commit; `scripts/check_views.py` then holds the abstract's pins to the floorplan's pin plan and each model's setup, hold and clock to output to the block's own timing at its corner |
@@ -118,6 +174,8 @@ models.
 | `make layout_image` | the layout picture `doc/layout.png` from the routed DEF |
 | `make cell_census` | the placed cells by the step that added them and by kind ([cell census](runs/cell_census.rst)) |
 | `make timing_triage` | worst setup at SS and hold at FF in `func_aged` by path group of the engine, from the final endpoint reports |
+| `make eqcheck_release` | the two-lane synthesis proved equal, register by register, to release 1.0's synthesis rebuilt from commit 9496d6f |
+| `make TARGET LANES=4` | any of these targets for the four-lane derivative `rae_lanes4`, with its own configuration and result folders |
 | `make gate_idle` | every coarse clock gate closed from the sixteenth idle cycle on, in a harness around the bench |
 
 `make ci` is the test command; `.ci/run` installs what it uses and calls it.
