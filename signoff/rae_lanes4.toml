@@ -49,12 +49,6 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the chains are stitched after the first global placement, so the RTL's scan ports are unconnected (scan_out tied low)"
 
-# the outline of the four-lane RTL freeze: 165.456 x 214.650 um, from 54% of its scan netlist and the
-# macros at 1.3:1
-[[goal]]
-figure = "die_area_um2"
-max = 35516
-
 # structure
 
 [[allow]]
