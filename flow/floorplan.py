@@ -31,10 +31,78 @@ SOUTH_BAND = 40.0
 # macro pins sit on M4, 0.048 apart
 PIN_TRACK = 0.048
 
+# Pin access at a west-facing (R0) pin edge
+# The SRAM's signal pins are M4 stubs from its pin edge to PIN_DEPTH inside it, and its M4 supply rails
+# start RAIL_START inside, level with some of the pins. A V4 via that the router drops on a pin at an M5
+# track has M4 to VIA_M4_HALF on either side of the track. From a track t inside the edge, that metal
+# reaches t + VIA_M4_HALF: past the pin's end once t > PIN_DEPTH - VIA_M4_HALF, and onto the rail once
+# t >= RAIL_START - VIA_M4_HALF, which the router never takes. In between, the via stands closer to the
+# rail than the M4 spacing: tracks from 1 to 25 nm inside the edge with ASAP7's figures. At such a track
+# the router took six vias on a west-facing edge of the four-lane layout, 22 nm inside it (20 M4
+# markers), while on the east-facing (MY) edges, with tracks 14, 18 and 24 nm inside in both lane
+# counts, it took none and entered the pins on M4. So every R0 macro sits where no M5 track lies in
+# that range, and the tree step's own move of the SRAMs against the M5 tracks (which shifts a macro whose
+# rail end has a track 1 to 12 nm inside it, a subset of the range) then leaves it in place.
+# The figures come from the LEFs and the platform's track file (read_pin_access); the check of the
+# placed layout reads them again from the DEF and LEFs.
+
 # each plain flop becomes the scan flop of the same drive
 SCAN_TWIN = {f"DFFHQNx{drive}": f"SDFHx{drive}" for drive in (1, 2, 3)}
 LOCKUP = "DLLx1"
 CHAINS = 8
+
+
+def read_pin_access(tech_lef, macro_lef, tracks_tcl):
+    """Pin depth, rail start, the via's M4 half length and the M5 track grid, in um."""
+    text = Path(tech_lef).read_text()
+    via = re.search(r"^VIA VIA45\b.*?^\s*LAYER M4 ;\s*RECT (\S+) (\S+) (\S+) (\S+) ;", text, flags=re.M | re.S)
+    if not via:
+        fail(f"no VIA45 with an M4 rectangle in {tech_lef}")
+    via_half = (float(via.group(3)) - float(via.group(1))) / 2
+    signal_x, rail_x = [], []
+    macro = pin = use = layer = None
+    for line in Path(macro_lef).read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            macro = words[1]
+        elif words[0] == "PIN" and macro == MACRO:
+            pin, use = words[1], "SIGNAL"
+        elif words[0] == "USE" and pin:
+            use = words[1]
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT" and pin and layer == "M4":
+            x0, x1 = float(words[1]), float(words[3])
+            (rail_x if use in ("POWER", "GROUND") else signal_x).append((x0, x1))
+        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+            pin = None
+        elif words[0] == "OBS":
+            pin = None
+    if not signal_x or not rail_x:
+        fail(f"{MACRO} in {macro_lef} has no M4 signal pins or no M4 supply rails")
+    if min(x0 for x0, _ in signal_x) != 0.0:
+        fail(f"{MACRO} signal pins are expected on its west edge")
+    track = re.search(r"^make_tracks M5 -x_offset (\S+) -x_pitch (\S+)", Path(tracks_tcl).read_text(), flags=re.M)
+    if not track:
+        fail(f"no M5 tracks in {tracks_tcl}")
+    return {"pin_depth": max(x1 for _, x1 in signal_x), "rail_start": min(x0 for x0, _ in rail_x),
+            "via_half": via_half, "track_offset": float(track.group(1)), "track_pitch": float(track.group(2))}
+
+
+def access_hazards(edge, access):
+    """M5 tracks, in nm inside a west-facing pin edge at x = edge, where a via on a pin breaks M4 spacing."""
+    low = access["pin_depth"] - access["via_half"]
+    high = access["rail_start"] - access["via_half"]
+    pitch, offset = access["track_pitch"], access["track_offset"]
+    first = math.floor((edge - offset) / pitch) - 1
+    found = []
+    for k in range(first, first + 4):
+        inside = round(offset + k * pitch - edge, 6)
+        if low + 1e-6 < inside < high - 1e-6:
+            found.append(round(inside * 1000))
+    return found
 
 
 def fail(message):
@@ -175,7 +243,16 @@ def macro_entry(path, x, y, orient, width, height):
     return {"name": path, "orient": orient, "box": box, "halo": halo, "channel": channel}
 
 
-def plan_macros(groups, core, width, height):
+def clear_of_tracks(x, access):
+    """The site-grid x nearest to x (east first) whose west-facing pin edge has no access hazard."""
+    for steps in (0, 1, -1, 2, -2, 3, -3, 4, -4):
+        candidate = round(x + steps * SITE_WIDTH, 6)
+        if not access_hazards(candidate, access):
+            return candidate
+    fail(f"no place within four sites of x {x:.3f} um keeps an R0 pin edge clear of the M5 tracks")
+
+
+def plan_macros(groups, core, width, height, access):
     entries = []
 
     # payload column, one macro per element slice, pins east
@@ -202,7 +279,7 @@ def plan_macros(groups, core, width, height):
     x = window_x1 + (spare - gap) / 2 + CHANNEL + HALO
     for pair in range(2):
         west, east = groups["hazard"][2 * pair], groups["hazard"][2 * pair + 1]
-        entry = macro_entry(west, x, y, "R0", width, height)
+        entry = macro_entry(west, clear_of_tracks(snap(x, SITE_WIDTH, up=True), access), y, "R0", width, height)
         entries.append(entry)
         entries.append(macro_entry(east, snap(entry["box"].x1 + 2 * HALO, SITE_WIDTH, up=True), y, "MY",
                                    width, height))
@@ -210,9 +287,12 @@ def plan_macros(groups, core, width, height):
     return entries
 
 
-def check_macros(entries, core):
+def check_macros(entries, core, access):
     problems = []
     for entry in entries:
+        if entry["orient"] == "R0" and access_hazards(entry["box"].x0, access):
+            problems.append(f"{entry['box']} has M5 tracks {access_hazards(entry['box'].x0, access)} nm inside "
+                            f"its pin edge")
         for key in ("halo", "channel"):
             if not entry[key].inside(core):
                 problems.append(f"{entry[key]} leaves the core {core}")
@@ -320,6 +400,8 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--dbu", type=int, default=1000)
     parser.add_argument("--lanes", type=int, required=True, choices=sorted(FROZEN_CORES))
+    parser.add_argument("--tech-lef", required=True, help="technology LEF, for the V4 via")
+    parser.add_argument("--tracks", required=True, help="the platform's track file")
     args = parser.parse_args()
 
     sizes, macro_pins = read_lef_sizes(args.lef)
@@ -382,8 +464,12 @@ def main():
              f"{100 * utilization:.1f}%, against {100 * UTILIZATION:.0f}%")
 
     # macros, checked before anything is written
-    entries = plan_macros(groups, core, macro_width, macro_height)
-    problems = check_macros(entries, core)
+    macro_lef = next((path for path in args.lef if re.search(rf"^MACRO {MACRO}\b", Path(path).read_text(), flags=re.M)), None)
+    if not macro_lef:
+        fail(f"no LEF of {MACRO} among {args.lef}")
+    access = read_pin_access(args.tech_lef, macro_lef, args.tracks)
+    entries = plan_macros(groups, core, macro_width, macro_height, access)
+    problems = check_macros(entries, core, access)
     if problems:
         fail("macro plan rejected:\n  " + "\n  ".join(problems))
     band_top = max(entry["halo"].y1 for entry in entries if entry["name"] not in groups["payload"])
@@ -412,6 +498,7 @@ def main():
         "macro_area_um2": macro_area,
         "flops": flops,
         "halo_um": HALO,
+        "pin_access": access,
         "channel_um": CHANNEL,
         "macros": [{"name": e["name"], "orient": e["orient"],
                     "box": [e["box"].x0, e["box"].y0, e["box"].x1, e["box"].y1],

@@ -88,6 +88,10 @@ def read_def(path):
         terms = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item)]
         design["nets"][name.group(1).replace("\\", "")] = terms
 
+    design["tracks"] = {}
+    for track in re.finditer(r"^TRACKS X (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", text, flags=re.M):
+        design["tracks"].setdefault(track.group(4), (int(track.group(1)), int(track.group(3))))
+
     blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, flags=re.M | re.S)
     if blockages:
         for item in blockages.group(1).split(";"):
@@ -203,6 +207,59 @@ def check_macros(design, sizes, core, checks):
     checks.expect(inside == 0, f"{inside} standard cells lie inside macro halos")
     checks.figure(f"{len(boxes)} macros, R0 or MY, halos clear")
     return boxes
+
+
+def lef_pin_access(paths):
+    """From the LEFs: the SRAM's signal pin depth and supply rail start on M4, and the M4 half length of
+    the V4 via, in um."""
+    depth = rail = half = None
+    for path in paths:
+        text = Path(path).read_text()
+        via = re.search(r"^VIA VIA45\b.*?LAYER M4 ;\s*RECT (\S+) \S+ (\S+) \S+ ;", text, flags=re.M | re.S)
+        if via:
+            half = (float(via.group(2)) - float(via.group(1))) / 2
+        block = re.search(rf"^MACRO {MACRO}\b(.*?)^END {MACRO}\b", text, flags=re.M | re.S)
+        if not block:
+            continue
+        for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\b", block.group(1), flags=re.M | re.S):
+            supply = re.search(r"USE (POWER|GROUND)", pin.group(2))
+            for layer in re.finditer(r"LAYER (\S+) ;((?:\s*RECT[^;]*;)+)", pin.group(2)):
+                if layer.group(1) != "M4":
+                    continue
+                for rect in re.finditer(r"RECT (\S+) \S+ (\S+) \S+", layer.group(2)):
+                    x0, x1 = float(rect.group(1)), float(rect.group(2))
+                    if supply:
+                        rail = x0 if rail is None else min(rail, x0)
+                    else:
+                        depth = x1 if depth is None else max(depth, x1)
+    return depth, rail, half
+
+
+def check_pin_access(design, boxes, lefs, checks):
+    """No M5 track where a via on an SRAM pin of a west-facing (R0) edge breaks the M4 spacing to the
+    rails: from the pin's end less the via's M4 half length to the rail's start less it, exclusive."""
+    dbu = design["dbu"]
+    depth, rail, half = lef_pin_access(lefs)
+    if not checks.expect(None not in (depth, rail, half),
+                         "the LEFs lack the SRAM's M4 pins or rails, or the V4 via (VIA45)"):
+        return
+    if not checks.expect("M5" in design["tracks"], "the DEF has no M5 tracks"):
+        return
+    offset, pitch = design["tracks"]["M5"]
+    low, high = round((depth - half) * dbu), round((rail - half) * dbu)
+    east = []
+    for name, (x0, y0, x1, y1, orient, status) in sorted(boxes.items()):
+        inward, edge = (1, x0) if orient == "N" else (-1, x1)
+        first = (edge - offset) // pitch - 2
+        inside = sorted((offset + k * pitch - edge) * inward for k in range(first, first + 5))
+        hazards = [t for t in inside if low < t < high]
+        if orient == "N":
+            checks.expect(not hazards, f"{name}: M5 tracks {[t * 1000 // dbu for t in hazards]} nm inside its "
+                                       f"west pin edge at x {edge / dbu:.3f}, where a via on a pin breaks M4 spacing")
+        elif hazards:
+            east.append(name)
+    checks.figure(f"R0 pin edges clear of M5 tracks from {low * 1000 // dbu} to {high * 1000 // dbu} nm inside; "
+                  f"{len(east)} MY pin edges have such a track, where the router enters the pins on M4")
 
 
 def edge_of(design, at):
@@ -427,7 +484,8 @@ def main():
     design = read_def(args.def_file)
 
     core = check_outline(design, sizes, checks)
-    check_macros(design, sizes, core, checks)
+    boxes = check_macros(design, sizes, core, checks)
+    check_pin_access(design, boxes, args.lef, checks)
     check_pins(design, checks)
     check_chains(design, pins, checks)
     check_settings(read_settings(args.config), checks)
