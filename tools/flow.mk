@@ -123,12 +123,14 @@ synth: $(NETLIST)
 
 # floorplan: outline, macros and pin sides first, then the flow's floorplan steps
 $(STAMPS)/outline.stamp: FORCE $(NETLIST)
-	$(STAMP) $@ $(NETLIST) $(RAE_ROOT)/flow/floorplan.py $(LEFS) --var LANES=$(LANES)
+	$(STAMP) $@ $(NETLIST) $(RAE_ROOT)/flow/floorplan.py $(LEFS) $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+	  --var LANES=$(LANES)
 
 $(FLOORPLAN_DIR)/floorplan.mk: $(STAMPS)/outline.stamp
 	python3 $(RAE_ROOT)/flow/floorplan.py --netlist $(NETLIST) \
 	  --lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
-	  --lef $(LEF_DIR)/fakeregfile_128x64.lef --lanes $(LANES) --out $(FLOORPLAN_DIR)
+	  --lef $(LEF_DIR)/fakeregfile_128x64.lef --lanes $(LANES) --out $(FLOORPLAN_DIR) \
+	  --tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Each stage is redone when its own hooks or an earlier stage's change. Other scripts of flow/ (views,
 # power, reports of the final layout) redo no stage.
@@ -284,7 +286,7 @@ timing_triage: $(FINAL_DEF)
 # checks of the layout
 check_floorplan: $(PLACED_DEF)
 	python3 $(RAE_ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) --config $(RAE_ROOT)/flow/config.mk \
-	  $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeregfile_128x64, \
+	  $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeregfile_128x64, \
 	    --lef $(LEF_DIR)/$(lef).lef)
 
 # The hook after the power grid lists open supply pins and grid parts cut off; its report must be empty.
