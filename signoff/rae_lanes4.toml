@@ -1,6 +1,15 @@
 include = ["signoff/rae_lanes4.limits.toml", "signoff/power_sources_lanes4.toml"]
 design = "design_lanes4.json"
 
+# Each mode's timing audit runs single-threaded on the 123,600 placed cells and searches the paths of
+# every port apart, before and after the exceptions (about 1,150 ports), then every port's registers.
+# In the shift modes the hold exception from hclk to the clk registers names 26,874 registers, which
+# every such search matches against. At the first pass the func audits took 49 and 60 minutes and the
+# shift_aged one had reached two thirds of its port registers at the 60-minute time-out, with a
+# landing-check run beside it. Three times the time-outs (180 minutes for an audit) leave room for
+# that and for the other level's release run beside it.
+patience = 3
+
 # the flow's build folder, named after the lane count
 [vars]
 flow = "lanes4"
