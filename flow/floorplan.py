@@ -34,17 +34,20 @@ PIN_TRACK = 0.048
 # Pin access at a west-facing (R0) pin edge
 # The SRAM's signal pins are M4 stubs from its pin edge to PIN_DEPTH inside it, and its M4 supply rails
 # start RAIL_START inside, level with some of the pins. A V4 via that the router drops on a pin at an M5
-# track has M4 to VIA_M4_HALF on either side of the track. From a track t inside the edge, that metal
-# reaches t + VIA_M4_HALF: past the pin's end once t > PIN_DEPTH - VIA_M4_HALF, and onto the rail once
-# t >= RAIL_START - VIA_M4_HALF, which the router never takes. In between, the via stands closer to the
-# rail than the M4 spacing: tracks from 1 to 25 nm inside the edge with ASAP7's figures. At such a track
-# the router took six vias on a west-facing edge of the four-lane layout, 22 nm inside it (20 M4
-# markers), while on the east-facing (MY) edges, with tracks 14, 18 and 24 nm inside in both lane
-# counts, it took none and entered the pins on M4. So every R0 macro sits where no M5 track lies in
-# that range, and the tree step's own move of the SRAMs against the M5 tracks (which shifts a macro whose
-# rail end has a track 1 to 12 nm inside it, a subset of the range) then leaves it in place.
-# The figures come from the LEFs and the platform's track file (read_pin_access); the check of the
-# placed layout reads them again from the DEF and LEFs.
+# track has M4 to VIA_M4_HALF on either side of the track, so from a track t inside the edge that metal
+# reaches t + VIA_M4_HALF. From t = RAIL_START - VIA_M4_HALF (25 nm) on it would touch a rail, which the
+# router never does. Below that it stands within the M4 spacing of the rail, or, for a track on the edge
+# itself, within the rail's end-of-line keep-out. The four-lane layout showed both: a track 22 nm inside
+# bank 2's edge left 20 M4 markers, and with the edge moved onto a track, 9 markers stood at that edge
+# after the router's repair passes, while the two-lane bank 0 routed clean with a track on its edge. R0
+# edges with the nearest track 6 nm outside routed clean in both lane counts, the router's vias then
+# straddling the edge. So no R0 macro keeps an M5 track inside its edge short of 25 nm, and one that has
+# to move goes to the nearest place with no track from the edge itself to 25 nm inside (the released
+# two-lane bank 0 stays on its track). On the east-facing (MY) edges, with tracks 14 to 24 nm inside, the
+# router entered the pins on M4 in every layout, so they keep their places. The tree step's own move of
+# the SRAMs against the M5 tracks (a rail end with a track 1 to 12 nm inside it) then leaves R0 macros
+# in place. The figures come from the LEFs and the platform's track file (read_pin_access); the check of
+# the placed layout reads them again from the DEF and LEFs.
 
 # each plain flop becomes the scan flop of the same drive
 SCAN_TWIN = {f"DFFHQNx{drive}": f"SDFHx{drive}" for drive in (1, 2, 3)}
@@ -91,16 +94,16 @@ def read_pin_access(tech_lef, macro_lef, tracks_tcl):
             "via_half": via_half, "track_offset": float(track.group(1)), "track_pitch": float(track.group(2))}
 
 
-def access_hazards(edge, access):
-    """M5 tracks, in nm inside a west-facing pin edge at x = edge, where a via on a pin breaks M4 spacing."""
-    low = access["pin_depth"] - access["via_half"]
+def access_hazards(edge, access, on_edge=False):
+    """M5 tracks, in nm inside a west-facing pin edge at x = edge, short of where a via on the track would
+    touch a rail, and with on_edge also a track on the edge itself."""
     high = access["rail_start"] - access["via_half"]
     pitch, offset = access["track_pitch"], access["track_offset"]
     first = math.floor((edge - offset) / pitch) - 1
     found = []
     for k in range(first, first + 4):
         inside = round(offset + k * pitch - edge, 6)
-        if low + 1e-6 < inside < high - 1e-6:
+        if (-1e-6 if on_edge else 1e-6) < inside < high - 1e-6:
             found.append(round(inside * 1000))
     return found
 
@@ -244,10 +247,13 @@ def macro_entry(path, x, y, orient, width, height):
 
 
 def clear_of_tracks(x, access):
-    """The site-grid x nearest to x (east first) whose west-facing pin edge has no access hazard."""
-    for steps in (0, 1, -1, 2, -2, 3, -3, 4, -4):
+    """x itself if its west-facing pin edge has no M5 track inside, else the site-grid x nearest to it
+    (east first) with no track on the edge or inside."""
+    if not access_hazards(x, access):
+        return x
+    for steps in (1, -1, 2, -2, 3, -3, 4, -4):
         candidate = round(x + steps * SITE_WIDTH, 6)
-        if not access_hazards(candidate, access):
+        if not access_hazards(candidate, access, on_edge=True):
             return candidate
     fail(f"no place within four sites of x {x:.3f} um keeps an R0 pin edge clear of the M5 tracks")
 

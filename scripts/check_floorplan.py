@@ -236,8 +236,8 @@ def lef_pin_access(paths):
 
 
 def check_pin_access(design, boxes, lefs, checks):
-    """No M5 track where a via on an SRAM pin of a west-facing (R0) edge breaks the M4 spacing to the
-    rails: from the pin's end less the via's M4 half length to the rail's start less it, exclusive."""
+    """No M5 track inside a west-facing (R0) SRAM pin edge, short of where a via on the track would touch
+    a rail (the rail's start less the via's M4 half length)."""
     dbu = design["dbu"]
     depth, rail, half = lef_pin_access(lefs)
     if not checks.expect(None not in (depth, rail, half),
@@ -246,20 +246,23 @@ def check_pin_access(design, boxes, lefs, checks):
     if not checks.expect("M5" in design["tracks"], "the DEF has no M5 tracks"):
         return
     offset, pitch = design["tracks"]["M5"]
-    low, high = round((depth - half) * dbu), round((rail - half) * dbu)
+    high = round((rail - half) * dbu)
     east = []
+    on_track = []
     for name, (x0, y0, x1, y1, orient, status) in sorted(boxes.items()):
         inward, edge = (1, x0) if orient == "N" else (-1, x1)
         first = (edge - offset) // pitch - 2
         inside = sorted((offset + k * pitch - edge) * inward for k in range(first, first + 5))
-        hazards = [t for t in inside if low < t < high]
+        hazards = [t for t in inside if 0 < t < high]
         if orient == "N":
             checks.expect(not hazards, f"{name}: M5 tracks {[t * 1000 // dbu for t in hazards]} nm inside its "
-                                       f"west pin edge at x {edge / dbu:.3f}, where a via on a pin breaks M4 spacing")
+                                       f"west pin edge at x {edge / dbu:.3f}, where a via on a pin crowds the rails")
+            if 0 in inside:
+                on_track.append(name)
         elif hazards:
             east.append(name)
-    checks.figure(f"R0 pin edges clear of M5 tracks from {low * 1000 // dbu} to {high * 1000 // dbu} nm inside; "
-                  f"{len(east)} MY pin edges have such a track, where the router enters the pins on M4")
+    checks.figure(f"R0 pin edges clear of M5 tracks from 1 to {high * 1000 // dbu - 1} nm inside, "
+                  f"{len(on_track)} of them on a track; {len(east)} MY pin edges have such a track")
 
 
 def edge_of(design, at):
