@@ -273,6 +273,9 @@ def main():
     parser.add_argument("--clock", action="append", default=None, help="clock port (default clk, hclk)")
     parser.add_argument("--margin", type=float, default=2.0, help="access margin around a cell, um")
     parser.add_argument("--show", type=int, default=30, help="findings printed")
+    parser.add_argument("--targets", help="write each wire off the trunk layers here (NET LAYER X0 Y0 X1 Y1, "
+                        "grown by --grow) for the ECO stage to reroute, and exit 0 once the file is written")
+    parser.add_argument("--grow", type=float, default=0.024, help="growth of a target box on each side, um")
     args = parser.parse_args()
 
     for path in [args.def_file, *args.lef, *([args.guide] if args.guide else [])]:
@@ -288,6 +291,7 @@ def main():
     guides = guide_boxes(args.guide, scale) if args.guide else None
 
     findings = []
+    targets = []
     lengths = defaultdict(float)
     unrouted = []
     for name in trunks:
@@ -306,6 +310,8 @@ def main():
                 continue
             allowed = touches(shape, boxes) if guides is not None else inside(shape, boxes)
             if not allowed:
+                targets.append(f"{name} {layer} {x0 - args.grow:.3f} {y0 - args.grow:.3f} "
+                               f"{x1 + args.grow:.3f} {y1 + args.grow:.3f}")
                 findings.append(f"{name}: {layer} ({x0:.3f} {y0:.3f}) ({x1:.3f} {y1:.3f}), "
                                 f"{max(x1 - x0, y1 - y0):.3f} um long, off its cells")
     for name in unrouted:
@@ -316,6 +322,12 @@ def main():
     print(f"check_clock_layers: {len(kinds)} clock nets, {len(trunks)} trunks and {leaves} leaf nets; {source}")
     print("check_clock_layers: trunk length by layer: "
           + ", ".join(f"{layer} {length:.1f} um" for layer, length in sorted(lengths.items())))
+    if args.targets:
+        Path(args.targets).write_text("".join(f"{line}\n" for line in targets))
+        print(f"check_clock_layers: {len(targets)} wires off {'/'.join(args.layers)} written to {args.targets}")
+        if unrouted or (args.rule and any("rule" in finding for finding in findings)):
+            fail("unrouted trunks or trunks without the rule, which no reroute mends")
+        return
     for finding in findings[:args.show]:
         print(f"  {finding}")
     if findings:
