@@ -71,7 +71,7 @@ FLOW_SETTINGS = --var 'FLOW_DONT_USE=$(FLOW_DONT_USE)' --var 'FLOW_ARGS=$(FLOW_A
 	--var FLOW_HOME=$(FLOW_HOME) --var PLATFORM_DIR=$(PLATFORM_DIR) --var 'laypnr=$(call version,laypnr)'
 
 .PHONY: macro_view synth release_netlist eqcheck_release floorplan place check_floorplan check_supply check_constraints eqcheck early picture \
-	cts global_route route final check_clock_layers cell_census timing_triage ci_flow flow_clean FORCE
+	cts global_route route eco final check_clock_layers cell_census timing_triage ci_flow flow_clean FORCE
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -226,22 +226,56 @@ $(ROUTE_ODB) $(ROUTE_DEF) &: $(STAMPS)/route.stamp
 route: $(ROUTE_ODB)
 	grep -h 'DRT-0199\|violations' $(LOGS)/5_2_route.log | tail -n 2
 
-# Every clock net above the leaf buffers on the trunk layers, with its rule
-check_clock_layers: $(ROUTE_DEF)
-	python3 $(RAE_ROOT)/scripts/check_clock_layers.py --def $(ROUTE_DEF) \
-	  $(foreach lef,$(LEFS),--lef $(lef)) --layers M6 M7 --rule clock_trunk
+# ECO on the routed database (flow/eco.tcl), run by laypnr in the flow's environment. It reroutes
+# the clock trunks' wires off the trunk layers (listed by scripts/check_clock_layers.py, with the wire's
+# layer kept out of its box meanwhile), the nets of the router's markers, and the nets of any cell
+# edits given in ECO_EDITS (a Tcl file), with unchanged cells fixed. Its database takes the place of
+# the flow's density-fill stage (6_1_fill.odb), which this platform leaves as a copy of the routed
+# one. With nothing to do it passes the routed database on unchanged.
+ECO_ODB = $(RESULTS)/6_1_fill.odb
+ECO_DEF = $(RESULTS)/5_4_eco.def
+ECO_TARGETS = $(RESULTS)/5_4_eco_targets.txt
+ECO_REPORT = $(REPORTS)/5_4_eco.rpt
+ECO_EDITS ?=
+CLOCK_LAYER_CHECK = python3 $(RAE_ROOT)/scripts/check_clock_layers.py $(foreach lef,$(LEFS),--lef $(lef)) \
+	--layers M6 M7 --rule clock_trunk
 
-# fill, final report and GDS, then timing in each mode at each corner in a session of its own
+$(STAMPS)/eco.stamp: FORCE $(ROUTE_ODB)
+	$(STAMP) $@ $(ROUTE_ODB) $(ROUTE_DEF) $(RESULTS)/5_route.sdc $(REPORTS)/5_route_drc.rpt \
+	  $(RAE_ROOT)/flow/eco.tcl $(RAE_ROOT)/flow/global_route_layers.tcl $(TRUNK_ROUTING_TCL) \
+	  $(RAE_ROOT)/scripts/check_clock_layers.py $(ECO_EDITS) $(LAYOUT_SETTINGS)
+
+$(ECO_ODB) $(ECO_DEF) &: $(STAMPS)/eco.stamp
+	rm -f $(ECO_ODB) $(ECO_DEF) $(ECO_TARGETS) $(ECO_REPORT) $(RESULTS)/6_1_fill.sdc $(REPORTS)/5_4_eco_drc.rpt
+	$(CLOCK_LAYER_CHECK) --def $(ROUTE_DEF) --targets $(ECO_TARGETS)
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(RAE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_ODB_IN=$(abspath $(ROUTE_ODB)) ECO_SDC=$(abspath $(RESULTS)/5_route.sdc) \
+	  ECO_DEF_IN=$(abspath $(ROUTE_DEF)) ECO_ODB_OUT=$(abspath $(ECO_ODB)) ECO_DEF_OUT=$(abspath $(ECO_DEF)) \
+	  ECO_REPORT=$(abspath $(ECO_REPORT)) ECO_DRC_IN=$(abspath $(REPORTS)/5_route_drc.rpt) \
+	  ECO_DRC_OUT=$(abspath $(REPORTS)/5_4_eco_drc.rpt) ECO_TARGETS=$(abspath $(ECO_TARGETS)) \
+	  $(if $(ECO_EDITS),ECO_EDITS=$(abspath $(ECO_EDITS))) > /dev/null || { tail -n 30 $(LOGS)/5_4_eco.log; exit 1; }
+	test -s $(ECO_ODB) && test -s $(ECO_DEF)
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	cat $(ECO_REPORT) | head -n 1
+
+eco: $(ECO_ODB)
+	cat $(ECO_REPORT)
+
+# Every clock net above the leaf buffers on the trunk layers, with its rule, after the ECO
+check_clock_layers: $(ECO_DEF)
+	$(CLOCK_LAYER_CHECK) --def $(ECO_DEF)
+
+# final report and GDS, then timing in each mode at each corner in a session of its own
 FINAL_GDS = $(RESULTS)/6_final.gds
 FINAL_MODES = func_aged func shift_aged shift
 
-$(STAMPS)/final.stamp: FORCE $(ROUTE_ODB)
-	$(STAMP) $@ $(ROUTE_ODB) $(RESULTS)/5_route.sdc $(FLOW_SDC) $(wildcard $(LONG_LIFE_DIR)/func*.sdc) \
+$(STAMPS)/final.stamp: FORCE $(ECO_ODB)
+	$(STAMP) $@ $(ECO_ODB) $(RESULTS)/6_1_fill.sdc $(FLOW_SDC) $(wildcard $(LONG_LIFE_DIR)/func*.sdc) \
 	  $(SHARED_HOOKS) $(FINAL_HOOKS) $(LAYOUT_SETTINGS)
 
 $(FINAL_GDS): $(STAMPS)/final.stamp
-	rm -f $(RESULTS)/6_* $(LOGS)/6_* $(REPORTS)/6_*
-	$(ORFS_LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	rm -f $(RESULTS)/6_final* $(RESULTS)/6_1_merged.gds $(LOGS)/6_* $(REPORTS)/6_*
+	$(ORFS_LAYOUT) do-6_final.sdc do-6_report do-gds
 	for mode in $(FINAL_MODES); do \
 	  for corner in slow fast; do \
 	    $(ORFS_LAYOUT) run RUN_SCRIPT=$(RAE_ROOT)/flow/report_final.tcl RUN_LOG_NAME_STEM=6_timing_$${mode}_$$corner \

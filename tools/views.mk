@@ -88,7 +88,7 @@ VIEWS_COMMIT = $(shell git -C $(RAE_ROOT) describe --always --abbrev=12 --dirty=
 $(VIEWS_DIR)/README.txt: FORCE $(VIEWS_STAMP)
 	mkdir -p $(VIEWS_DIR)
 	{ \
-	  echo "rae hand-off views"; \
+	  echo "$(LEVEL) hand-off views, $(LANES) lanes (cell rae)"; \
 	  echo; \
 	  echo "Written by 'make views' from $(patsubst $(RAE_ROOT)/%,%,$(abspath $(VIEWS_ODB))), built from commit"; \
 	  echo "$(VIEWS_COMMIT) of the rae repository. Every file below comes from that commit."; \
