@@ -8,7 +8,7 @@ endif
 SIM_THREADS ?= 4
 POPPY = poppy sim --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(RAE_DEFINE)
 
-.PHONY: fourstate scan_shift gate_idle
+.PHONY: fourstate scan_shift gate_idle response_hold
 
 # four-state reset: the design file's RTL, or the list in FOURSTATE_RTL, from an all-X start
 FOURSTATE_DIR ?= $(LEVEL_BUILD)/fourstate
@@ -59,6 +59,15 @@ scan_shift: $(SCAN_NETLIST)
 	test $$(grep -c '^chain [0-9]*:.* 0 wrong, 0 known' $(SCAN_DIR)/run.log) -eq 8 || status=1; \
 	test $$status -eq 0
 
+# file list of a harness around the bench: the RTL of the design file or of list $(1), the models, the
+# bench and harness $(2), written to $(3)
+bench_list = cd $(RAE_ROOT) && { \
+	  if [ -n "$(1)" ]; then cat $(abspath $(1)); \
+	  else python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE); fi; \
+	  printf '%s\n' $(FOURSTATE_MODELS); \
+	  python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_FILE); \
+	  echo $(2); } > $(3)
+
 # Coarse clock gates close in the bench's quiet windows: the bench runs inside tests/gates/rae_gates_top.sv,
 # which probes every rae_icg instance. GATE_RTL replaces the design file's RTL list (a mutant's copy, say).
 GATE_DIR ?= $(LEVEL_BUILD)/gates
@@ -68,12 +77,7 @@ GATE_RUNS = workload:1 reset_core:3
 gate_idle:
 	mkdir -p $(GATE_DIR)
 	rm -f $(GATE_DIR)/*.log
-	cd $(RAE_ROOT) && { \
-	  if [ -n "$(GATE_RTL)" ]; then cat $(abspath $(GATE_RTL)); \
-	  else python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE); fi; \
-	  printf '%s\n' $(FOURSTATE_MODELS); \
-	  python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_FILE); \
-	  echo tests/gates/rae_gates_top.sv; } > $(GATE_DIR)/files.f
+	$(call bench_list,$(GATE_RTL),tests/gates/rae_gates_top.sv,$(GATE_DIR)/files.f)
 	cd $(RAE_ROOT) && status=0; \
 	for run in $(GATE_RUNS); do \
 	  test=$${run%%:*}; windows=$${run##*:}; \
@@ -82,5 +86,29 @@ gate_idle:
 	  grep -E '^(GATES|ERROR)' $(GATE_DIR)/$$test.log | head -n 20; \
 	  grep -q '^GATES PASS' $(GATE_DIR)/$$test.log || status=1; \
 	  grep -q '^BENCH PASS' $(GATE_DIR)/$$test.log || status=1; \
+	done; \
+	test $$status -eq 0
+
+# Held data of the control port: the bench runs inside tests/response/rae_response_top.sv, whose probe in
+# rae_ahb fails a response register that is not loaded on its acknowledge's edge or changes before the
+# hclk side has read it. Each run names the fewest acknowledges that it must see taken. RESPONSE_RTL
+# replaces the design file's RTL list.
+RESPONSE_DIR ?= $(LEVEL_BUILD)/response
+RESPONSE_RTL ?=
+RESPONSE_RUNS = ahb:80 firmware:150 reset_core:200 reset_fabric:100
+
+response_hold:
+	mkdir -p $(RESPONSE_DIR)
+	rm -f $(RESPONSE_DIR)/*.log
+	$(call bench_list,$(RESPONSE_RTL),tests/response/rae_response_top.sv,$(RESPONSE_DIR)/files.f)
+	cd $(RAE_ROOT) && status=0; \
+	for run in $(RESPONSE_RUNS); do \
+	  test=$${run%%:*}; responses=$${run##*:}; \
+	  $(POPPY) -f $(RESPONSE_DIR)/files.f --top rae_response_top --timescale 1ns/1ps +test=$$test +responses=$$responses \
+	    > $(RESPONSE_DIR)/$$test.log 2>&1 || status=1; \
+	  grep '^ERROR' $(RESPONSE_DIR)/$$test.log | head -n 4; \
+	  grep -E '^RESPONSE' $(RESPONSE_DIR)/$$test.log; \
+	  grep -q '^RESPONSE PASS' $(RESPONSE_DIR)/$$test.log || status=1; \
+	  grep -q '^BENCH PASS' $(RESPONSE_DIR)/$$test.log || status=1; \
 	done; \
 	test $$status -eq 0
