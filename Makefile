@@ -50,7 +50,7 @@ SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = final check_floorplan views check_power_sources signoff-run check_clock_layers netlist_figures \
-	layout_figures cell_census timing_triage idle_power fourstate gate_idle scan_shift_final
+	layout_figures cell_census timing_triage idle_power fourstate gate_idle response_hold scan_shift_final
 
 signoff:
 	STEP_LOGS=$(CHECKS_OUT)/steps STEP_LABEL="signoff of $(LEVEL)" LANES=$(LANES) bash scripts/steps.sh $(SIGNOFF_STEPS)

@@ -47,7 +47,7 @@ row names another.
 | clock skew and insertion at SS | 100 ps and 400 ps (own targets) | 56.5 ps and 331.6 ps at the registers (`scripts/layout_figures.py`); sign-off skew 54.5 ps, port skew 25.0 ps | release run |
 | static IR drop | 2.5% per rail, 1.5 mW per macro | 1.37% (9.6 mV, VSS), 1.19% (VDD) at 37.3 mW | release run |
 | coverage | 90% of lines and branches | 99.7% and 98.9% (in CI too) | release run |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors fail the gate check ([survivors](runs/mutants.rst)) | release run |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors fail the gate check and the third the held-data check ([survivors](runs/mutants.rst)) | release run |
 | starting utilization | 54% | 54.0% at the floorplan, 66.1% routed | release run |
 | outline | 1.3:1, west and east long; at most 27,960 um2 | 146.88 x 190.35 um die (27,958.6 um2), frozen | release run (goal) |
 | hand-off views | pins on the pin plan; models against the block's own timing | pins on their edge, layer and span; setup and hold within 0.02 ps (1 ps allowed), clock to output within 8.2 ps at SS and 5.5 ps at FF (10 ps allowed) (`scripts/check_views.py`) | release run |
@@ -177,6 +177,7 @@ models.
 | `make eqcheck_release` | the two-lane synthesis proved equal, register by register, to release 1.0's synthesis rebuilt from commit 9496d6f |
 | `make TARGET LANES=4` | any of these targets for the four-lane derivative `rae_lanes4`, with its own configuration and result folders |
 | `make gate_idle` | every coarse clock gate closed from the sixteenth idle cycle on, in a harness around the bench |
+| `make response_hold` | the control port's response registers loaded on the edge of their acknowledge toggle and held until the `hclk` side reads them, in a harness around the bench |
 
 `make ci` is the test command; `.ci/run` installs what it uses and calls it.
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
