@@ -48,12 +48,51 @@ number copy                                             result of ``make gate_id
 18     ``u_icg_windows``, test enable ``!scan_en``      fails: ``u_icg_windows`` passes 2,183 edges
                                                          after the workload and 283 in each reset round
 18     ``.SE (!test_enable)`` in every ``rae_icg``      fails: all twelve gates pass every edge
-19     the lookup count's decrement stuck at 1          fails: ``u_icg_hazard`` passes 1,911 edges after
-                                                         the workload and 175 in each reset round
+19     the lookup count's decrement stuck at 1          fails: ``u_icg_hazard`` passes 1,910 edges after
+                                                         the workload and 247 or 248 in each reset round
 ====== ================================================ ================================================
 
-The second and third rows are ``tests/test_gate_idle.py``, which runs in CI.
-Sign-off's own mutant tally runs only its bench, so it still lists 18 and 19
-as survivors. Mutant 105 would need a look at the timing of an internal
-register, which neither the bench nor the gate check takes, and stays listed
-with its reason.
+Every row is a case of ``tests/test_gate_idle.py``, which runs in CI at both
+lane counts.
+
+Mutant 105 changes when the control port's response registers load, which
+the specification states (Clocks and resets: the control port crosses by a
+toggle handshake with held data). ``make response_hold`` runs the bench's
+``ahb``, ``firmware``, ``reset_core`` and ``reset_fabric`` runs inside
+``tests/response/rae_response_top.sv``, whose probe in ``rae_ahb`` wants each
+response in the registers on the ``clk`` edge where the acknowledge toggle
+flips, and unchanged until the ``hclk`` side has taken it. The copy with the
+mutant fails it while the bench passes every run:
+
+====== ================================================ ================================================
+number copy                                             result of ``make response_hold RESPONSE_RTL=...``
+====== ================================================ ================================================
+105    ``if (!(busy && crsp_valid))`` at the load of     fails in ahb, firmware, reset_core and
+       the response registers                            reset_fabric: every response reaches the
+                                                         registers one ``clk`` cycle after its toggle
+                                                         (82, 280, 52 and 195 findings)
+====== ================================================ ================================================
+
+``tests/test_response_hold.py`` runs the RTL and the copy in CI at both lane
+counts. The harness leaves out ``reset_min``: with the project's simulator
+the plain bench fails that run on the unchanged RTL (``reset kind 1:
+transfer overlapping hresetn ended AHB_OKAY`` at 125,043 ns, seeds 1 to 3),
+while sign-off's simulator passes it. The cause has not been traced, and it
+stays listed as a difference between the two simulators.
+
+Sign-off's own mutant tally runs only its bench, so it still lists all three
+as survivors.
+
+Four lanes
+----------
+
+At four lanes sign-off draws the same kinds of mutant. The first full pass of
+``rae_lanes4`` left 27 of 30 and 19 of 20 caught, with four survivors: 17 and
+18 (the window pipe's gate test enable and the lookup count, as 18 and 19
+above), 108 (the response load, as 105 above) and 29, the top bit of an
+active-window entry's count, which only an entry holding the whole 64-entry
+message table reaches. The bench's conflict run now fills each active-window
+entry to that count in turn (commit 0bc7c2b), and sign-off's mutant run was
+repeated with it in the run recorded in the four-lane closure record. The
+gate check and the held-data check fail the copies of 17, 18 and 108 at four
+lanes with the same findings as at two.
