@@ -71,7 +71,7 @@ FLOW_SETTINGS = --var 'FLOW_DONT_USE=$(FLOW_DONT_USE)' --var 'FLOW_ARGS=$(FLOW_A
 	--var FLOW_HOME=$(FLOW_HOME) --var PLATFORM_DIR=$(PLATFORM_DIR) --var 'laypnr=$(call version,laypnr)'
 
 .PHONY: macro_view synth release_netlist eqcheck_release floorplan place check_floorplan check_supply check_constraints eqcheck early picture \
-	cts global_route route eco final check_clock_layers cell_census timing_triage ci_flow flow_clean FORCE
+	cts global_route route eco final clock_slew check_clock_layers cell_census timing_triage ci_flow flow_clean FORCE
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -471,3 +471,14 @@ ci_flow:
 
 flow_clean:
 	rm -rf $(FLOW_DIR)
+
+# the slowest clock transitions of the final layout, with nets, drivers and loads, in func_aged at SS
+CLOCK_SLEW_REPORT = $(REPORTS)/6_final_clock_slew.rpt
+
+$(CLOCK_SLEW_REPORT): $(FINAL_DEF) $(RAE_ROOT)/flow/report_clock_slew.tcl
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(RAE_ROOT)/flow/report_clock_slew.tcl RUN_LOG_NAME_STEM=6_clock_slew \
+	  SIGNOFF_MODE=func_aged CORNERS=slow CLOCK_SLEW_REPORT=$(abspath $@) > /dev/null \
+	  || { tail -n 20 $(LOGS)/6_clock_slew.log; exit 1; }
+
+clock_slew: $(CLOCK_SLEW_REPORT)
+	head -n 8 $(CLOCK_SLEW_REPORT)
