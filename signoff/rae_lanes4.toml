@@ -109,13 +109,12 @@ reason = "fabric reset, asserted asynchronously and released through a synchroni
 # faults
 
 # R2: retire takes the bank read port
-# At two lanes the engine needs half a line a cycle, under the 0.8 that this leaves, so only the
-# hazard unit bench at a line a cycle shows it.
+# At four lanes the engine needs a line a cycle, so the top bench shows it: with the fault, onebeat
+# ran at 968 beats per kcycle and the workload at 929, against 990.
 [[fault]]
 name = "r2_retire_reads_bank"
 patch = "tests/faults/r2_retire_reads_bank.patch"
-command = "bash tb/unit/run_hazard.sh"
-says = "decision rate below 0.97 per cycle"
+fails = "bench:run/test=onebeat"
 release = true
 
 # R3: retry fence removed
@@ -147,7 +146,8 @@ fails = "bench:run/test=firmware"
 release = true
 
 # 17: raw reset, no extra toggle flops
-# The top bench's synchronisers resolve at once, so only the unit bench's late-resolving ones show it.
+# The top bench's synchronisers resolve at once, so only the unit bench's late-resolving ones show it,
+# at four lanes as at two: every run of the four-lane top bench passed with it.
 [[fault]]
 name = "f17_raw_other_reset"
 patch = "tests/faults/f17_raw_other_reset.patch"
