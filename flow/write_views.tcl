@@ -108,11 +108,16 @@ switch $::env(VIEWS_STEP) {
         }
 
         # clock to output, without derates
+        # Paths under a max or min delay (a reset pin's way to a handshake output) are no clock to
+        # output: at four lanes the one from rst_n to in_ready arrived latest.
         unset_timing_derate
         foreach {interface clock inputs outputs} $interfaces {
             foreach port [lmap object [get_ports $outputs] { get_full_name $object }] {
                 foreach {check min_max} {output_max max output_min min} {
-                    set values [lmap end [find_timing_paths -to [get_ports $port] -path_delay $min_max] {
+                    set ends [find_timing_paths -to [get_ports $port] -path_delay $min_max \
+                                -group_path_count 10 -endpoint_path_count 10]
+                    set values [lmap end $ends {
+                        if {[$end is_path_delay]} continue
                         $end data_arrival_time
                     }]
                     if {$values eq ""} {

@@ -107,6 +107,13 @@ Failing checks by class:
   fix is in the floorplan script: keep each macro's pin edge clear of the
   strap grid.
 
+  Correction, from the closure record: this reading was wrong. No supply
+  strap lies near that edge (the nearest core M5 straps are at 120.18 and
+  125.58 um). The markers sit between six V4 vias that the router dropped on
+  the SRAM's pins at an M5 routing track 22 nm inside the edge (after the
+  tree step had moved the SRAM 16 nm west) and the SRAM's own M4 supply
+  rails, 48 nm inside it.
+
 - clocks, sdc, constrained and exceptions (run time): these four read the
   timing audit of each mode, and the audit of ``shift_aged`` at SS had not
   finished after 60 minutes, the time-out at the configuration's patience.

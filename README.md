@@ -47,7 +47,7 @@ row names another.
 | clock skew and insertion at SS | 100 ps and 400 ps (own targets) | 56.5 ps and 331.6 ps at the registers (`scripts/layout_figures.py`); sign-off skew 54.5 ps, port skew 25.0 ps | release run |
 | static IR drop | 2.5% per rail, 1.5 mW per macro | 1.37% (9.6 mV, VSS), 1.19% (VDD) at 37.3 mW | release run |
 | coverage | 90% of lines and branches | 99.7% and 98.9% (in CI too) | release run |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors fail the gate check and the third the held-data check ([survivors](runs/mutants.rst)) | release run |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (release run); two survivors fail the gate check, and the third the held-data check added after the release ([survivors](runs/mutants.rst), in CI) | release run, CI |
 | starting utilization | 54% | 54.0% at the floorplan, 66.1% routed | release run |
 | outline | 1.3:1, west and east long; at most 27,960 um2 | 146.88 x 190.35 um die (27,958.6 um2), frozen | release run (goal) |
 | hand-off views | pins on the pin plan; models against the block's own timing | pins on their edge, layer and span; setup and hold within 0.02 ps (1 ps allowed), clock to output within 8.2 ps at SS and 5.5 ps at FF (10 ps allowed) (`scripts/check_views.py`) | release run |
@@ -58,7 +58,7 @@ excerpts of the sign-off reports in [runs/excerpts/](runs/excerpts/).
 
 ## Release 1.0
 
-Release 1.0 is commit 9496d6f, tagged `v1.0`. It holds the routed block and
+Release 1.0 is commit 9496d6f (the repository holds no tag for it). It holds the routed block and
 everything that rebuilds it: `make views` writes the hand-off views (GDS, LEF
 abstract, routed netlists, SPEF per corner, timing models for `func_aged` at
 SS and `func` and `func_aged` at FF, and the SDC of each mode), and the
