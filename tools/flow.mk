@@ -255,6 +255,7 @@ $(ECO_ODB) $(ECO_DEF) &: $(STAMPS)/eco.stamp
 	  ECO_DRC_OUT=$(abspath $(REPORTS)/5_4_eco_drc.rpt) ECO_TARGETS=$(abspath $(ECO_TARGETS)) \
 	  $(if $(ECO_EDITS),ECO_EDITS=$(abspath $(ECO_EDITS))) > /dev/null || { tail -n 30 $(LOGS)/5_4_eco.log; exit 1; }
 	test -s $(ECO_ODB) && test -s $(ECO_DEF)
+	touch $(ECO_ODB) $(ECO_DEF)
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 	cat $(ECO_REPORT) | head -n 1
 
