@@ -278,3 +278,72 @@ to 8.2 ps early at SS and 5.5 ps at FF. A chip that closes setup on the block's
 outputs with less margin than that should time the block flat, from
 ``rae.v`` and the SPEF. The full comparison is in
 ``build/views_probe/comparison.txt``.
+
+Four-lane derivative
+--------------------
+
+``rae_lanes4`` is the same engine with four ALU lanes, built from the same RTL
+with ``RAE_LANES`` set to 4. It takes one beat per cycle where the released
+block takes one every two cycles, and it is a hard block of its own with its
+own outline, layout and views. Clocks, modes, port budgets, resets, the
+long-life settings, the supply mesh and the pin order on each edge are those
+of the released block, so the sections above hold for it except where this
+one says otherwise. Figures here come from the four-lane closure sign-off run
+(see the run table under runs).
+
+The die is 165.456 um wide and 214.650 um tall (35,515 um2), 1.30:1 with
+west and east the long edges, against 146.88 x 190.35 um for the released
+block. Every interface keeps its edge and its order along it, and each group
+spans the same share of the longer edge:
+
+=========== ================================ ================================
+edge        group                            span along the edge (um)
+=========== ================================ ================================
+west        ingress control                  2.08 to 30.30
+west        ingress elements 0 to 3          30.30 to 212.57, one group each
+east        memory request addresses         2.08 to 24.99
+east        memory elements 0 to 3           24.99 to 212.57, one group each
+south       AHB-Lite                         33.09 to 74.46
+south       clocks and resets                77.76 to 87.69
+south       scan                             91.00 to 107.55
+south       events                           112.51 to 157.18
+=========== ================================ ================================
+
+The exact pin places are in the abstract. The clock insertion delay at SS in
+``func_aged`` is 365.7 ps mean and 388.4 ps latest on ``clk`` (skew 63.9 ps)
+and 107.4 ps mean on ``hclk``, about 34 ps later on ``clk`` than in the
+released block, and the timing models carry it.
+
+=============================== ============================ ==========================
+figure                          four lanes                   released block
+=============================== ============================ ==========================
+full-load power                 50.0 mW (15.3 in SRAMs)      37.3 mW
+standard cells, full load (TT)  35.09 mW                     22.55 mW
+standard cells, idle (TT)       0.673 mW (1.92%)             0.506 mW (2.24%)
+static drop, ``VSS``            1.71% (12.0 mV)              1.37% (9.6 mV)
+static drop, ``VDD``            1.45% (10.1 mV)              1.19% (8.3 mV)
+=============================== ============================ ==========================
+
+The drop was analysed with the same bump pattern as the released block
+(``signoff/power_sources_lanes4.toml``), at full load with 1.5 mW for each
+SRAM. The chip must feed the mesh at least that densely.
+
+``make views LANES=4`` writes the same list of views as the released block
+into ``build/lanes4/views/``, under the same file names (the cell is ``rae``
+in both), and ``scripts/check_views.py`` holds them to the routed block in the
+same way. Each model's setup and hold agree with the block's own timing to
+within 0.02 ps, and its clock to output lies within 8.8 ps at SS and 6.9 ps at
+FF (10 ps allowed). A chip that holds both blocks must keep their views apart.
+
+What firmware and the chip see differ only in these points (see
+Ingwiller-RAE interface, Four lanes):
+
+* The message table holds 64 entries and the active-window table 32, so up to
+  64 messages and 32 windows are in flight before the decision stage stalls.
+* ``STATUS[15]`` carries bit 5 of the active-window count.
+* A WIN_LO read takes at most 10 ``hclk`` cycles even under a full-rate
+  one-beat stream, as in the released block.
+* At full rate the memory interface carries one 32-byte read and one 32-byte
+  write a cycle, twice the released block's rate, so the memory system must
+  accept requests and return data at that rate to keep the engine at its
+  lane rate.

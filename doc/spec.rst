@@ -333,6 +333,12 @@ completion unit and event queue next to the event pins. Macros keep R0 or MY
 only, sit on the manufacturing grid with a routing channel at their pin edge,
 and are placed by a script that finds them by name and checks all ten boxes
 with their halos against the outline and each other before placing any.
+A west-facing (R0) macro must also have no M5 routing track from 1 to 24 nm
+inside its pin edge. A via that the router drops on a pin at such a track
+reaches within spacing of the SRAM's M4 supply rails, which start 48 nm
+inside the edge, as the first four-lane layout showed at hazard bank 2. A
+macro that the plan puts there moves by whole sites to the nearest place with
+no track from its edge to 24 nm inside it.
 
 The grid has M1 and M2 rails, M5 straps every 5.4 um with denser ones over
 each SRAM, M6 and M7 straps every 10.8 um that carry the vias, and an M8 and

@@ -40,4 +40,7 @@ lanes4-trial-synthesis  4     synthesis   --       --                           
 lanes4-trial-placement  4     placement   +62.7    0                                           --        d088476 `four-lane trial <lanes4_trial.rst>`_
 lanes4-first-route      4     routed      +76.8    0        +8.0   0        20    123,559      21,030    a0aa56a `first pass <lanes4_first_pass.rst>`_
 lanes4-first-pass       4     sign-off    +92.8    0        +8.6   0        20    123,559      21,031    a0aa56a `first pass <lanes4_first_pass.rst>`_
+lanes4-bank2-on-track   4     stopped     --       --              0        9                  --        4e6aaa3 `closure <lanes4_closure.rst>`_
+lanes4-second-route     4     routed      +85.8    0        +7.2   0        0     119,614      20,506    45a6783 `closure <lanes4_closure.rst>`_
+lanes4-closure          4     sign-off    +91.8    0        +8.0   0        0     119,614      20,506    393ad7f `closure <lanes4_closure.rst>`_
 ======================= ===== =========== ======== ======== ====== ======== ===== ============ ========= ======= ==================================
