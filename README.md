@@ -102,15 +102,15 @@ synthesis rebuilt from commit 9496d6f. `make TARGET LANES=4` builds and
 checks the derivative (configuration `signoff/rae_lanes4.toml`, flow variant
 `lanes4`, results under `build/lanes4/` and `build/signoff/lanes4/`).
 
-**Status: first full pass and RTL freeze.** The outline is frozen at a die of
-165.456 x 214.650 um (35,515 um2). The first pass routed to GDS, and
-`signoff run signoff/rae_lanes4.toml` over every mode and corner ended
-`SIGNOFF FAIL rae_lanes4: 23 passed; failed: routing, clocks, sdc,
-constrained, exceptions, record`: 20 router markers at one SRAM's pin edge,
-the shift_aged timing audit stopped at its 60-minute time-out (the four
-checks that read it), and no recorded row yet. Slack, electrical, IR drop,
-power, gate-level runs, coverage and mutants passed. Closure, views and
-release 1.1 are the next steps.
+**Status: closed, not yet released.** The outline is frozen at a die of
+165.456 x 214.650 um (35,515 um2). `signoff run signoff/rae_lanes4.toml
+--record` over every mode and corner ended `SIGNOFF PASS rae_lanes4: 28
+passed` ([closure](runs/lanes4_closure.rst)): setup +91.8 ps aged and +114.0 ps
+fresh at SS, hold +8.0 and +9.5 ps at FF, no router marker, every clock trunk
+on M6 and M7, static drop 1.71% at 50.0 mW, mutants 28 of 30 and 19 of 20.
+`make views LANES=4` writes its views and `scripts/check_views.py` passes on
+them. Its release run (`make release LANES=4`, with the review faults) has not
+run yet, and the table below still gives the first pass's figures.
 
 <img src="doc/layout_lanes4.png" width="320" alt="routed four-lane layout: payload SRAMs on the west side, window and hazard SRAMs in the south band">
 
