@@ -76,9 +76,26 @@ number copy                                             result of ``make respons
 ``tests/test_response_hold.py`` runs the RTL and the copy in CI at both lane
 counts. The harness leaves out ``reset_min``: with the project's simulator
 the plain bench fails that run on the unchanged RTL (``reset kind 1:
-transfer overlapping hresetn ended AHB_OKAY`` at 125,043 ns, seeds 1 to 3),
-while sign-off's simulator passes it. The cause has not been traced, and it
-stays listed as a difference between the two simulators.
+transfer overlapping hresetn ended AHB_OKAY`` at 125,043 ns), while
+sign-off's simulator passes it.
+
+The cause is in the bench, not in the RTL or either simulator. The AHB master
+of ``tb/rae_tb_ahb.sv`` decides a transfer's response from the values it
+samples at the ``hclk`` edge that completes it, and returns 50 ps later, and
+``reset_iteration`` in ``tb/rae_tb.sv`` stamps the transfer's end at that
+later time. A reset that falls within those 50 ps comes after the completing
+edge, so the block's OKAY is correct, but the run counts the transfer as
+overlapping the reset and wants ABORT. Each reset's offset within the cycle is
+drawn with ``$urandom_range``, whose stream the language leaves to each
+simulator. With the project's simulator, iteration 168 (a ``WIN_HI`` write
+under ``hresetn`` alone) puts the fall 39 ps after the completing edge
+(fall at 124,958.209 ns, end stamped at 124,958.220 ns). Given the same list
+of offsets, sign-off's simulator prints the same bus trace and fails at the
+same time, and in a scratch copy that judges against the completing edge both
+simulators pass. The false failure can only reject a correct block, so it
+hides no fault, but ``reset_min`` has this gap at every seed. The bench is
+locked, so the fix (stamping the completing edge in the master) is not made,
+and the weakness stays listed here.
 
 Sign-off's own mutant tally runs only its bench, so it still lists all three
 as survivors.
