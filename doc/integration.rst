@@ -5,8 +5,8 @@ The engine is one hard block per NIC port, 146.88 um wide and 190.35 um tall,
 closed at the NIC's long-life grade. These notes give what the chip around it
 must provide and what it can rely on. Port and register definitions are in the
 interface specification (Ingwiller-RAE interface). Figures come from the
-release 1.0 run of commit 9496d6f (see the run table under runs) unless a
-paragraph names another.
+release 1.1 run of commit c0dd0a7, which gave release 1.0's figures unchanged
+(see the run table under runs), unless a paragraph names another.
 
 Clocks
 ------
@@ -288,8 +288,9 @@ block takes one every two cycles, and it is a hard block of its own with its
 own outline, layout and views. Clocks, modes, port budgets, resets, the
 long-life settings, the supply mesh and the pin order on each edge are those
 of the released block, so the sections above hold for it except where this
-one says otherwise. Figures here come from the four-lane closure sign-off run
-(see the run table under runs).
+one says otherwise. Figures here come from the four-lane
+release 1.1 run, which gave those of the closure sign-off run unchanged (see
+the run table under runs).
 
 The die is 165.456 um wide and 214.650 um tall (35,515 um2), 1.30:1 with
 west and east the long edges, against 146.88 x 190.35 um for the released

@@ -43,4 +43,6 @@ lanes4-first-pass       4     sign-off    +92.8    0        +8.6   0        20  
 lanes4-bank2-on-track   4     stopped     --       --              0        9                  --        4e6aaa3 `closure <lanes4_closure.rst>`_
 lanes4-second-route     4     routed      +85.8    0        +7.2   0        0     119,614      20,506    45a6783 `closure <lanes4_closure.rst>`_
 lanes4-closure          4     sign-off    +91.8    0        +8.0   0        0     119,614      20,506    393ad7f `closure <lanes4_closure.rst>`_
+release-1.1             2     release     +104.1   0        +8.3   0        0     80,927       15,083    c0dd0a7 `release 1.1 run <release_1_1.rst>`_
+release-1.1-lanes4      4     release     +91.8    0        +8.0   0        0     119,614      20,507    c0dd0a7 `release 1.1 run <release_1_1.rst>`_
 ======================= ===== =========== ======== ======== ====== ======== ===== ============ ========= ======= ==================================

@@ -17,13 +17,15 @@ The picture is the routed block of the release run, drawn by OpenROAD's
 west side and the window and hazard macros in the south band, with the clock
 trunks on M6 (blue) and M7 (pink). Supply, signal and fill wiring are hidden.
 
-**Status: release 1.0, signed off at the block level.** `make release` from
-a clean checkout of commit 9496d6f ended `SIGNOFF PASS rae: 30 passed` under
-`signoff run --release`, in all four modes at every corner, with both goals
-met (throughput and the frozen outline), the six review faults caught, and
-all thirteen of the project's own steps passed ([release run](runs/release.rst)).
-`signoff/pending` is empty. Every figure below comes from that run unless its
-row names another.
+**Status: release 1.1, signed off at the block level for both lane counts.**
+From one clean checkout of commit c0dd0a7, `make release` and `make release
+LANES=4` ran side by side and ended `SIGNOFF PASS rae: 30 passed` and
+`SIGNOFF PASS rae_lanes4: 30 passed` under `signoff run --release`, in all
+four modes at every corner, with every review fault caught, the views checked
+and all fifteen of the project's own steps passed ([release 1.1
+run](runs/release_1_1.rst)). `signoff/pending` is empty. The released block's
+netlist and layout are release 1.0's, and every figure below, from that run
+unless its row names another, equals release 1.0's.
 
 ## Targets and results
 
@@ -47,7 +49,7 @@ row names another.
 | clock skew and insertion at SS | 100 ps and 400 ps (own targets) | 56.5 ps and 331.6 ps at the registers (`scripts/layout_figures.py`); sign-off skew 54.5 ps, port skew 25.0 ps | release run |
 | static IR drop | 2.5% per rail, 1.5 mW per macro | 1.37% (9.6 mV, VSS), 1.19% (VDD) at 37.3 mW | release run |
 | coverage | 90% of lines and branches | 99.7% and 98.9% (in CI too) | release run |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (release run); two survivors fail the gate check, and the third the held-data check added after the release ([survivors](runs/mutants.rst), in CI) | release run, CI |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors fail the gate check and the third the held-data check (`make response_hold`), both run in CI and in the release ([survivors](runs/mutants.rst)) | release run |
 | starting utilization | 54% | 54.0% at the floorplan, 66.1% routed | release run |
 | outline | 1.3:1, west and east long; at most 27,960 um2 | 146.88 x 190.35 um die (27,958.6 um2), frozen | release run (goal) |
 | hand-off views | pins on the pin plan; models against the block's own timing | pins on their edge, layer and span; setup and hold within 0.02 ps (1 ps allowed), clock to output within 8.2 ps at SS and 5.5 ps at FF (10 ps allowed) (`scripts/check_views.py`) | release run |
@@ -55,6 +57,35 @@ row names another.
 
 Figures come from the runs listed in [runs/](runs/README.rst), with short
 excerpts of the sign-off reports in [runs/excerpts/](runs/excerpts/).
+
+## Release 1.1
+
+Release 1.1 is commit c0dd0a7 (the repository holds no tag for it). It holds
+the released block `rae`, unchanged, and the four-lane derivative
+`rae_lanes4`. Both levels were built from one clean checkout of that commit,
+side by side on 8 layout threads each, and both ended in SIGNOFF PASS under
+`--release` ([release 1.1 run](runs/release_1_1.rst)):
+
+| level | sign-off verdict | faults | own steps | views |
+| --- | --- | --- | --- | --- |
+| `rae` | `SIGNOFF PASS rae: 30 passed` | 6 of 6 caught | 15 of 15 | pass, models within 8.15 ps (SS) and 5.45 ps (FF) |
+| `rae_lanes4` | `SIGNOFF PASS rae_lanes4: 30 passed` | 6 of 6 caught | 15 of 15 | pass, models within 8.81 ps (SS) and 6.92 ps (FF) |
+
+The released block's two-lane synthesis is byte-identical to release 1.0's,
+and `make eqcheck_release` proves it equal register by register to release
+1.0's synthesis rebuilt from commit 9496d6f. Its layout came out the same,
+and no figure of the block moved: the 22 recorded figures, the timing at
+each corner, drop, power, cells, skew, mutants and the views' check all equal
+release 1.0's. What changed around it is the flow and the checks: the
+floorplan's pin-access rule (which leaves the two-lane floorplan as it was),
+the ECO stage (which passes the routed database on unchanged), and two more
+own steps, the floorplan check and the held-data check. Only the run times
+moved, because the two levels shared the machine: the sign-off took 144
+minutes against 75, and the faults 18 minutes against 5.
+
+Closed at both levels: every sign-off check under the release bars, the
+goals, the fifteen own steps, the views' check and the six review faults.
+None of the open items below is a sign-off item.
 
 ## Release 1.0
 
@@ -102,37 +133,40 @@ synthesis rebuilt from commit 9496d6f. `make TARGET LANES=4` builds and
 checks the derivative (configuration `signoff/rae_lanes4.toml`, flow variant
 `lanes4`, results under `build/lanes4/` and `build/signoff/lanes4/`).
 
-**Status: closed, not yet released.** The outline is frozen at a die of
-165.456 x 214.650 um (35,515 um2). `signoff run signoff/rae_lanes4.toml
---record` over every mode and corner ended `SIGNOFF PASS rae_lanes4: 28
-passed` ([closure](runs/lanes4_closure.rst)): setup +91.8 ps aged and +114.0 ps
-fresh at SS, hold +8.0 and +9.5 ps at FF, no router marker, every clock trunk
-on M6 and M7, static drop 1.71% at 50.0 mW, mutants 28 of 30 and 19 of 20.
-`make views LANES=4` writes its views and `scripts/check_views.py` passes on
-them. Its release run (`make release LANES=4`, with the review faults) has not
-run yet, and the table below still gives the first pass's figures.
+**Status: release 1.1, signed off at the block level.** The outline is
+frozen at a die of 165.456 x 214.650 um (35,515 um2). `make release LANES=4`
+from the clean checkout of release 1.1 ended `SIGNOFF PASS rae_lanes4: 30
+passed` under `--release`, with its six review faults caught, both goals met
+and all fifteen own steps passed, its views' check among them ([release 1.1
+run](runs/release_1_1.rst)). Every figure below comes from that run unless its
+row names another, and each equals that of the closure run that recorded the
+derivative's row in `runs/signoff.csv` ([closure](runs/lanes4_closure.rst)).
 
 <img src="doc/layout_lanes4.png" width="320" alt="routed four-lane layout: payload SRAMs on the west side, window and hazard SRAMs in the south band">
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| throughput | 99% of one beat per cycle | 100.0% (1,000 beats per kcycle on the workload; also on 1,000 one-beat messages, a one- and two-beat mix and one to three beats over 20 windows, all at 40 cycles of read latency) | first pass (bench) |
-| AHB window read under a one-beat stream | 10 `hclk` cycles (interface) | 9 cycles, idle and under the stream | first pass (bench) |
-| cells | limit 100,000 synthesized cells times 1.5 | 78,280 synthesized, 123,559 placed (estimate of 50,000 missed by 57%) | four-lane trial, first pass |
-| setup at SS, aged | met at 1.25 ns | +76.8 ps (+62.7 ps placed) | first pass |
-| hold at FF, fresh and aged | met | +10.5 ps, +8.0 ps | first pass |
-| every mode at every corner | met | 72 of 72 slack items; sign-off setup +92.8 ps aged, +120.3 ps fresh at SS; hold +8.6 ps aged, +10.0 ps fresh at FF; shift setup +4.79 ns | first pass |
-| static IR drop | 2.5% per rail | 1.73% (12.1 mV, VSS), 1.48% (VDD) at 51.6 mW | first pass |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7% and 98.9%; 27 of 30, 19 of 20 (survivor 29 answered by a later bench check, not yet re-run) | first pass |
-| idle power | 15% of full load | 1.67% (0.612 mW against 36.710 mW) | first pass |
-| SLVT share, gated flops | 28%, 90% | 1.6%, 99.6% | first pass |
-| clock skew, insertion at SS | 100 ps, 400 ps (own) | 66.0 ps, 356.4 ps | first pass |
-| utilization | 54% at the floorplan | 53.9%, 69.1% routed | first pass |
-| clock segments above the leaf | on M6 or M7 | six segments of under 0.3 um on M5 (open) | first pass |
-| router DRC | none | 20 markers at hazard bank 2's pin edge (open) | first pass |
+| throughput | 99% of one beat per cycle | 100.0% (1,000 beats per kcycle on the workload); in the first pass also 1,000 on one-beat messages, a one- and two-beat mix and one to three beats over 20 windows, at 40 cycles of read latency | release 1.1 (bench), first pass |
+| AHB window read under a one-beat stream | 10 `hclk` cycles (interface) | within the bench's check; 9 cycles measured, idle and under the stream | release 1.1 (bench), first pass |
+| cells | limit 100,000 synthesized cells times 1.5 | 78,270 synthesized (77,218 logic), 119,614 placed (estimate of 50,000 missed by 57%) | release 1.1 |
+| setup at SS, aged and fresh | met at 1.25 ns | +91.8 ps, +114.0 ps | release 1.1 |
+| hold at FF, aged and fresh | met | +8.0 ps, +9.5 ps | release 1.1 |
+| every mode at every corner | met | 72 of 72 slack items; shift setup +4.80 ns | release 1.1 |
+| outline | at most 35,516 um2 (frozen) | 35,515.1 um2 | release 1.1 (goal) |
+| router DRC, sampled DRC | none | 0 markers; `drc` 3 of 3 | release 1.1 |
+| clock segments above the leaf | on M6 or M7 | all 3,978 trunks on M6 and M7 (`scripts/check_clock_layers.py`) | release 1.1 |
+| max transition at SS | 75 ps data, 45 ps clock | met (`electrical`, 25 of 25); worst clock slew 41.4 ps in the flow's final report | release 1.1 |
+| clock skew, insertion at SS | 100 ps, 400 ps (own) | 63.9 ps, 365.7 ps at the registers; sign-off skew 57.6 ps, port skew 33.2 ps | release 1.1 |
+| static IR drop | 2.5% per rail | 1.71% (12.0 mV, VSS), 1.45% (VDD) at 50.0 mW, 15.3 mW of it in the SRAMs | release 1.1 |
+| idle power | 15% of full load | 1.92% (0.673 mW idle against 35.087 mW, standard cells at TT) (`scripts/idle_power.py`) | release 1.1 |
+| SLVT share, gated flops | 28%, 90% | 3.1%, 99.6% (26,859 of 26,958) | release 1.1 |
+| utilization | 54% at the floorplan | 53.9%, 67.6% routed | release 1.1 |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7% and 98.9%; 28 of 30, 19 of 20 | release 1.1 |
+| hand-off views | as for the released block | pins on their edge, layer and span; clock to output within 8.81 ps at SS and 6.92 ps at FF (10 ps allowed) | release 1.1 |
 
 Runs: [four-lane trial](runs/lanes4_trial.rst), [first full
-pass](runs/lanes4_first_pass.rst). The derivative's coverage and mutants run
+pass](runs/lanes4_first_pass.rst), [closure](runs/lanes4_closure.rst), [release
+1.1](runs/release_1_1.rst). The derivative's coverage and mutants run
 in its sign-off, not in `make ci`, which runs its lock, design and bench
 checks only: with them the landing checks took 42 minutes beside a sign-off
 run, and without them 29.
@@ -192,19 +226,34 @@ Sign-off has no open item, and `signoff/pending` is empty.
   trials](runs/drop.rst)).
 - The SRAM views are typical only, so paths through the macros are estimates,
   as sign-off notes.
-- Three mutants survive sign-off's bench. Two of them (18 and 19, clock gates
-  held open) fail the coarse clock gate check that stands beside the bench,
-  since sign-off's bench may not reach inside the design; the third (105)
-  has no test that can show it ([mutant survivors](runs/mutants.rst)).
+- Three mutants survive sign-off's bench at each lane count, since that bench
+  may not reach inside the design. Two of them (18 and 19 at two lanes, 17
+  and 18 at four, which keep a coarse clock gate open when idle) fail the
+  coarse clock gate check,
+  and the third (105 at two lanes, 108 at four, the control port's response
+  load) fails the held-data check. Both checks run in CI and in the release
+  ([mutant survivors](runs/mutants.rst)).
+- The bench's `reset_min` run fails with the project's simulator on the
+  unchanged RTL. The bench stamps a transfer's end 50 ps after the clock edge
+  that completes it, so a reset that falls in that gap is wrongly taken as
+  overlapping the transfer. The project's simulator draws such an offset and
+  sign-off's does not. The bench is locked, so the run stays as it is
+  ([mutant survivors](runs/mutants.rst)).
 - The timing models' clock to output leaves out the wire from an output
   buffer to its pin (up to 8.2 ps at SS), as the views' check shows
   ([integration notes](doc/integration.rst), section Hand-off views).
-- Review findings R2 and 17 are caught only by the hazard and AHB unit
-  benches. The top bench's `onebeat` run passes with R2's fault, because at
-  two lanes the engine needs only half a line a cycle, and `reset_min` passes
-  with 17's, because the bench's synchronisers never resolve late.
-  `reset_fabric` passes with R8's fault, which `reset_min` catches
-  ([design review](doc/design_review.rst)).
+- At two lanes, review findings R2 and 17 are caught only by the hazard and
+  AHB unit benches. The top bench's `onebeat` run passes with R2's fault,
+  because at two lanes the engine needs only half a line a cycle, and
+  `reset_min` passes with 17's, because the bench's synchronisers never
+  resolve late. `reset_fabric` passes with R8's fault, which `reset_min`
+  catches ([design review](doc/design_review.rst)). At four lanes `onebeat`
+  catches R2's fault, and 17's still needs the AHB unit bench.
+- The floorplan's pin-access rule keeps M5 tracks off the first 24 nm inside
+  each west-facing SRAM pin edge. East-facing (mirrored) edges have such
+  tracks (four at each lane count) and are not ruled: the router has entered
+  their pins on M4 in every layout so far, which is an observation, not a
+  derivation ([closure](runs/lanes4_closure.rst)).
 - The clock trunks carry double spacing at minimum width: the kit's width
   table for M6 and M7 has no width of twice the minimum, and 0.16 um trunks
   broke the 45 ps clock transition ([trunk width trial](runs/trunk_width.rst)).
