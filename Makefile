@@ -12,7 +12,7 @@ include tools/sim_checks.mk
 include tools/power.mk
 include tools/views.mk
 
-.PHONY: ci test-model test-units bench bench_lanes4 model vectors signoff release signoff-run netlist_figures layout_figures \
+.PHONY: ci test-model test-units bench bench_lanes4 eco_src bench_eco1 model vectors signoff release signoff-run netlist_figures layout_figures \
 	scan_shift_final power_sources check_power_sources excerpts layout_image
 
 # landing checks
@@ -34,6 +34,17 @@ bench: $(MACRO_VIEW)
 # the landing checks past 20 minutes, so they run in its sign-off (make signoff LANES=4).
 bench_lanes4: $(MACRO_VIEW)
 	signoff run signoff/rae_lanes4.toml --only lock,design,bench --out build/signoff/lanes4/function
+
+# The functional ECO of the released block (rae_eco1): a copy of rtl/ and tb/ with the patches of eco/
+# applied, and its design file naming them. The released files stay as they are.
+ECO_SRC = build/eco1/src
+ECO_PATCHES = eco/rtl.patch
+
+eco_src:
+	$(PYTHON) scripts/eco_copy.py --design design.json $(addprefix --patch ,$(ECO_PATCHES)) --out $(ECO_SRC)
+
+bench_eco1: eco_src $(MACRO_VIEW)
+	signoff run signoff/rae_eco1.toml --only lock,design,bench --out build/signoff/eco1/function
 
 # protocol models, outside CI
 model:
