@@ -49,10 +49,12 @@ def main():
     design["files"] = [moved(p) for p in design["files"]]
     design["bench"]["files"] = [moved(p) for p in design["bench"]["files"]]
     text = json.dumps(design, indent=2) + "\n"
-    design_out = out / "design.json"
-    if not design_out.exists() or design_out.read_text() != text:
-        design_out.write_text(text)
-        written += 1
+    file_list = "\n".join(design["files"]) + "\n"
+    for name, content in (("design.json", text), ("rtl.f", file_list)):
+        path = out / name
+        if not path.exists() or path.read_text() != content:
+            path.write_text(content)
+            written += 1
     print(f"eco_copy: {out} holds rtl/ and tb/ with {len(args.patch)} patches, {written} files rewritten")
 
 
