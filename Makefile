@@ -38,7 +38,7 @@ bench_lanes4: $(MACRO_VIEW)
 # The functional ECO of the released block (rae_eco1): a copy of rtl/ and tb/ with the patches of eco/
 # applied, and its design file naming them. The released files stay as they are.
 ECO_SRC = build/eco1/src
-ECO_PATCHES = eco/rtl.patch
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
 
 eco_src:
 	$(PYTHON) scripts/eco_copy.py --design design.json $(addprefix --patch ,$(ECO_PATCHES)) --out $(ECO_SRC)
