@@ -9,10 +9,21 @@ LANES ?= 2
 FLOW_VARIANT ?= lanes$(LANES)
 
 # The level that the lane count builds: rae at two lanes, the derivative rae_lanes4 at four, each with
-# its design file and a folder of its own for the checks after the flow.
+# its design file and a folder of its own for the checks after the flow. ECO = eco1 builds the
+# functional ECO of rae (rae_eco1) from the patched copy and rae's routed database (tools/eco1.mk).
+ECO ?=
+ifeq ($(ECO),eco1)
+LANES = 2
+FLOW_VARIANT = eco1
+LEVEL = rae_eco1
+DESIGN_FILE = build/eco1/src/design.json
+LEVEL_BUILD = $(BUILD)/eco1
+FILE_LIST = $(BUILD)/eco1/src/rtl.f
+else
 LEVEL = $(if $(filter 4,$(LANES)),rae_lanes4,rae)
 DESIGN_FILE = $(if $(filter 4,$(LANES)),design_lanes4.json,design.json)
 LEVEL_BUILD = $(if $(filter 4,$(LANES)),$(BUILD)/lanes4,$(BUILD))
+endif
 RAE_DEFINE = -DRAE_LANES=$(LANES)
 FLOW_DIR ?= $(BUILD)/flow/$(FLOW_VARIANT)
 FLOW_CORES ?= 8
@@ -30,7 +41,7 @@ RTL_FILES := rtl/rae_pkg.sv $(filter-out rtl/rae_pkg.sv,$(patsubst $(RAE_ROOT)/%
 
 SYNTH_DIR = $(FLOW_DIR)/synth
 NETLIST = $(SYNTH_DIR)/rae.v
-FLOORPLAN_DIR = $(FLOW_DIR)/floorplan
+FLOORPLAN_DIR = $(if $(ECO),$(BUILD)/flow/lanes2/floorplan,$(FLOW_DIR)/floorplan)
 LONG_LIFE_DIR = $(BUILD)/longlife
 LONG_LIFE = $(LONG_LIFE_DIR)/func_aged.sdc
 RESULTS = $(FLOW_DIR)/results/asap7/rae/base
@@ -240,6 +251,7 @@ ECO_EDITS ?=
 CLOCK_LAYER_CHECK = python3 $(RAE_ROOT)/scripts/check_clock_layers.py $(foreach lef,$(LEFS),--lef $(lef)) \
 	--layers M6 M7 --rule clock_trunk
 
+ifeq ($(ECO),)
 $(STAMPS)/eco.stamp: FORCE $(ROUTE_ODB)
 	$(STAMP) $@ $(ROUTE_ODB) $(ROUTE_DEF) $(RESULTS)/5_route.sdc $(REPORTS)/5_route_drc.rpt \
 	  $(RAE_ROOT)/flow/eco.tcl $(RAE_ROOT)/flow/global_route_layers.tcl $(TRUNK_ROUTING_TCL) \
@@ -258,6 +270,9 @@ $(ECO_ODB) $(ECO_DEF) &: $(STAMPS)/eco.stamp
 	touch $(ECO_ODB) $(ECO_DEF)
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 	cat $(ECO_REPORT) | head -n 1
+else
+include $(RAE_ROOT)/tools/eco1.mk
+endif
 
 eco: $(ECO_ODB)
 	cat $(ECO_REPORT)
