@@ -62,7 +62,7 @@ Units
      - every window-table access in one ordered pipe, one per cycle: match lookups, COMPLETE updates, AHB reads and writes
      - window table, 2 SRAMs
    * - active windows
-     - 16 entries of window, operations in flight and closing flag
+     - 16 entries of window, operations in flight and closing flag (32 in release 1.2 and at four lanes)
      - flops
    * - retry fence
      - 16 entries of window, origin and retried tag, and one overflow flag per window
@@ -129,8 +129,9 @@ Each message takes one window-table access (its match), so messages of every
 length from 1 to 8 beats run at one beat per cycle. A COMPLETE also writes
 its entry back. The operations in flight are counted in the active-window
 table in flops, not in the window table, because a second SRAM access per
-message would halve the rate of one-beat messages. Sixteen windows with
-operations in flight is the limit, and a seventeenth stalls the match.
+message would halve the rate of one-beat messages. In release 1.0 sixteen
+windows with operations in flight is the limit, and a seventeenth stalls the
+match. Release 1.2 has 32 entries, and a 33rd window stalls it.
 
 Hazard unit
 ~~~~~~~~~~~
@@ -160,12 +161,12 @@ The window pipe carries match lookups, COMPLETE write-backs and AHB accesses
 in one order, one per cycle. A COMPLETE decrements ``remaining`` in the cycle
 after its read, with the zero detect and the select of the bypassed value in
 that one cycle, so a lookup of the same window right behind it sees the new
-value. A match that stalls at the decision stage (wait list full, a
-seventeenth window, a fifth firmware operation, a full message table) leaves
-the pipe: it is held in the decision register and repeats its lookup when the
-stall ends. AHB window accesses pass it meanwhile. Without that, a window read
-by firmware behind a stalled match would hold ``hreadyout`` low, and the
-FW_DONE that ends the stall could never be written.
+value. A match that stalls at the decision stage (wait list full, a window
+beyond the active-window table, a fifth firmware operation, a full message
+table) leaves the pipe: it is held in the decision register and repeats its
+lookup when the stall ends. AHB window accesses pass it meanwhile. Without
+that, a window read by firmware behind a stalled match would hold
+``hreadyout`` low, and the FW_DONE that ends the stall could never be written.
 
 Epochs compare as serial numbers modulo 2^16, because a 16-bit epoch wraps
 many times in ten years of service.
@@ -216,23 +217,43 @@ the same. A window holds its active-window entry from its match to its last
 retire, about ``L + 11`` cycles. The tables take their depth from the lane
 count:
 
-=================== ========= ========== ==========================================
-table               two lanes four lanes full rate at 40 cycles of read latency
-=================== ========= ========== ==========================================
-message table       32        64         one-beat messages need ``(L + 14) / (4 / LANES)``,
-                                         27 at two lanes and 54 at four
-active-window table 16        32         one message per window in turn needs as many
-                                         windows as messages
-payload slots       128       128        eight-beat messages up to about 110 cycles
-=================== ========= ========== ==========================================
+=================== ================= ========== ==========================================
+table               two lanes         four lanes full rate at 40 cycles of read latency
+=================== ================= ========== ==========================================
+message table       32                64         one-beat messages need ``(L + 14) / (4 / LANES)``,
+                                                 27 at two lanes and 54 at four
+active-window table 16 (32 in         32         one message per window in turn needs as many
+                    release 1.2)                 windows as messages
+payload slots       128               128        eight-beat messages up to about 110 cycles
+=================== ================= ========== ==========================================
 
-With two lanes, one-beat messages that go round-robin to more than 16
-windows are limited by the active-window table, since each window keeps its
-entry for the whole round trip. Over 20 windows the bench measures 262 beats
-per 1,000 cycles at 40 cycles of latency, against the lane rate of 500 (the
-plan reckoned about 310 from 16 entries over 51 cycles). This is a known
-limit of release 1.0. It is printed by the ``onebeat`` bench run and not
-checked. At four lanes the same case runs at the lane rate.
+In release 1.0, one-beat messages that go round-robin to more than 16
+windows are limited at two lanes by the active-window table, since each
+window keeps its entry for the whole round trip. Over 20 windows the bench
+measures 262 beats per 1,000 cycles at 40 cycles of latency, against the lane
+rate of 500 (the plan reckoned about 310 from 16 entries over 51 cycles).
+This is the known limit of release 1.0, which its ``onebeat`` bench run
+prints and does not check. At four lanes the same case runs at the lane
+rate. Release 1.2 removes the limit at two lanes.
+
+Release 1.2 is the functional ECO ``rae_eco1`` of the released block. Its
+one RTL change gives the two-lane engine 32 active-window entries, as at four
+lanes (``WIN_ENTRIES`` in ``rae_pkg``), and ``STATUS[15]`` then carries the
+sixth bit of the active-window count (see Ingwiller-RAE interface, Control
+port). The released RTL is left as it is, and the change is kept as a patch
+that the build applies to a copy. With 32 entries the 20 windows fit in the
+table at once, and the next limit is the message table. Its 32 entries, each
+held about 54 cycles by a one-beat message, carry about 0.59 message per
+cycle against the 0.5 that two lanes need. The release 1.2 bench checks
+one-beat messages over 20 windows at 99% of the lane rate (at least 495 beats
+per 1,000 cycles) and measures 500. A 33rd window stalls the decision stage,
+and the match latency does not change.
+
+At two lanes the active-window table of release 1.2 has as many entries as the
+message table. A full active-window table with message-table entries free
+therefore arises only while closed windows keep their entries waiting for
+WAIT_DONE, for example while the event output is held. The release 1.2 bench's
+``conflict`` run builds that case to test the stall.
 
 The bench measures the rate at 16 and 40 cycles of latency, in steady state:
 it counts write-backs (one for each beat) between the tenth and the
