@@ -228,7 +228,8 @@ register         offset access description
 ID               0x000  RO     0x52414501
 STATUS           0x004  RO     [0] READY, [4:1] firmware entries in use (one bit each),
                                [9:5] active windows, [14:10] wait-list entries in use,
-                               [15] bit 5 of the active-window count (four lanes only)
+                               [15] bit 5 of the active-window count in release 1.2 and at
+                               four lanes, reserved in release 1.0 at two lanes
 ERRORS           0x008  RW1C   [0] FRAME, [1] FENCE_OVERFLOW; reset 0
 WIN_INDEX        0x010  RW     [7:0] window for WIN_LO and WIN_HI; reset 0
 WIN_LO           0x014  RW     read: reads the entry, returns bits 31:0 and keeps 63:32;
@@ -250,6 +251,13 @@ FENCE_STATUS     0x044  RO     [4:0] fence entries in use, [5] some window is in
 
 Every register is in the core: ``rst_n`` returns each to its reset value and
 ``hresetn`` changes none.
+
+The active-window count in STATUS is ``{STATUS[15], STATUS[9:5]}`` wherever
+the table has 32 entries, which is in release 1.2 (``rae_eco1``) and in
+``rae_lanes4``. Release 1.0 at two lanes has 16 entries, and there bit 15 is
+reserved and reads 0. Firmware that masks the reserved bits by release 1.0's
+map reads 0 active windows when 32 are active, so firmware for release 1.2
+must take bit 15 into the count.
 
 Window entry (64 bits, one per window):
 
@@ -360,7 +368,8 @@ stalled                                         window lookup when the stall end
 firmware operation and a later operation on     the later one waits until FW_DONE of the firmware one
 one of its lines
 a fifth firmware operation                      stalls the decision stage; FW_DONE is never held up
-a 17th window with operations in flight         stalls the decision stage
+a 17th window with operations in flight         stalls the decision stage (a 33rd in release 1.2
+                                                and at four lanes)
 FW_DONE and a retire in the same cycle          both take effect
 COMPLETE and the last retire of its window      WAIT_DONE once both have happened, whichever is last
 in the same cycle
@@ -380,11 +389,15 @@ cycles of read latency, when they go to at most 16 windows at a time. The
 four-lane derivative takes one beat per cycle (see Four lanes). Operations on
 one hot line run at one per memory round trip.
 
-With two lanes, one-beat messages spread round-robin over more windows than
-the 16 active-window entries run below the lane rate, because each window
-holds its entry from match to last retire (about 51 cycles at 40 cycles of
-read latency). Over 20 windows the bench measures 262 beats per 1,000 cycles
-against 500. This is a known limit of release 1.0.
+In release 1.0 with two lanes, one-beat messages spread round-robin over more
+windows than the 16 active-window entries run below the lane rate, because
+each window holds its entry from match to last retire (about 51 cycles at 40
+cycles of read latency). Over 20 windows the bench measures 262 beats per
+1,000 cycles against 500. This is the known limit of release 1.0. Release 1.2
+(``rae_eco1``) removes it with 32 active-window entries at two lanes, as at
+four, and its bench measures the lane rate of 500 over 20 windows. A 33rd
+window with operations in flight stalls the decision stage, and the header to
+read latency does not change.
 
 Four lanes
 ----------
