@@ -348,3 +348,49 @@ Ingwiller-RAE interface, Four lanes):
   write a cycle, twice the released block's rate, so the memory system must
   accept requests and return data at that rate to keep the engine at its
   lane rate.
+
+Functional ECO (release 1.2)
+----------------------------
+
+Release 1.2 (``rae_eco1``) is the released block with 32 active-window entries
+at two lanes in place of 16, which removes release 1.0's known limit on
+one-beat messages spread over more than 16 windows (see Ingwiller-RAE
+specification, Rate and latency). It is made as a functional ECO on release
+1.0's routed layout, in which the released cells keep their places and the new
+logic, with 512 new flops and their clock gates, is placed and routed among
+them. The cell keeps the name ``rae``, so a chip that holds views of both
+releases must keep them apart.
+
+The physical ECO and the sign-off of release 1.2 are not complete yet, so no
+figure of the new layout is given here. Until they are, every figure of the
+two-lane block in these notes is release 1.0's. The insertion delay, power,
+drop and timing margins may move with the new cells, and the release 1.2
+sign-off will give them.
+
+=============================== ==============================================
+view or property                release 1.2
+=============================== ==============================================
+GDS                             new, from the ECO's layout
+routed netlists                 new, with and without supply pins
+SPEF                            new, extracted from the ECO's layout
+timing models                   new, for the same modes and corners
+outline                         unchanged, 146.88 x 190.35 um
+pins and their order            unchanged on every edge
+port budgets                    unchanged
+clocks and modes                unchanged
+=============================== ==============================================
+
+The LEF abstract will be compared with release 1.0's from the ECO's views,
+and that comparison has not been made yet.
+
+The 512 new flops are stitched into the eight scan chains, which are
+balanced again, so the chains grow beyond release 1.0's 2,602 to 2,608 flops.
+Their lengths will be given with the release 1.2 sign-off.
+
+Firmware sees one change. ``STATUS[15]``, reserved in release 1.0, carries
+bit 5 of the active-window count, which now reaches 32, as in ``rae_lanes4``
+(see Ingwiller-RAE interface, Control port). Firmware that masks the reserved
+bits by release 1.0's map reads 0 active windows when 32 are active. Up to 32
+windows can have operations in flight before the decision stage stalls. At
+full rate the memory interface carries one read and one write every two
+cycles, as in release 1.0.
