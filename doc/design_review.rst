@@ -6,10 +6,21 @@ had no part in it. They worked concrete cases through it and reported only
 faults they could show (R1 to R12). A second reading of the plan added cases
 13 to 18, and the Murphi models added 19 to 25 (see Ingwiller-RAE model
 checking). The plan's four-lane derivative was reviewed in the same way
-(D1 to D4). Each finding names the test or run that covers it. A finding whose
-test has not been run, or fails, is marked open. For six high findings a
-release fault (``tests/faults/``) plants the unfixed behaviour, and
-``make release`` holds that the named test still fails on it.
+(D1 to D4), and so was the plan of release 1.2's functional ECO
+(``rae_eco1``, E1 to E5), which removes D2's limit at two lanes. Each finding
+names the test or run that covers it. A finding whose test has not been run,
+or fails, is marked open. For six high findings a release fault
+(``tests/faults/``) plants the unfixed behaviour, and ``make release`` holds
+that the named test still fails on it. Release 1.2 adds a seventh fault, for
+E4.
+
+Only E4 of the ECO's findings is covered so far. On the ECO's RTL, sign-off's
+lock, design, bench, coverage and mutants checks passed, with 12 of 12 bench
+runs and 500 beats per kcycle over 20 windows. The same bench fails
+``onebeat`` at 262 on the released RTL and passes its other 11 runs there,
+and with E4's fault it fails only the ``conflict`` run's new case. E1, E2, E3
+and E5 wait for the physical ECO and its sign-off, which have not been run
+yet, so they stay open.
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +206,33 @@ release fault (``tests/faults/``) plants the unfixed behaviour, and
      - The outline is taken from the four-lane netlist at its RTL freeze.
      - four-lane RTL freeze in the specification: the tables took the core 27% above the released block's
      - closed
+   * - E1
+     - high
+     - The logic copied from synthesis gets no placement repair, so about 48 start nets double their load. Each ``look_window`` bit drives 64 sinks, and each retire-window and ``add_epoch`` bit drives 32.
+     - Design repair and setup repair run before hold repair and buffer the start nets with new and resized cells only. Their buffers count in the ECO's size.
+     - the ECO's run record (slew, and setup of the window counter update group, before and after repair); sign-off ``electrical`` and timing at every corner
+     - open, awaiting the physical ECO and its sign-off
+   * - E2
+     - medium
+     - Synthesis gates enabled registers, so the new entries come behind new clock gates (80, where the plan reckoned about 32) and the enables of existing gates change. Copying the register D cones alone fails equivalence.
+     - Changed endpoints are found at every register and every clock-gate enable by comparing the two syntheses. Cones are copied with their gates, and new gated subtrees hang under the coarse gate.
+     - sign-off equivalence and RTL checks on the ECO netlist; the list of changed endpoints in the ECO's run record
+     - open, awaiting the physical ECO and its sign-off
+   * - E3
+     - medium
+     - The eight scan chains hold 2,602 to 2,608 flops, and the 512 new flops would unbalance them.
+     - Each new flop joins its nearest chain, and runs at a chain's tail move to the head of the next chain. The ECO writes a stitch record for the scan shift run, and the chain check runs on the ECO's DEF.
+     - scan shift through every chain of the ECO netlist; floorplan check on the ECO's DEF, to be seen to fail once on unbalanced chains
+     - open, awaiting the physical ECO and its sign-off
+   * - E4
+     - medium
+     - At two lanes the active-window table now has as many entries as the message table (32). The bench's case of one window more than the table also fills the message table, whose stall hides a missing active-window stall. The table fills with message-table entries free only while closed windows keep their entries waiting for WAIT_DONE.
+     - The bench's ``conflict`` run adds that case. Four closed windows, whose WAIT_DONE events cannot leave while the event output is held, and open windows up to 32 fill the table. A 33rd window must then read no memory until the event output is released.
+     - bench ``conflict`` on the ECO's RTL, which passes with the stall and fails with it removed (release fault ``e4_no_active_window_stall``, which passes every other run)
+     - closed, by the ECO's bench runs
+   * - E5
+     - medium
+     - Run in the released block's own flow folder, or through an edit of its ECO stage script (``flow/eco.tcl``), the ECO would change the released block's layout and results.
+     - The ECO has its own make target, folder (``build/flow/eco1``) and scripts (``flow/eco1.tcl``, ``tools/eco1.mk``), and reads the released routed database by path. Its build checks that the released final DEF is unchanged.
+     - the ECO build's check of the released final DEF; sign-off of ``rae`` still passing in the release 1.2 run
+     - open, awaiting the physical ECO and its sign-off
