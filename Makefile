@@ -12,7 +12,7 @@ include tools/sim_checks.mk
 include tools/power.mk
 include tools/views.mk
 
-.PHONY: ci test-model test-units bench bench_lanes4 eco_src bench_eco1 model vectors signoff release signoff-run netlist_figures layout_figures \
+.PHONY: ci test-model test-units bench bench_lanes4 eco_src bench_eco1 early_eco1 model vectors signoff release signoff-run netlist_figures layout_figures \
 	scan_shift_final power_sources check_power_sources excerpts layout_image
 
 # landing checks
@@ -45,6 +45,12 @@ eco_src:
 
 bench_eco1: eco_src $(MACRO_VIEW)
 	signoff run signoff/rae_eco1.toml --only lock,design,bench --out build/signoff/eco1/function
+
+# The ECO level's constraints at every landing: the patched copy's synthesis and the early sign-off on
+# it, since the ECO level is not placed in the landing checks.
+early_eco1: eco_src $(MACRO_VIEW)
+	$(MAKE) -f tools/flow.mk synth ECO=eco1
+	signoff run signoff/rae_eco1.toml -j $(SIGNOFF_JOBS) --early build/flow/eco1/synth/rae.v --out build/flow/eco1/early
 
 # protocol models, outside CI
 model:

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 
 steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then
-  steps=(test-model test-units fourstate gate_idle response_hold bench bench_lanes4 ci_flow scan_shift)
+  steps=(test-model test-units fourstate gate_idle response_hold bench bench_lanes4 bench_eco1 early_eco1 ci_flow scan_shift)
 fi
 logs=${STEP_LOGS:-build/ci}
 label=${STEP_LABEL:-ci}
