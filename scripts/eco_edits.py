@@ -415,9 +415,13 @@ def write_edited(args, old, new, lef, cells, connections, reconnect, redrive, cl
         else:
             net = instances[reference][1]["CLK"]
         instances[instance][1][pin] = net
+    # new gates take the test enable of the released table's fine gates, which synthesis ties low;
+    # the layout joins them all to scan_en
+    fine_gate = next(path for path, (cell, pins) in sorted(old.cells.items())
+                     if cell.startswith("ICG") and path.startswith(args.table + "/"))
     for name, master, source in cells:
         if master.startswith("ICG"):
-            instances[name][1]["SE"] = instances["u_icg_windows/u_cell"][1]["SE"]
+            instances[name][1]["SE"] = old.cells[fine_gate][1]["SE"]
 
     # sweep: gates whose outputs nothing reads
     outputs = {bit for bit, direction in old.top_ports.items() if direction == "output"}
