@@ -545,15 +545,13 @@ puts "eco1: chains $lengths_before before, $lengths_after after; $restitched sca
 # cells. ECO1_RESIZE unlocks cells by name for resizing.
 source $::env(RAE_ROOT)/flow/wire_rc.tcl
 set resizable [expr {[info exists ::env(ECO1_RESIZE)] ? $::env(ECO1_RESIZE) : ""}]
+set released_names {}
 foreach inst [$block getInsts] {
     if {![dict exists $is_new [$inst getName]] && [$inst getName] ni $resizable} {
-        $inst setDoNotTouch 1
+        lappend released_names [$inst getName]
     }
 }
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} { $net setDoNotTouch 0 }
-}
+set_dont_touch $released_names
 estimate_parasitics -placement
 report_tns
 report_worst_slack -max
@@ -561,9 +559,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(EC
 set buffers_before [llength [$block getInsts]]
 repair_design
 set after_design [llength [$block getInsts]]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+# no cell moves, rebuilt cones, copies or clock tree changes: only sizes of new cells and buffers
+set confined {-skip_pin_swap -skip_gate_cloning -skip_remap -skip_cell_moves -skip_last_gasp -skip_placing_again}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$confined
 set after_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves -skip_placing_again
 set after_hold [llength [$block getInsts]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO1_REPORT).design_after
 report_tns
@@ -576,7 +576,7 @@ foreach inst [$block getInsts] {
 set kept [lock_released $block $is_new]
 detailed_placement
 unlock $kept
-foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+unset_dont_touch $released_names
 filler_placement $::env(FILL_CELLS)
 check_placement
 
