@@ -32,11 +32,15 @@ released_layout:
 $(EDITS_DIR)/edits.stamp: FORCE $(NETLIST) released_layout
 	mkdir -p $(EDITS_DIR)
 	$(STAMP) $@ $(RELEASED_NETLIST) $(NETLIST) $(RAE_ROOT)/scripts/eco_edits.py $(RAE_ROOT)/scripts/eco_netlist.py \
-	  $(RELEASED_RESULTS)/6_final.v $(EDIT_LEFS) $(SLOW_LIBS)
+	  $(RELEASED_RESULTS)/6_final.v $(EDIT_LEFS) $(SLOW_LIBS) --var 'ECO1_EDIT_ARGS=$(ECO1_EDIT_ARGS)'
+
+# scan_en only moves scan flops and gate test pins, which the edits leave to the layout; scan_mode
+# stays free, since it selects the resets in test mode
+ECO1_EDIT_ARGS = --held scan_en
 
 $(ECO1_EDITS) $(ECO1_EDITED) &: $(EDITS_DIR)/edits.stamp
 	python3 $(RAE_ROOT)/scripts/eco_edits.py --released $(RELEASED_NETLIST) --patched $(NETLIST) \
-	  $(addprefix --lef ,$(EDIT_LEFS)) $(addprefix --lib ,$(SLOW_LIBS)) --held scan_en --held scan_mode \
+	  $(addprefix --lef ,$(EDIT_LEFS)) $(addprefix --lib ,$(SLOW_LIBS)) $(ECO1_EDIT_ARGS) \
 	  --layout $(RELEASED_RESULTS)/6_final.v \
 	  --edits $(ECO1_EDITS) --report $(EDITS_DIR)/endpoints.rpt --edited $(ECO1_EDITED)
 
