@@ -8,6 +8,7 @@
 #   ECO1_DRC_OUT    the router's marker report after the ECO
 #   ECO1_SCAN_LOG   the stitch record for the scan shift run
 #   ECO1_RESIZE     cells of the released layout that repair may resize (names; none by default)
+#   ECO1_DENSITY    target density of the placer for the new cells
 #
 # The released cells keep their places and sizes: they are locked and marked dont_touch while the new
 # cells are placed and repaired, so that only new cells and buffers move or change.
@@ -176,52 +177,19 @@ puts "eco1: $swept cells without load removed"
 set created [lmap name $created_names { set inst [$block findInst $name]; if {$inst eq "NULL"} continue; set inst }]
 
 # placement of new cells
-# Each new cell starts at the mean place of the placed cells that it shares nets with, ignoring wide
-# nets; cells that meet only other new cells take their place in later rounds.
-proc signal_neighbours {inst} {
-    set neighbours {}
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} continue
-        foreach other [$net getITerms] {
-            set cell [$other getInst]
-            if {$cell ne $inst} { lappend neighbours $cell }
-        }
-    }
-    return $neighbours
-}
+# The released cells are locked, and the placer puts the new ones among them near the cells they
+# connect to, spreading them by density and routing demand; released cells do not move.
 set core [$block getCoreArea]
-set placed [dict create]
-foreach inst $created { dict set placed [$inst getName] 0 }
-for {set round 0} {$round < 12} {incr round} {
-    set waiting 0
-    foreach inst $created {
-        if {[dict get $placed [$inst getName]]} continue
-        set sum_x 0
-        set sum_y 0
-        set count 0
-        foreach cell [signal_neighbours $inst] {
-            if {[$cell getPlacementStatus] in {NONE UNPLACED}} continue
-            lassign [$cell getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-            incr count
-        }
-        if {!$count} {
-            incr waiting
-            continue
-        }
-        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-        $inst setPlacementStatus PLACED
-        dict set placed [$inst getName] 1
+set locked_for_placement {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked_for_placement [$inst getName]
     }
-    if {!$waiting} break
 }
+global_placement -incremental -routability_driven -density $::env(ECO1_DENSITY)
 foreach inst $created {
-    if {![dict get $placed [$inst getName]]} {
-        $inst setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
-        $inst setPlacementStatus PLACED
-    }
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} { eco_fail "[$inst getName] was not placed" }
 }
 
 # clocks of new cells
@@ -335,17 +303,21 @@ proc lock_released {block is_new} {
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_new [$inst getName]]} {
             $inst setPlacementStatus LOCKED
-            lappend kept $inst
+            lappend kept [$inst getName]
         }
     }
     return $kept
 }
-proc unlock {kept} {
-    foreach inst $kept { $inst setPlacementStatus PLACED }
+proc unlock {block kept} {
+    foreach name $kept {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+    }
 }
-set kept [lock_released $block $is_new]
+# The released cells stay locked through repair too, since hold repair otherwise makes room for its
+# buffers by moving them.
+set kept [concat $locked_for_placement [lock_released $block $is_new]]
 detailed_placement
-unlock $kept
 
 # scan
 # The chains are traced from their inputs. Each new flop goes behind the nearest flop of the clk
@@ -573,10 +545,9 @@ foreach inst [$block getInsts] {
     if {![dict exists $is_new [$inst getName]] && [dict exists $before [$inst getName]]} continue
     dict set is_new [$inst getName] 1
 }
-set kept [lock_released $block $is_new]
 detailed_placement
-unlock $kept
-unset_dont_touch $released_names
+unlock $block $kept
+unset_dont_touch [lmap name $released_names { if {[$block findInst $name] eq "NULL"} continue; set name }]
 filler_placement $::env(FILL_CELLS)
 check_placement
 
