@@ -32,7 +32,7 @@ released_layout:
 $(EDITS_DIR)/edits.stamp: FORCE $(NETLIST) released_layout
 	mkdir -p $(EDITS_DIR)
 	$(STAMP) $@ $(RELEASED_NETLIST) $(NETLIST) $(RAE_ROOT)/scripts/eco_edits.py $(RAE_ROOT)/scripts/eco_netlist.py \
-	  $(RELEASED_RESULTS)/6_final.v $(EDIT_LEFS) $(SLOW_LIBS) --var 'ECO1_EDIT_ARGS=$(ECO1_EDIT_ARGS)'
+	  $(RELEASED_RESULTS)/6_final.v $(RAE_ROOT)/flow/eco1_exact.txt $(EDIT_LEFS) $(SLOW_LIBS) --var 'ECO1_EDIT_ARGS=$(ECO1_EDIT_ARGS)'
 
 # scan_en only moves scan flops and gate test pins, which the edits leave to the layout; scan_mode
 # stays free, since it selects the resets in test mode
@@ -41,7 +41,7 @@ ECO1_EDIT_ARGS = --held scan_en
 $(ECO1_EDITS) $(ECO1_EDITED) &: $(EDITS_DIR)/edits.stamp
 	python3 $(RAE_ROOT)/scripts/eco_edits.py --released $(RELEASED_NETLIST) --patched $(NETLIST) \
 	  $(addprefix --lef ,$(EDIT_LEFS)) $(addprefix --lib ,$(SLOW_LIBS)) $(ECO1_EDIT_ARGS) \
-	  --layout $(RELEASED_RESULTS)/6_final.v \
+	  --layout $(RELEASED_RESULTS)/6_final.v --exact $(RAE_ROOT)/flow/eco1_exact.txt \
 	  --edits $(ECO1_EDITS) --report $(EDITS_DIR)/endpoints.rpt --edited $(ECO1_EDITED)
 
 eco1_edits: $(ECO1_EDITS)
@@ -84,9 +84,11 @@ ECO1_SETTINGS = $(addprefix $(RAE_ROOT)/flow/,eco1.tcl clock_nets.tcl wire_rc.tc
 $(STAMPS)/eco1.stamp: FORCE $(ECO1_EDITS) released_layout
 	mkdir -p $(STAMPS)
 	$(STAMP) $@ $(RELEASED_ODB) $(RELEASED_RESULTS)/6_1_fill.sdc $(ECO1_EDITS) $(ECO1_SETTINGS) \
-	  $(LAYOUT_SETTINGS) --var 'ECO1_RESIZE=$(ECO1_RESIZE)'
+	  $(LAYOUT_SETTINGS) --var 'ECO1_RESIZE=$(ECO1_RESIZE)' --var ECO1_DENSITY=$(ECO1_DENSITY)
 
 ECO1_RESIZE ?=
+# new cells are spread up to about the routed block's utilization
+ECO1_DENSITY ?= 0.72
 
 $(ECO_ODB) $(ECO_DEF) &: $(STAMPS)/eco1.stamp
 	rm -f $(ECO_ODB) $(ECO_DEF) $(ECO_REPORT) $(RESULTS)/6_1_fill.sdc $(REPORTS)/5_4_eco_drc.rpt $(ECO1_SCAN_LOG)
@@ -96,7 +98,7 @@ $(ECO_ODB) $(ECO_DEF) &: $(STAMPS)/eco1.stamp
 	  ECO1_ODB_IN=$(abspath $(RELEASED_ODB)) ECO1_SDC=$(abspath $(RELEASED_RESULTS)/6_1_fill.sdc) \
 	  ECO1_EDITS=$(abspath $(ECO1_EDITS)) ECO1_ODB_OUT=$(abspath $(ECO_ODB)) ECO1_DEF_OUT=$(abspath $(ECO_DEF)) \
 	  ECO1_REPORT=$(abspath $(ECO_REPORT)) ECO1_DRC_OUT=$(abspath $(REPORTS)/5_4_eco_drc.rpt) \
-	  ECO1_SCAN_LOG=$(abspath $(ECO1_SCAN_LOG)) ECO1_RESIZE='$(ECO1_RESIZE)' \
+	  ECO1_SCAN_LOG=$(abspath $(ECO1_SCAN_LOG)) ECO1_RESIZE='$(ECO1_RESIZE)' ECO1_DENSITY=$(ECO1_DENSITY) \
 	  > /dev/null || { tail -n 30 $(LOGS)/5_4_eco1.log; exit 1; }
 	md5sum --check --quiet $(FLOW_DIR)/released_def.md5
 	test -s $(ECO_ODB) && test -s $(ECO_DEF)
