@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--report", required=True, help="changed endpoints and counts")
     parser.add_argument("--edited", help="the released netlist with the edits applied, flat, for a proof")
     parser.add_argument("--layout", help="netlist of the released layout: cells that it lacks are not used")
+    parser.add_argument("--exact", help="registers whose data cones are copied whole, back to registers and ports")
     args = parser.parse_args()
 
     lef = read_lef_pins(args.lef)
@@ -281,14 +282,30 @@ def main():
 
     copied = {}
     new_nets = {}
+    exact_nets = {}
     connections = []
     redrive = []
+    exact = set()
+    if args.exact:
+        # names with '/' as the layout writes them or '.' as the proof does
+        # '*' stands for any text
+        listed = [line.split()[0].replace("/", ".") for line in Path(args.exact).read_text().splitlines()
+                  if line.strip() and not line.startswith("#")]
+        patterns = [re.compile(re.escape(item).replace(r"\*", ".*") + "$") for item in listed]
+        exact = set()
+        for item, pattern in zip(listed, patterns):
+            found = {path for path in new.cells if pattern.match(path.replace("/", "."))}
+            if not found:
+                sys.exit(f"eco_edits: {args.exact} names {item}, which the patched netlist lacks")
+            exact |= found
 
-    def net_ref(net, user):
+    def net_ref(net, user, whole=False):
         """Reference to the layout net that carries this patched net's pattern, copying its driver
-        if the released netlist has no such net."""
-        if net in new_nets:
-            return new_nets[net]
+        if the released netlist has no such net. A whole copy takes nothing from the released logic
+        but registers and ports."""
+        cache = exact_nets if whole else new_nets
+        if net in cache:
+            return cache[net]
         driver = new.driver.get(net)
         if driver is None:
             sys.exit(f"eco_edits: net {net} has no driver")
@@ -296,33 +313,38 @@ def main():
         if path == "":
             return ("port", pin)
         if path in fresh:
-            reference = ("new", f"eco1_net_{len(new_nets)}")
+            if net in new_nets:
+                return new_nets[net]
+            reference = ("new", f"eco1_net_{len(new_nets) + len(exact_nets)}")
             new_nets[net] = reference
             connections.append((path, pin) + reference)
             return reference
+        if is_register(new, path) and whole:
+            return ("pin", path, pin)
         value = new_value[net]
-        if net not in tainted and value not in (0, mask):
+        if net not in tainted and value not in (0, mask) and not whole:
             source = best_source(value, user)
             if source:
                 return source
         if new.kind(path) != "gate":
             sys.exit(f"eco_edits: {path} ({new.cells[path][0]}) would have to be copied")
-        if net in cut_of:
+        if net in cut_of and not whole:
             old_net, source = cut_of[net]
             reference = ("cut",) + source[1:]
         else:
-            reference = ("new", f"eco1_net_{len(new_nets)}")
-        new_nets[net] = reference
+            reference = ("new", f"eco1_net_{len(new_nets) + len(exact_nets)}")
+        cache[net] = reference
         cell, pins = new.cells[path]
-        if path not in copied:
-            copied[path] = f"eco1_cell_{len(copied)}"
+        key = (path, whole)
+        if key not in copied:
+            copied[key] = f"eco1_cell_{len(copied)}"
         if reference[0] == "cut":
-            redrive.append(reference[1:] + (copied[path], pin))
+            redrive.append(reference[1:] + (copied[key], pin))
         else:
-            connections.append((copied[path], pin) + reference)
+            connections.append((copied[key], pin) + reference)
         for input_pin, input_net in sorted(pins.items()):
             if lef[cell].get(input_pin) == "INPUT":
-                connections.append((copied[path], input_pin) + net_ref(input_net, path))
+                connections.append((copied[key], input_pin) + net_ref(input_net, path, whole))
         return reference
 
     sys.setrecursionlimit(200000)
@@ -330,10 +352,12 @@ def main():
     for old_net, (net, source) in sorted(cuts.items()):
         net_ref(net, source[1])
     reconnect = []
-    for path in sorted(changed_data):
-        reconnect.append((path, "D") + net_ref(new.cells[path][1]["D"], path))
-    for gate in sorted(changed_enables):
-        reconnect.append((gate_pair[gate], "ENA") + net_ref(new.cells[gate][1]["ENA"], gate))
+    changed_data = sorted(set(changed_data) | {path for path in exact - set(fresh) if is_register(new, path)})
+    for path in changed_data:
+        reconnect.append((path, "D") + net_ref(new.cells[path][1]["D"], path, path in exact))
+    exact_gates = {gate for gate in exact if gate in gate_pair}
+    for gate in sorted(set(changed_enables) | exact_gates):
+        reconnect.append((gate_pair[gate], "ENA") + net_ref(new.cells[gate][1]["ENA"], gate, gate in exact_gates))
 
     # new gates and registers with their data, enables and clocks
     new_registers = fresh
@@ -361,7 +385,7 @@ def main():
 
     # cells to create
     cells = []
-    for path, name in sorted(copied.items(), key=lambda item: int(item[1].rsplit("_", 1)[1])):
+    for (path, whole), name in sorted(copied.items(), key=lambda item: int(item[1].rsplit("_", 1)[1])):
         cells.append((name, new.cells[path][0], path))
     for gate in sorted(new_gates):
         cells.append((gate_names[gate], new.cells[gate][0], gate))
@@ -545,7 +569,7 @@ def write_report(args, old, new, new_registers, changed_state, changed_data, cha
              f"patterns {args.patterns}, seed {args.seed}",
              f"new registers {len(new_registers)}",
              f"changed registers {len(changed_state)} (data pin {len(changed_data)}, "
-             f"enables only {len(changed_state) - len(changed_data)})",
+             f"enables only {len(changed_state) - len(set(changed_data) & set(changed_state))})",
              f"new clock gates {len(new_gates)}",
              f"changed clock-gate enables {len(changed_enables)}",
              f"copied gates {len(copied)}",
