@@ -208,6 +208,7 @@ proc place_at {inst x y} {
 }
 set gated_net [dict create]
 set branch_sinks [dict create]
+set trunk_nets {}
 foreach item $eco_clocks {
     lassign $item name pin kind reference
     set term [[$block findInst $name] findITerm $pin]
@@ -217,6 +218,7 @@ foreach item $eco_clocks {
                 set gate [$block findInst $reference]
                 set raw [odb::dbNet_create $block "${reference}_gclk"]
                 $raw setSigType CLOCK
+                lappend trunk_nets $raw
                 [$gate findITerm GCLK] connect $raw
                 set buffer [odb::dbInst_create $block $clock_buffer "${reference}_clkbuf"]
                 lappend clock_cells $buffer
@@ -258,6 +260,10 @@ proc leaf_buffers {net} {
     return $leaves
 }
 set leaf_count 0
+# One new branch buffer on each feed net takes the new leaf buffers, so that the released trunk
+# gains a single load: 22 leaf buffers on one trunk net took its slew to 80 ps.
+set branch_buffer [$db findMaster BUFx16f_ASAP7_75t_L]
+set branches [dict create]
 dict for {gate_name sinks} $branch_sinks {
     set gate [$block findInst $gate_name]
     set leaves [leaf_buffers [[$gate findITerm GCLK] getNet]]
@@ -270,6 +276,19 @@ dict for {gate_name sinks} $branch_sinks {
     }
     dict for {leaf_name terms} $groups {
         set feed [[[$block findInst $leaf_name] findITerm A] getNet]
+        if {![dict exists $branches [$feed getName]]} {
+            set branch [odb::dbInst_create $block $branch_buffer "eco1_clk_branch_[dict size $branches]"]
+            lappend clock_cells $branch
+            [$branch findITerm A] connect $feed
+            set branch_net [odb::dbNet_create $block "eco1_clk_branch_[dict size $branches]_net"]
+            $branch_net setSigType CLOCK
+            [$branch findITerm Y] connect $branch_net
+            lappend trunk_nets $branch_net
+            touch $feed
+            dict set branches [$feed getName] [list $branch $branch_net]
+        }
+        lassign [dict get $branches [$feed getName]] branch branch_net
+        set feed $branch_net
         for {set start 0} {$start < [llength $terms]} {incr start 12} {
             set part [lrange $terms $start [expr {$start + 11}]]
             set buffer [odb::dbInst_create $block $clock_buffer "eco1_clk_leaf_$leaf_count"]
@@ -292,7 +311,27 @@ dict for {gate_name sinks} $branch_sinks {
         }
     }
 }
-puts "eco1: [dict size $gated_net] gated nets and $leaf_count new leaf buffers"
+# branch buffers sit at the mean place of their leaf buffers
+foreach branch_item [dict values $branches] {
+    lassign $branch_item branch branch_net
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach term [$branch_net getITerms] {
+        if {[$term isOutputSignal]} continue
+        lassign [[$term getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    place_at $branch [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+# new nets above the leaves carry the trunk rule, as the tree's hook gave the released ones
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "eco1: [dict size $gated_net] gated nets, $leaf_count new leaf buffers and [llength $trunk_nets] new trunk nets"
 set created [concat $created $clock_cells]
 set is_new [dict create]
 foreach inst $created { dict set is_new [$inst getName] 1 }
