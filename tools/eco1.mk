@@ -103,4 +103,5 @@ $(ECO_ODB) $(ECO_DEF) &: $(STAMPS)/eco1.stamp
 	md5sum --check --quiet $(FLOW_DIR)/released_def.md5
 	test -s $(ECO_ODB) && test -s $(ECO_DEF)
 	cp $(RELEASED_RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(RELEASED_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
 	head -n 4 $(ECO_REPORT)
