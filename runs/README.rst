@@ -10,7 +10,11 @@ files made the run; runs before the third sign-off did not record theirs,
 and their area was not recorded either. Up to commit 7831596 the flow's stage
 reports gave the worst path of the first path group only, so the WNS of the
 routed and placement rows before the census rows may stand above the true
-worst; sign-off rows give sign-off's own worst.
+worst; sign-off rows give sign-off's own worst. The rows of the functional ECO
+(``eco1-*``) give the ECO stage's slack after repair, estimated from
+placement, where the run stopped in routing, and the final stage's reports
+otherwise; their cells are the final report's count, and their DRC the
+router's markers (175k and 165k are 175,471 and 164,596).
 
 ======================= ===== =========== ======== ======== ====== ======== ===== ============ ========= ======= ==================================
 run                     LANES stage       WNS      TNS      hold   overflow DRC   cells        area um2  commit  record
@@ -45,4 +49,9 @@ lanes4-second-route     4     routed      +85.8    0        +7.2   0        0   
 lanes4-closure          4     sign-off    +91.8    0        +8.0   0        0     119,614      20,506    393ad7f `closure <lanes4_closure.rst>`_
 release-1.1             2     release     +104.1   0        +8.3   0        0     80,927       15,083    c0dd0a7 `release 1.1 run <release_1_1.rst>`_
 release-1.1-lanes4      4     release     +91.8    0        +8.0   0        0     119,614      20,507    c0dd0a7 `release 1.1 run <release_1_1.rst>`_
+eco1-attempt-1          2     ECO route   --       --              43,839   175k               --        ec64c60 `ECO record <eco1.rst>`_
+eco1-attempt-2          2     ECO route   -471.9   -296,050 +3.7   40,366   165k               --        f2bc2e2 `ECO record <eco1.rst>`_
+eco1-attempt-3          2     ECO route   -1.2     -1.7     +10.0  79       0                  --        fa8b4f0 `ECO record <eco1.rst>`_
+eco1-attempt-4          2     ECO final   +6.2     0        +2.8   162      0     89,395       --        0918a3b `ECO record <eco1.rst>`_
+eco1-attempt-5          2     ECO final   +5.1     0        +2.5            0     89,453       --        5ae1579 `ECO record <eco1.rst>`_
 ======================= ===== =========== ======== ======== ====== ======== ===== ============ ========= ======= ==================================

@@ -126,7 +126,7 @@ attempt                  1            2            3
 placement of new cells   neighbours'  neighbours'  placer,
                          mean         mean         released locked
 cells moved over 12 rows 3,558        3,648        149
-released cells resized   many         0            0
+released cells resized   --           0            0
 released cells moved     --           10,260       0
 design repair buffers    5,206        5,216        1,965
 worst setup after repair --           -472 ps      -1.2 ps
@@ -136,8 +136,9 @@ router markers           175,471      164,596      0
 
 Attempt 1 placed each new cell at the mean place of its neighbours, and
 legalisation pushed 3,558 of them more than 12 rows away (up to 51.6 um).
-Repair resized released cells, since their dont_touch mark was set on the
-database only, and the router was left with 33,371 nets to route again. The
+Repair resized 21,181 instances, released ones among them, since their
+dont_touch mark was set on the database only, and the router was left with
+33,371 nets to route again. The
 global route overflowed and detailed routing stopped with 175,471 markers.
 
 Attempt 2 marked the released cells with ``set_dont_touch`` and kept repair
@@ -157,8 +158,59 @@ cells)::
 
 Its chains differ by six flops, within the floorplan check's bound.
 
+Attempts 4 and 5 ran the proved edits (10,486 new cells) through ``make final
+ECO=eco1``, the ECO stage and the final stage's reports, one corner and mode
+a session, from the flow's own extraction:
+
+================================ ============== ==============
+figure (flow reports)            attempt 4      attempt 5
+================================ ============== ==============
+cells added, removed             14,255, 5,797  14,313, 5,797
+released cells resized, moved    0, 0           0, 0
+nets rerouted                    21,550         21,600
+repair: design, setup, hold      2,489, 75,     2,496, 69,
+                                 1,470          1,518
+router markers                   0              0
+setup at SS, aged and fresh      +6.2, +55.0 ps +5.1, +62.2 ps
+hold at FF, aged and fresh       +2.8, +10.0 ps +2.5, +10.0 ps
+shift setup at SS                +4.78 ns       +4.78 ns
+worst clock slew at SS           80.0 ps        47.8 ps
+clock pins over 45 ps at SS      38             14
+trunks on M6 and M7 with rule    no (80 nets)   yes, 3,194
+cells, utilization               89,395, 69.6%  89,453, 69.6%
+================================ ============== ==============
+
+In attempt 4 the new leaf buffers hung straight on the released trunk net
+that fed the nearest released leaf buffer, 22 of them on one net, whose slew
+then reached 80 ps and slowed released leaf buffers too
+(``clkbuf_leaf_11__12246_/A`` at 66.3 ps). The 80 new nets from a clock gate
+to its clock buffer are trunks, and they had no trunk rule. Attempt 5 puts
+one new branch buffer on each feed net, so that a released trunk gains one
+load, and gives every new trunk net the trunk rule; the clock layer check then
+passed (``PASS: every trunk runs on M6/M7 under clock_trunk``). Fourteen clock
+pins were still over 45 ps, on new leaf nets carrying twelve clock gates
+(45.0 to 45.3 ps) and on two nets from a new x1 clock gate to its clock buffer
+(46.2 and 46.8 ps). Attempt 6 takes eight sinks a leaf and x2 clock gates.
+
+The [frozen] table of attempt 5 (``signoff run --only frozen``) passed ports,
+pins, pin order and outline, and failed the three that the ECO changes by
+design, with no exception listed yet::
+
+    fail placement: 5797 changes: _16566_ (removed), _16568_ (removed), ...
+    fail logic: 11410 changes: hazard_lookups[0] (its logic differs from eco1_cell_431.Y, ...
+    fail clock_tree: 703 changes: eco1_clk_branch_0 (added), ...
+
+The removed cells are the released logic left without load. The 11,410
+logic changes count every endpoint whose cone now reads a new cell, which
+the cut points make far more than the 130 changed registers and 80 gate
+enables. The exceptions, each with its reason, are to be written from the
+ECO's own lists of removed cells, cut points and new sinks, not from the
+check's output.
+
 Not yet run
 -----------
 
-The stage on the proved edits, the final stage, ``make signoff`` for
-``rae_eco1`` with its [frozen] table, the views and the release 1.2 run.
+Attempt 6 to its final reports, the [frozen] exceptions, ``make signoff`` for
+``rae_eco1`` (equivalence on the ECO netlist, timing, electrical, drop, DRC
+and LVS, the own steps), the views and the LEF comparison with release 1.0,
+and the release 1.2 run.

@@ -25,7 +25,8 @@ four modes at every corner, with every review fault caught, the views checked
 and all fifteen of the project's own steps passed ([release 1.1
 run](runs/release_1_1.rst)). `signoff/pending` is empty. The released block's
 netlist and layout are release 1.0's, and every figure below, from that run
-unless its row names another, equals release 1.0's.
+unless its row names another, equals release 1.0's. Release 1.2, the
+functional ECO `rae_eco1`, is in progress and not signed off (see below).
 
 ## Targets and results
 
@@ -57,6 +58,33 @@ unless its row names another, equals release 1.0's.
 
 Figures come from the runs listed in [runs/](runs/README.rst), with short
 excerpts of the sign-off reports in [runs/excerpts/](runs/excerpts/).
+
+## Release 1.2 in progress: functional ECO `rae_eco1`
+
+Release 1.0's one function limit is that one-beat messages spread over more
+than 16 windows run below the lane rate at two lanes (262 beats per kcycle
+over 20 windows against 500). Chip integration holds release 1.0's abstract,
+so the fix, 32 active-window entries at two lanes as at four, is made as a
+functional ECO on release 1.0's routed database: level `rae_eco1`, with the
+RTL and bench changes as patches in `eco/` that make applies to a copy
+(`make eco_src`), its own configuration `signoff/rae_eco1.toml` with the
+released block's limits, and its own flow folder (`ECO=eco1`). `rtl/`, `tb/`,
+`rae`'s flow and its database stay as released; the ECO build checks that
+`rae`'s final DEF is unchanged. **`rae_eco1` is not signed off yet**: its
+sign-off, views and the release 1.2 run have not been run
+([ECO record](runs/eco1.rst)).
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| one-beat messages over 20 windows at 40 cycles of read latency | 495 beats per kcycle at least | 500 on the patched RTL; 262 on the released RTL with the same bench | ECO bench |
+| every run of the bench on the patched RTL | pass | 12 of 12 | ECO bench |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7% and 98.9%; 28 of 30, 19 of 20 | ECO bench |
+| 33rd window with the table full and credits free (review finding E4) | stalls | stalls, and its fault is caught by the `conflict` run | ECO bench |
+| ECO edits equal to the patched synthesis | proved, register by register | equivalent (512 new registers, 80 new clock gates, 1,199 cut points, 9,894 copied gates) | `make eco1_edits eco1_eqcheck_edits ECO=eco1` |
+| released layout kept | no released cell moved or resized | 0 moved, 0 resized; released final DEF unchanged | ECO attempt 4 |
+| routing | no router marker | 0 markers, every net routed | ECO attempt 4 |
+| scan chains | spread within the floorplan check's bound | 2,666 to 2,672 flops | ECO attempt 4 |
+| clock transition, trunk layers | 45 ps; trunks on M6 and M7 | missed at attempt 4 (80 ps, new trunk nets off the trunk rule); attempt 5 running | ECO attempt 4 |
 
 ## Release 1.1
 
@@ -179,6 +207,7 @@ run, and without them 29.
 | `models/` | the project's simulation models of the SRAM macro and the clock-gate cell |
 | `tb/` | the top-level bench (`rae_tb`) and unit benches in `tb/unit/` |
 | `model/` | the Python reference model, the vector generator and the Murphi models |
+| `eco/` | the functional ECO's RTL and bench patches, applied to a copy by `make eco_src` |
 | `tests/` | pytest tests of the model and the own scripts, the four-state, scan, power and clock-gate harnesses; `tests/cases/` holds the generated operation vectors |
 | `constraints/` | the SDC for the modes `func`, `func_aged`, `shift` and `shift_aged` |
 | `flow/` | floorplan, grid, scan, clock tree, routing, views and report scripts for OpenROAD-flow-scripts |
@@ -198,7 +227,7 @@ models.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks: model and script tests, unit benches, the four-state reset run, the coarse clock gate check, `signoff run --only lock,design,bench,coverage,mutants`, the derivative's lock, design and bench, the flow through placement with the floorplan check, equivalence of the placed netlist and the early sign-off, and the scan shift run |
+| `make ci` | the landing checks: model and script tests, unit benches, the four-state reset run, the coarse clock gate check, `signoff run --only lock,design,bench,coverage,mutants`, the derivative's lock, design and bench, the ECO level's bench on the patched copy and its early sign-off on the patched synthesis, the flow through placement with the floorplan check, equivalence of the placed netlist and the early sign-off, and the scan shift run |
 | `make signoff` | from a clean checkout: the layout to GDS, the hand-off views, `signoff run signoff/rae.toml` over all four modes and every corner, then the own checks (clock layers, SLVT share and gated flops, skew, insertion and utilization, idle power, four-state, coarse clock gates, scan shift through the routed netlist) and the reports of the cell census and the timing triage; every step's log and a summary in `build/signoff/steps/` |
 | `make release` | everything that `make signoff` does, with `signoff run --release`: nothing may be open, and the six review faults under `tests/faults/` must each fail their test |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF abstract, routed netlist (with and without supplies), SPEF, a Liberty timing model for `func_aged` at SS and for `func` and `func_aged` at FF, each written in a session of its own, and the SDC of each mode, with a README that names their commit; `scripts/check_views.py` then holds the abstract's pins to the floorplan's pin plan and each model's setup, hold and clock to output to the block's own timing at its corner |
@@ -210,6 +239,8 @@ models.
 | `make timing_triage` | worst setup at SS and hold at FF in `func_aged` by path group of the engine, from the final endpoint reports |
 | `make eqcheck_release` | the two-lane synthesis proved equal, register by register, to release 1.0's synthesis rebuilt from commit 9496d6f |
 | `make TARGET LANES=4` | any of these targets for the four-lane derivative `rae_lanes4`, with its own configuration and result folders |
+| `make eco_src`, `make bench_eco1`, `make early_eco1` | the ECO's patched copy of `rtl/` and `tb/`, its bench, and its early sign-off on the patched synthesis |
+| `make eco1_edits eco1_eqcheck_edits final ECO=eco1` | the ECO: the changed endpoints and edits from the two syntheses, their proof on the released synthesis, and the ECO stage on `rae`'s routed database to GDS |
 | `make gate_idle` | every coarse clock gate closed from the sixteenth idle cycle on, in a harness around the bench |
 | `make response_hold` | the control port's response registers loaded on the edge of their acknowledge toggle and held until the `hclk` side reads them, in a harness around the bench |
 
@@ -218,7 +249,16 @@ models.
 
 ## Open items
 
-Sign-off has no open item, and `signoff/pending` is empty.
+Sign-off of `rae` and `rae_lanes4` has no open item, and `signoff/pending` is
+empty. The functional ECO `rae_eco1` has not been through sign-off yet: its
+[frozen] table lists no exception so far, and its views, own steps and the
+release 1.2 run are still to come ([ECO record](runs/eco1.rst)).
+
+- The ECO copies 9,894 gates, against the plan's 2,500 to 3,500 cells. Pattern
+  matches of released logic failed the edits' proof in rare states, so four
+  register groups and two modules' gate enables (`flow/eco1_exact.txt`) are
+  copied whole from the patched synthesis; which of them need no whole copy
+  is not yet found.
 
 - Power and drop count the specification's 1.5 mW for each SRAM in place of
   the kit view's clock energy (up to 4.4 mW a macro), through a copy of the
