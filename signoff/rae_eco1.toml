@@ -166,3 +166,9 @@ patch = "tests/faults/e4_no_active_window_stall.patch"
 build = "make eco_src"
 fails = "bench:run/test=conflict"
 release = true
+
+# The ECO starts from the released block's routed layout, which make rebuilds from the frozen scripts.
+[frozen]
+start = "build/flow/lanes2/rae_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
+reason = "functional ECO of the released layout"
