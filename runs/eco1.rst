@@ -190,7 +190,15 @@ load, and gives every new trunk net the trunk rule; the clock layer check then
 passed (``PASS: every trunk runs on M6/M7 under clock_trunk``). Fourteen clock
 pins were still over 45 ps, on new leaf nets carrying twelve clock gates
 (45.0 to 45.3 ps) and on two nets from a new x1 clock gate to its clock buffer
-(46.2 and 46.8 ps). Attempt 6 takes eight sinks a leaf and x2 clock gates.
+(46.2 and 46.8 ps).
+
+Attempt 6 (flow report, not kept) took eight sinks a leaf and x2 clock gates.
+It made things worse: 30 leaf buffers, up to ten of them on one new branch
+buffer, whose net reached 47.3 ps, gated nets of the new entries' epoch
+registers at up to 64.4 ps, 36 clock pins over 45 ps at SS (worst 72.2 ps)
+and setup at -0.9 ps (aged, SS). The ECO stage script stays at attempt 5's.
+The next attempt should give each branch buffer at most a few leaf buffers,
+and keep each new gate's registers close to its clock buffer.
 
 The [frozen] table of attempt 5 (``signoff run --only frozen``) passed ports,
 pins, pin order and outline, and failed the three that the ECO changes by
@@ -210,7 +218,7 @@ check's output.
 Not yet run
 -----------
 
-Attempt 6 to its final reports, the [frozen] exceptions, ``make signoff`` for
+A layout with every clock pin within 45 ps, the [frozen] exceptions, ``make signoff`` for
 ``rae_eco1`` (equivalence on the ECO netlist, timing, electrical, drop, DRC
 and LVS, the own steps), the views and the LEF comparison with release 1.0,
 and the release 1.2 run.

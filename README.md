@@ -72,7 +72,9 @@ released block's limits, and its own flow folder (`ECO=eco1`). `rtl/`, `tb/`,
 `rae`'s flow and its database stay as released; the ECO build checks that
 `rae`'s final DEF is unchanged. **`rae_eco1` is not signed off yet**: its
 sign-off, views and the release 1.2 run have not been run
-([ECO record](runs/eco1.rst)).
+([ECO record](runs/eco1.rst)). The layout figures below come from ECO
+attempt 5, the ECO stage of commit 5ae1579 on the proved edits of commit
+0918a3b, through `make final ECO=eco1`.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -81,10 +83,14 @@ sign-off, views and the release 1.2 run have not been run
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7% and 98.9%; 28 of 30, 19 of 20 | ECO bench |
 | 33rd window with the table full and credits free (review finding E4) | stalls | stalls, and its fault is caught by the `conflict` run | ECO bench |
 | ECO edits equal to the patched synthesis | proved, register by register | equivalent (512 new registers, 80 new clock gates, 1,199 cut points, 9,894 copied gates) | `make eco1_edits eco1_eqcheck_edits ECO=eco1` |
-| released layout kept | no released cell moved or resized | 0 moved, 0 resized; released final DEF unchanged | ECO attempt 4 |
-| routing | no router marker | 0 markers, every net routed | ECO attempt 4 |
-| scan chains | spread within the floorplan check's bound | 2,666 to 2,672 flops | ECO attempt 4 |
-| clock transition, trunk layers | 45 ps; trunks on M6 and M7 | missed at attempt 4 (80 ps, new trunk nets off the trunk rule); attempt 5 running | ECO attempt 4 |
+| released layout kept | no released cell moved or resized | 0 moved, 0 resized; 5,797 released cells without load removed; released final DEF unchanged | ECO attempt 5 |
+| routing | no router marker | 0 markers, every net routed (21,600 nets rerouted) | ECO attempt 5 |
+| setup at SS, hold at FF | met in every mode | +5.1 ps aged (+62.2 fresh), hold +2.5 ps aged (+10.0 fresh), shift setup +4.78 ns, from the flow's final reports; sign-off not run | ECO attempt 5 |
+| max transition at SS, clock | 45 ps | missed: 47.8 ps, 14 clock pins over 45 ps on new leaf and gated nets | ECO attempt 5 |
+| clock segments above the leaf | on M6 or M7 | all 3,194 trunks on M6 and M7 under the trunk rule (`scripts/check_clock_layers.py`) | ECO attempt 5 |
+| scan chains | spread within the floorplan check's bound | 2,666 to 2,672 flops | ECO attempt 5 |
+| cells, utilization | | 89,453 in the final report (80,937 released), 69.6% of the core | ECO attempt 5 |
+| [frozen] table | no change outside the ECO's exceptions | ports, pins, pin order and outline kept; placement, logic and clock tree fail with no exception written yet | ECO attempt 5 |
 
 ## Release 1.1
 
@@ -254,6 +260,9 @@ empty. The functional ECO `rae_eco1` has not been through sign-off yet: its
 [frozen] table lists no exception so far, and its views, own steps and the
 release 1.2 run are still to come ([ECO record](runs/eco1.rst)).
 
+- The ECO's layout misses the 45 ps clock transition on 14 pins of new leaf
+  and gated nets (47.8 ps, attempt 5), and its [frozen] table has no
+  exceptions yet.
 - The ECO copies 9,894 gates, against the plan's 2,500 to 3,500 cells. Pattern
   matches of released logic failed the edits' proof in rare states, so four
   register groups and two modules' gate enables (`flow/eco1_exact.txt`) are
