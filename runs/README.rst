@@ -55,4 +55,5 @@ eco1-attempt-3          2     ECO route   -1.2     -1.7     +10.0  79       0   
 eco1-attempt-4          2     ECO final   +6.2     0        +2.8   162      0     89,395       --        0918a3b `ECO record <eco1.rst>`_
 eco1-attempt-5          2     ECO final   +5.1     0        +2.5            0     89,453       --        5ae1579 `ECO record <eco1.rst>`_
 eco1-attempt-6          2     ECO final   -0.9     -0.9     +3.2            0     89,498       --        --      `ECO record <eco1.rst>`_
+eco1-attempt-7          2     ECO final   -8.3     -15.9    +7.8            0     94,341       --        --      `ECO record <eco1.rst>`_
 ======================= ===== =========== ======== ======== ====== ======== ===== ============ ========= ======= ==================================

@@ -196,9 +196,15 @@ Attempt 6 (flow report, not kept) took eight sinks a leaf and x2 clock gates.
 It made things worse: 30 leaf buffers, up to ten of them on one new branch
 buffer, whose net reached 47.3 ps, gated nets of the new entries' epoch
 registers at up to 64.4 ps, 36 clock pins over 45 ps at SS (worst 72.2 ps)
-and setup at -0.9 ps (aged, SS). The ECO stage script stays at attempt 5's.
-The next attempt should give each branch buffer at most a few leaf buffers,
-and keep each new gate's registers close to its clock buffer.
+and setup at -0.9 ps (aged, SS). Attempt 7 (flow report, not kept, 6 layout threads beside a landing-check
+run) took ten sinks a leaf, at most four leaf buffers a branch buffer, x2
+clock gates, and each gate's clock buffer at the mean place of its
+registers. The branches were within 45 ps, but the nets from the gates to
+their moved clock buffers grew long (up to 103.4 ps), 48 clock pins were over
+45 ps at SS, setup repair added 5,009 buffers and setup ended at -8.3 ps. The
+ECO stage script stays at attempt 5's. The next attempt should move each new
+gate, with its clock buffer beside it, to its registers, and keep at most a
+few leaf buffers on a branch buffer.
 
 The [frozen] table of attempt 5 (``signoff run --only frozen``) passed ports,
 pins, pin order and outline, and failed the three that the ECO changes by
