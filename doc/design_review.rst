@@ -19,8 +19,11 @@ lock, design, bench, coverage and mutants checks passed, with 12 of 12 bench
 runs and 500 beats per kcycle over 20 windows. The same bench fails
 ``onebeat`` at 262 on the released RTL and passes its other 11 runs there,
 and with E4's fault it fails only the ``conflict`` run's new case. E1, E2, E3
-and E5 wait for the physical ECO and its sign-off, which have not been run
-yet, so they stay open.
+and E5 wait for the ECO's sign-off, which has not been run yet, so they stay
+open. So far the ECO's edits are proved equal to the patched synthesis on the
+released synthesis netlist, the ECO stage repairs before it fixes hold, its
+chains differ by six flops, and the released final DEF came out unchanged
+from every ECO run (see the ECO's run record).
 
 .. list-table::
    :header-rows: 1
