@@ -56,4 +56,5 @@ eco1-attempt-4          2     ECO final   +6.2     0        +2.8   162      0   
 eco1-attempt-5          2     ECO final   +5.1     0        +2.5            0     89,453       --        5ae1579 `ECO record <eco1.rst>`_
 eco1-attempt-6          2     ECO final   -0.9     -0.9     +3.2            0     89,498       --        --      `ECO record <eco1.rst>`_
 eco1-attempt-7          2     ECO final   -8.3     -15.9    +7.8            0     94,341       --        --      `ECO record <eco1.rst>`_
+eco1-attempt-8          2     ECO final   -6.6     -21.9    +3.5            0     89,212       --        --      `ECO record <eco1.rst>`_
 ======================= ===== =========== ======== ======== ====== ======== ===== ============ ========= ======= ==================================

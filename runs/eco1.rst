@@ -202,9 +202,14 @@ clock gates, and each gate's clock buffer at the mean place of its
 registers. The branches were within 45 ps, but the nets from the gates to
 their moved clock buffers grew long (up to 103.4 ps), 48 clock pins were over
 45 ps at SS, setup repair added 5,009 buffers and setup ended at -8.3 ps. The
-ECO stage script stays at attempt 5's. The next attempt should move each new
-gate, with its clock buffer beside it, to its registers, and keep at most a
-few leaf buffers on a branch buffer.
+ECO stage script stays at attempt 5's. Attempt 8 (flow report, not kept) moved each new gate, with its clock buffer
+beside it, to its registers, and kept attempt 7's branches. The gates' nets
+and branches then met 45 ps, but one new leaf net whose ten gates had moved
+apart reached 51.4 ps (10 pins over 45 ps at SS), and setup ended at -6.6 ps
+(aged, SS, six ends). Against attempt 5 (14 pins, +5.1 ps) it trades the
+clock miss for a setup miss, so the stage stays at attempt 5's. The next
+attempt should form the leaf groups after the gates have moved, from their
+new places, and repair setup after the clock is hung.
 
 The [frozen] table of attempt 5 (``signoff run --only frozen``) passed ports,
 pins, pin order and outline, and failed the three that the ECO changes by
