@@ -551,6 +551,61 @@ close $record
 set lengths_after [lmap members $new_chains { llength [lmap inst $members { if {[string match DLL* [[$inst getMaster] getName]]} continue; set inst }] }]
 puts "eco1: chains $lengths_before before, $lengths_after after; $restitched scan inputs moved"
 
+# clock edges of the new subtrees
+# On extracted wires, new leaf nets that the placement estimate put near 42 ps came out at 45.0 to
+# 45.3 ps, and nets from new x1 gates to their clock buffers at 46 to 47 ps, over the 45 ps limit. As
+# in the released tree's stage, a new gate or new clock buffer whose loads see more than 40 ps in the
+# estimate is made one size stronger, in rounds. Released drivers stay as they are. This runs after
+# timing repair, which then sees the same clock as before, and again after legalisation, which moves
+# the stronger cells.
+set clock_slew_aim 40.0
+set size_steps [dict create \
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L \
+    ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L]
+proc slowest_load {net} {
+    set slowest 0.0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+    }
+    return $slowest
+}
+# the new gates and the clock buffers that this stage made, with the nets that they drive
+set clock_drivers {}
+foreach inst $created {
+    set master [[$inst getMaster] getName]
+    set out [expr {[string match ICG* $master] ? "GCLK" : ($inst in $clock_cells ? "Y" : "")}]
+    if {$out eq ""} continue
+    set net [[$inst findITerm $out] getNet]
+    if {$net ne "NULL"} { lappend clock_drivers [list $inst $net] }
+}
+proc size_new_clocks {label} {
+    global clock_drivers size_steps clock_slew_aim db
+    set total 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set stronger 0
+        foreach item $clock_drivers {
+            lassign $item driver net
+            set master [[$driver getMaster] getName]
+            if {![dict exists $size_steps $master] || [slowest_load $net] <= $clock_slew_aim} continue
+            $driver swapMaster [$db findMaster [dict get $size_steps $master]]
+            incr stronger
+        }
+        puts "eco1: clock sizing $label, round $round: $stronger new clock drivers one size stronger"
+        incr total $stronger
+        if {!$stronger} break
+        estimate_parasitics -placement
+    }
+    set slowest 0.0
+    foreach item $clock_drivers {
+        set slowest [expr {max($slowest, [slowest_load [lindex $item 1]])}]
+    }
+    puts [format "eco1: clock sizing %s: new clock nets at most %.1f ps in the placement estimate, %d drivers"\
+        $label $slowest [llength $clock_drivers]]
+    return $total
+}
+
 # repair
 # The released cells are dont_touch, so repair buffers the new and start nets and sizes only new
 # cells. ECO1_RESIZE unlocks cells by name for resizing.
@@ -564,6 +619,7 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch $released_names
 estimate_parasitics -placement
+
 report_tns
 report_worst_slack -max
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO1_REPORT).design_before
@@ -576,6 +632,8 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$confined
 set after_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves -skip_placing_again
 set after_hold [llength [$block getInsts]]
+estimate_parasitics -placement
+size_new_clocks "after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO1_REPORT).design_after
 report_tns
 report_worst_slack -max
@@ -585,6 +643,11 @@ foreach inst [$block getInsts] {
     dict set is_new [$inst getName] 1
 }
 detailed_placement
+estimate_parasitics -placement
+for {set pass 1} {$pass <= 2 && [size_new_clocks "after legalisation $pass"]} {incr pass} {
+    detailed_placement
+    estimate_parasitics -placement
+}
 unlock $block $kept
 unset_dont_touch [lmap name $released_names { if {[$block findInst $name] eq "NULL"} continue; set name }]
 filler_placement $::env(FILL_CELLS)
