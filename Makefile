@@ -5,7 +5,7 @@
 LANES ?= 2
 PYTHON ?= python3
 SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
-CHECKS_OUT = $(if $(filter 4,$(LANES)),build/signoff/lanes4,build/signoff)
+CHECKS_OUT = $(if $(ECO),build/signoff/$(ECO),$(if $(filter 4,$(LANES)),build/signoff/lanes4,build/signoff))
 
 include tools/flow.mk
 include tools/sim_checks.mk
@@ -14,6 +14,9 @@ include tools/views.mk
 
 .PHONY: ci test-model test-units bench bench_lanes4 eco_src bench_eco1 early_eco1 model vectors signoff release signoff-run netlist_figures layout_figures \
 	scan_shift_final power_sources check_power_sources excerpts layout_image
+
+# file suffix of the level's committed excerpts and picture
+LEVEL_SUFFIX = $(if $(ECO),_$(ECO),$(if $(filter 4,$(LANES)),_lanes4))
 
 # landing checks
 ci:
@@ -66,16 +69,16 @@ vectors:
 SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS = final check_floorplan views check_power_sources signoff-run check_clock_layers netlist_figures \
+SIGNOFF_STEPS = final $(LEVEL_STEPS) check_floorplan views check_power_sources signoff-run check_clock_layers netlist_figures \
 	layout_figures cell_census timing_triage idle_power fourstate gate_idle response_hold scan_shift_final
 
 signoff:
-	STEP_LOGS=$(CHECKS_OUT)/steps STEP_LABEL="signoff of $(LEVEL)" LANES=$(LANES) bash scripts/steps.sh $(SIGNOFF_STEPS)
+	STEP_LOGS=$(CHECKS_OUT)/steps STEP_LABEL="signoff of $(LEVEL)" LANES=$(LANES) ECO=$(ECO) bash scripts/steps.sh $(SIGNOFF_STEPS)
 
 # the release: every step of the sign-off, with the sign-off command's release bars, under which nothing
 # may be open and the review's faults must still be caught
 release:
-	SIGNOFF_RELEASE=1 STEP_LOGS=$(CHECKS_OUT)/steps STEP_LABEL="release of $(LEVEL)" LANES=$(LANES) \
+	SIGNOFF_RELEASE=1 STEP_LOGS=$(CHECKS_OUT)/steps STEP_LABEL="release of $(LEVEL)" LANES=$(LANES) ECO=$(ECO) \
 	  bash scripts/steps.sh $(SIGNOFF_STEPS)
 
 SIGNOFF_RELEASE ?= 0
@@ -99,7 +102,7 @@ layout_figures: $(FINAL_DEF)
 
 # scan shift through the routed netlist
 scan_shift_final: $(FINAL_DEF)
-	$(MAKE) scan_shift SCAN_NETLIST=$(RESULTS)/6_final.v SCAN_LOG=$(LOGS)/4_1_cts.log SCAN_DIR=$(LEVEL_BUILD)/scan_final
+	$(MAKE) scan_shift SCAN_NETLIST=$(RESULTS)/6_final.v SCAN_LOG=$(SCAN_FINAL_LOG) SCAN_DIR=$(LEVEL_BUILD)/scan_final
 
 # supply feed points from the routed grid; the committed copy must equal a fresh one
 POWER_SOURCES = signoff/power_sources$(if $(filter 4,$(LANES)),_lanes4).toml
@@ -123,9 +126,9 @@ excerpts:
 	  --idle-power $(patsubst $(RAE_ROOT)/%,%,$(POWER_DIR))/idle_power.rpt \
 	  --census $(patsubst $(RAE_ROOT)/%,%,$(CENSUS_DIR))/census.rpt \
 	  --triage $(patsubst $(RAE_ROOT)/%,%,$(TRIAGE)) \
-	  --out runs/excerpts$(if $(filter 4,$(LANES)),_lanes4)
+	  --out runs/excerpts$(LEVEL_SUFFIX)
 
 # picture of the routed layout for the README
 layout_image: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS)" IMAGE_DEF=$(FINAL_DEF) IMAGE_WIDTH=480 IMAGE_OUT=doc/layout$(if $(filter 4,$(LANES)),_lanes4).png \
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS)" IMAGE_DEF=$(FINAL_DEF) IMAGE_WIDTH=480 IMAGE_OUT=doc/layout$(LEVEL_SUFFIX).png \
 	  openroad -no_splash -exit flow/layout_image.tcl

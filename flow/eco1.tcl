@@ -4,7 +4,8 @@
 #   ECO1_ODB_IN     the released block's routed database, with ECO1_SDC its constraints
 #   ECO1_EDITS      the edits that scripts/eco_edits.py wrote from the two syntheses
 #   ECO1_ODB_OUT    database for the final stage, with ECO1_DEF_OUT as DEF
-#   ECO1_REPORT     cells added, removed, resized and moved, nets rerouted, repairs, markers
+#   ECO1_REPORT     cells added, removed, resized and moved, nets rerouted, flops restitched, repairs,
+#                   markers
 #   ECO1_DRC_OUT    the router's marker report after the ECO
 #   ECO1_SCAN_LOG   the stitch record for the scan shift run
 #   ECO1_RESIZE     cells of the released layout that repair may resize (names; none by default)
@@ -63,13 +64,28 @@ proc new_net {block name} {
     return [dict get $new_nets $name]
 }
 
+# New loads of an input port hang behind the buffer that the port already drives, as the released
+# logic does; wired to the port's own net, three inputs met logic with no buffer between.
+proc port_net {port} {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT"} { return $net }
+    set loads [lmap term [$net getITerms] { if {[$term isOutputSignal]} continue; set term }]
+    if {[llength $loads] != 1} { return $net }
+    set buffer [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} { return $net }
+    foreach term [$buffer getITerms] {
+        if {[$term isOutputSignal]} { return [$term getNet] }
+    }
+    return $net
+}
+
 proc reference {block kind first {second ""}} {
     switch -- $kind {
         new { return [new_net $block $first] }
         port {
             set port [$block findBTerm $first]
             if {$port eq "NULL"} { eco_fail "no port $first" }
-            return [$port getNet]
+            return [port_net $port]
         }
         pin - cut { return [pin_net $block $first $second] }
         default { eco_fail "unknown reference $kind" }
@@ -240,6 +256,34 @@ foreach item $eco_clocks {
         default { eco_fail "unknown clock kind $kind" }
     }
 }
+
+# A gate's clock buffer sits halfway between the gate and its registers' centre where they lie apart,
+# so that each of the two nets has half the wire: at the gate, a buffer's net to six registers of
+# a new entry's epoch came out at 46.4 ps, over the 45 ps limit, even at the largest size.
+set gate_spread [expr {10 * $dbu}]
+set halfway 0
+dict for {gate_name net} $gated_net {
+    set buffer [$block findInst "${gate_name}_clkbuf"]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        lassign [[$term getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {!$count} continue
+    lassign [[$block findInst $gate_name] getLocation] gx gy
+    set cx [expr {$sum_x / $count}]
+    set cy [expr {$sum_y / $count}]
+    if {abs($cx - $gx) + abs($cy - $gy) > $gate_spread} {
+        place_at $buffer [expr {($gx + $cx) / 2}] [expr {($gy + $cy) / 2}]
+        incr halfway
+    }
+}
+puts "eco1: $halfway clock buffers halfway between their gates and registers"
 
 proc leaf_buffers {net} {
     # buffers of the tree below a net whose outputs reach sinks other than buffers
@@ -484,10 +528,15 @@ set target [expr {int(ceil($flops_total / double($chain_count)))}]
 set new_chains {}
 set current {}
 set count 0
-foreach inst $order {
+# A lockup latch stays behind the flop before it: a chain may not begin with one.
+proc is_latch {inst} { return [string match DLL* [[$inst getMaster] getName]] }
+for {set at 0} {$at < [llength $order]} {incr at} {
+    set inst [lindex $order $at]
+    set next [lindex $order [expr {$at + 1}]]
     lappend current $inst
-    if {![string match DLL* [[$inst getMaster] getName]]} { incr count }
-    if {$count >= $target && [llength $new_chains] < $chain_count - 1 && ![first_stage $inst]} {
+    if {![is_latch $inst]} { incr count }
+    if {$count >= $target && [llength $new_chains] < $chain_count - 1 && ![first_stage $inst]
+        && ($next eq "" || ![is_latch $next])} {
         lappend new_chains $current
         set current {}
         set count 0
@@ -506,6 +555,7 @@ proc qn_net {block inst} {
     return $net
 }
 set restitched 0
+set restitched_names {}
 set scan_record {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lindex $new_chains $chain]
@@ -524,16 +574,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             $inst setDoNotTouch $held
             touch $source
             incr restitched
+            lappend restitched_names [$inst getName]
         }
         set source [qn_net $block $inst]
     }
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tail [driver_through_buffers [$port getNet]]
     if {$tail eq "NULL" || [string match *dbBTerm* $tail] || [$tail getInst] ne [lindex $members end]} {
-        touch [$port getNet]
-        $port disconnect
-        $port connect $source
+        # The port keeps the buffer that drives it, whose input moves to the new tail: wired
+        # straight to a scan flop across the block, the port's slew reached 0.42 ns.
+        set port_driver [term_driver [$port getNet]]
+        if {$port_driver ne "NULL" && ![string match *dbBTerm* $port_driver]
+            && [regexp {^(BUF|HB)} [[[$port_driver getInst] getMaster] getName]]} {
+            set buffer [$port_driver getInst]
+            set held [$buffer isDoNotTouch]
+            $buffer setDoNotTouch 0
+            set input [signal_term $buffer Input]
+            touch [$input getNet]
+            $input disconnect
+            $input connect $source
+            $buffer setDoNotTouch $held
+        } else {
+            touch [$port getNet]
+            $port disconnect
+            $port connect $source
+        }
         touch $source
+        lappend restitched_names [$port getName]
     }
     set flops [lmap inst $members { if {[string match DLL* [[$inst getMaster] getName]]} continue; set inst }]
     set line "scan: chain $chain has [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
@@ -631,6 +698,12 @@ set confined {-skip_pin_swap -skip_gate_cloning -skip_remap -skip_cell_moves -sk
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$confined
 set after_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves -skip_placing_again
+set after_first_hold [llength [$block getInsts]]
+# Hold buffers on long nets broke the slew limit (0.15 ns at SS): design repair runs again on what
+# they left, then hold repair on what that changed.
+repair_design
+set after_second_design [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves -skip_placing_again
 set after_hold [llength [$block getInsts]]
 estimate_parasitics -placement
 size_new_clocks "after repair"
@@ -699,9 +772,11 @@ puts $report "eco1: cells added [llength $added], removed [llength $removed], re
 puts $report "eco1: edits [llength $eco_cells] new cells, [llength $eco_redrive] cut points, [llength $eco_reconnect] pins moved;\
  $swept cells without load removed; [dict size $gated_net] gated nets, $leaf_count new leaf buffers"
 puts $report "eco1: repair buffers and resized cells: design [expr {$after_design - $buffers_before}],\
- setup [expr {$after_setup - $after_design}], hold [expr {$after_hold - $after_setup}]"
+ setup [expr {$after_setup - $after_design}], hold [expr {$after_first_hold - $after_setup}],\
+ design again [expr {$after_second_design - $after_first_hold}], hold again [expr {$after_hold - $after_second_design}]"
 puts $report "eco1: scan chains $lengths_before before, $lengths_after after, $restitched scan inputs moved"
-foreach {label names} [list added $added removed $removed resized $resized moved $moved rerouted $reroute] {
+foreach {label names} [list added $added removed $removed resized $resized moved $moved rerouted $reroute \
+    restitched $restitched_names] {
     foreach name $names { puts $report "$label $name" }
 }
 close $report

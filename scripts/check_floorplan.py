@@ -85,7 +85,9 @@ def read_def(path):
         name = re.search(r"-\s+(\S+)", item)
         if not name:
             continue
-        terms = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item)]
+        # connections come before the first '+': a routed DEF's wiring follows
+        connections = item.split("\n+", 1)[0].split(" + ", 1)[0]
+        terms = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
         design["nets"][name.group(1).replace("\\", "")] = terms
 
     design["tracks"] = {}
@@ -126,7 +128,10 @@ class Checks:
         self.figures.append(text)
 
 
-def check_outline(design, sizes, checks):
+FILL = re.compile(r"^(FILLER|DECAP)")
+
+
+def check_outline(design, sizes, checks, routed_max=None):
     dbu = design["dbu"]
     rows = design["rows"]
     if not checks.expect(rows, "the DEF has no rows"):
@@ -142,13 +147,17 @@ def check_outline(design, sizes, checks):
 
     area = 0.0
     for name, (master, *_rest) in design["components"].items():
-        if master in sizes:
+        if master in sizes and not FILL.match(master):
             area += sizes[master][0] * sizes[master][1]
     utilization = area / (width * height)
     checks.figure(f"utilization {100 * utilization:.1f}% of the core (cells, taps and macros)")
-    checks.expect(UTILIZATION - 0.01 <= utilization <= UTILIZATION + UTILIZATION_GROWTH,
-                  f"utilization {100 * utilization:.1f}% lies outside {100 * UTILIZATION:.0f}% "
-                  f"to {100 * (UTILIZATION + UTILIZATION_GROWTH):.0f}%")
+    if routed_max is None:
+        checks.expect(UTILIZATION - 0.01 <= utilization <= UTILIZATION + UTILIZATION_GROWTH,
+                      f"utilization {100 * utilization:.1f}% lies outside {100 * UTILIZATION:.0f}% "
+                      f"to {100 * (UTILIZATION + UTILIZATION_GROWTH):.0f}%")
+    else:
+        checks.expect(utilization <= routed_max,
+                      f"routed utilization {100 * utilization:.1f}% lies above {100 * routed_max:.0f}%")
     return core
 
 
@@ -166,7 +175,7 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_macros(design, sizes, core, checks):
+def check_macros(design, sizes, core, checks, routed=False):
     dbu = design["dbu"]
     halo = round(HALO * dbu)
     boxes = macro_boxes(design, sizes)
@@ -182,7 +191,11 @@ def check_macros(design, sizes, core, checks):
                           and grown[name][2] <= core[2] and grown[name][3] <= core[3],
                           f"{name} with its halo leaves the core")
 
-        # hard keep-out over the halo, soft one over the channel at the pin edge
+        # hard keep-out over the halo, soft one over the channel at the pin edge; they guide placement,
+        # and a routed DEF keeps them where the floorplan put them, while the route stage may have put
+        # a mirrored macro on the pin tracks
+        if routed:
+            continue
         hard = [box for soft, box in design["blockages"] if not soft and tuple(box) == grown[name]]
         checks.expect(hard, f"{name} has no placement blockage over its halo")
         pin_east = orient == "FN"
@@ -318,7 +331,7 @@ def check_pins(design, checks):
     checks.figure(f"{len(signals)} signal pins on their interface sides")
 
 
-def check_chains(design, pins, checks):
+def check_chains(design, pins, checks, routed=False):
     components = design["components"]
     terms_of = defaultdict(dict)
     for net, terms in design["nets"].items():
@@ -413,8 +426,11 @@ def check_chains(design, pins, checks):
                 net = terms_of[latch].get("Q")
                 after = next_stages(net, set())
                 if checks.expect(len(after) == 1 and after[0][0] in flops, f"lockup {latch} feeds no scan flop"):
-                    checks.expect(previous is not None and terms_of[latch].get("CLK") == terms_of[previous].get("CLK"),
-                                  f"lockup {latch} is not clocked with the flop before it")
+                    # placed, a lockup shares the net of the flop before it; routed, its clock root
+                    same_clock = previous is not None and (
+                        clock_root(latch) == domain.get(previous) if routed
+                        else terms_of[latch].get("CLK") == terms_of[previous].get("CLK"))
+                    checks.expect(same_clock, f"lockup {latch} is not clocked with the flop before it")
                     checks.expect(domain.get(previous) != domain.get(after[0][0]),
                                   f"lockup {latch} sits where the chain stays in one clock")
                 latched = True
@@ -468,6 +484,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--routed-max", type=float,
+                        help="a routed DEF (an ECO's): bound its utilization, without fill and decap, "
+                             "in place of the starting utilization")
     args = parser.parse_args()
 
     checks = Checks()
@@ -486,11 +505,14 @@ def main():
     pins = lef_pins(args.lef)
     design = read_def(args.def_file)
 
-    core = check_outline(design, sizes, checks)
-    boxes = check_macros(design, sizes, core, checks)
+    core = check_outline(design, sizes, checks, args.routed_max)
+    routed = args.routed_max is not None
+    boxes = check_macros(design, sizes, core, checks, routed)
     check_pin_access(design, boxes, args.lef, checks)
     check_pins(design, checks)
-    check_chains(design, pins, checks)
+    check_chains(design, pins, checks, routed)
+    if routed:
+        checks.figure("routed DEF: placement blockages not held, lockups held to their flop's clock root")
     check_settings(read_settings(args.config), checks)
 
     for figure in checks.figures:

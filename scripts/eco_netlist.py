@@ -51,6 +51,7 @@ class Module:
         self.directions = {}
         self.ranges = {}
         self.instances = []
+        self.assigns = []
 
 
 def parse_modules(text):
@@ -87,7 +88,18 @@ def parse_modules(text):
                     position += 1
                 position += 1
             elif word == "assign":
-                raise SystemExit(f"eco_netlist: assign in module {module.name} is not read")
+                # a plain alias of nets, as the layout writes for ports joined to other nets
+                end = stream.index(";", position)
+                statement = stream[position + 1:end]
+                if statement.count("=") != 1:
+                    raise SystemExit(f"eco_netlist: assign {' '.join(statement)} in {module.name} is not read")
+                equal = statement.index("=")
+                left = expand(statement[:equal], module)
+                right = expand(statement[equal + 1:], module)
+                if len(left) != len(right) or any(bit.startswith("1'b") for bit in right):
+                    raise SystemExit(f"eco_netlist: assign {' '.join(statement)} in {module.name} is not read")
+                module.assigns.extend(zip(left, right))
+                position = end + 1
             else:
                 cell = word
                 name = stream[position + 1]
@@ -198,6 +210,8 @@ class Flat:
                 return port_map[bit]
             return prefix + bit
 
+        for left, right in module.assigns:
+            self._join(net_name(left), net_name(right))
         for cell, name, connections in module.instances:
             path = prefix + name
             if cell in self.modules:

@@ -1,4 +1,4 @@
-include = ["signoff/rae_eco1.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/rae_eco1.limits.toml", "signoff/power_sources.toml", "signoff/rae_eco1_frozen.toml"]
 # the patched copy of rtl/ and tb/ (make eco_src)
 design = "build/eco1/src/design.json"
 
