@@ -90,18 +90,92 @@ ECO1_RESIZE ?=
 # new cells are spread up to about the routed block's utilization
 ECO1_DENSITY ?= 0.72
 
-$(ECO_ODB) $(ECO_DEF) &: $(STAMPS)/eco1.stamp
-	rm -f $(ECO_ODB) $(ECO_DEF) $(ECO_REPORT) $(RESULTS)/6_1_fill.sdc $(REPORTS)/5_4_eco_drc.rpt $(ECO1_SCAN_LOG)
+ECO1_STAGE_ODB = $(RESULTS)/5_4_eco1.odb
+ECO1_STAGE_DEF = $(RESULTS)/5_4_eco1.def
+
+$(ECO1_STAGE_ODB) $(ECO1_STAGE_DEF) &: $(STAMPS)/eco1.stamp
+	rm -f $(ECO1_STAGE_ODB) $(ECO1_STAGE_DEF) $(ECO_REPORT) $(RESULTS)/6_1_fill.sdc $(REPORTS)/5_4_eco_drc.rpt \
+	  $(ECO1_SCAN_LOG)
 	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
 	md5sum $(RELEASED_DEF) > $(FLOW_DIR)/released_def.md5
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(RAE_ROOT)/flow/eco1.tcl RUN_LOG_NAME_STEM=5_4_eco1 \
 	  ECO1_ODB_IN=$(abspath $(RELEASED_ODB)) ECO1_SDC=$(abspath $(RELEASED_RESULTS)/6_1_fill.sdc) \
-	  ECO1_EDITS=$(abspath $(ECO1_EDITS)) ECO1_ODB_OUT=$(abspath $(ECO_ODB)) ECO1_DEF_OUT=$(abspath $(ECO_DEF)) \
+	  ECO1_EDITS=$(abspath $(ECO1_EDITS)) ECO1_ODB_OUT=$(abspath $(ECO1_STAGE_ODB)) \
+	  ECO1_DEF_OUT=$(abspath $(ECO1_STAGE_DEF)) \
 	  ECO1_REPORT=$(abspath $(ECO_REPORT)) ECO1_DRC_OUT=$(abspath $(REPORTS)/5_4_eco_drc.rpt) \
 	  ECO1_SCAN_LOG=$(abspath $(ECO1_SCAN_LOG)) ECO1_RESIZE='$(ECO1_RESIZE)' ECO1_DENSITY=$(ECO1_DENSITY) \
 	  > /dev/null || { tail -n 30 $(LOGS)/5_4_eco1.log; exit 1; }
 	md5sum --check --quiet $(FLOW_DIR)/released_def.md5
+	test -s $(ECO1_STAGE_ODB) && test -s $(ECO1_STAGE_DEF)
+	head -n 4 $(ECO_REPORT)
+
+# The fix rounds on the ECO's routed database, repaired on extracted wires (flow/eco1_fix.tcl), give the
+# final stage's input.
+ECO1_FIX_REPORT = $(REPORTS)/5_5_eco1_fix.rpt
+
+$(STAMPS)/eco1_fix.stamp: FORCE $(ECO1_STAGE_ODB)
+	$(STAMP) $@ $(ECO1_STAGE_ODB) $(ECO_REPORT) $(RAE_ROOT)/flow/eco1_fix.tcl $(RAE_ROOT)/flow/clock_nets.tcl \
+	  $(RAE_ROOT)/flow/global_route_layers.tcl $(LAYOUT_SETTINGS) --var ECO1_FIX_HOLD_MARGIN=$(ECO1_FIX_HOLD_MARGIN) \
+	  --var ECO1_FIX_ROUNDS=$(ECO1_FIX_ROUNDS)
+
+# hold margin on extracted wires: sign-off's hold came out within 1 ps of the flow's extraction
+ECO1_FIX_HOLD_MARGIN ?= 4
+# the most fix rounds
+ECO1_FIX_ROUNDS ?= 3
+
+$(ECO_ODB) $(ECO_DEF) &: $(STAMPS)/eco1_fix.stamp
+	rm -f $(ECO_ODB) $(ECO_DEF) $(ECO1_FIX_REPORT) $(RESULTS)/6_1_fill.sdc $(REPORTS)/5_5_eco1_fix_drc.rpt
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(RAE_ROOT)/flow/eco1_fix.tcl RUN_LOG_NAME_STEM=5_5_eco1_fix \
+	  ECO1_FIX_ODB_IN=$(abspath $(ECO1_STAGE_ODB)) ECO1_SDC=$(abspath $(RELEASED_RESULTS)/6_1_fill.sdc) \
+	  ECO1_FIX_NEW=$(abspath $(ECO_REPORT)) ECO1_FIX_ODB_OUT=$(abspath $(ECO_ODB)) \
+	  ECO1_FIX_DEF_OUT=$(abspath $(ECO_DEF)) ECO1_FIX_REPORT=$(abspath $(ECO1_FIX_REPORT)) \
+	  ECO1_FIX_DRC_OUT=$(abspath $(REPORTS)/5_5_eco1_fix_drc.rpt) ECO1_FIX_HOLD_MARGIN=$(ECO1_FIX_HOLD_MARGIN) \
+	  ECO1_FIX_ROUNDS=$(ECO1_FIX_ROUNDS) \
+	  > /dev/null || { tail -n 30 $(LOGS)/5_5_eco1_fix.log; exit 1; }
+	md5sum --check --quiet $(FLOW_DIR)/released_def.md5
 	test -s $(ECO_ODB) && test -s $(ECO_DEF)
 	cp $(RELEASED_RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_fill.sdc
 	cp $(RELEASED_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
-	head -n 4 $(ECO_REPORT)
+	head -n 2 $(ECO1_FIX_REPORT)
+
+# Sign-off steps that differ at the ECO level. The ECO has no placement stage of its own, so the floorplan
+# and scan checks read its routed DEF, whose utilization without fill and decap is bounded by the
+# placement density of the new cells.
+ECO1_FINAL_DEF = $(FLOW_DIR)/rae_final.def
+FLOORPLAN_CHECK_DEF = $(ECO1_FINAL_DEF)
+FLOORPLAN_CHECK_ARGS = --routed-max $(ECO1_DENSITY)
+SCAN_FINAL_LOG = $(ECO1_SCAN_LOG)
+CENSUS_STAGES = released:$(RELEASED_RESULTS)/6_final eco:$(RESULTS)/5_4_eco1 fix_round:$(RESULTS)/6_1_fill \
+	final:$(RESULTS)/6_final
+
+# The chain check must fail on a copy of the ECO's DEF whose chain 0 has lost 200 flops to chain 1.
+check_floorplan_unbalanced: $(ECO1_FINAL_DEF)
+	python3 $(RAE_ROOT)/tests/faults/unbalance_chains.py --def $(ECO1_FINAL_DEF) $(FLOORPLAN_LEFS) --flops 200 \
+	  --out $(FLOW_DIR)/unbalanced.def
+	python3 $(RAE_ROOT)/scripts/check_floorplan.py --def $(FLOW_DIR)/unbalanced.def --config $(RAE_ROOT)/flow/config.mk \
+	  $(FLOORPLAN_LEFS) $(FLOORPLAN_CHECK_ARGS) > $(FLOW_DIR)/unbalanced.log; status=$$?; \
+	  grep 'chains' $(FLOW_DIR)/unbalanced.log; rm -f $(FLOW_DIR)/unbalanced.def; \
+	  test $$status -eq 1 && grep -q 'FAIL chains are unbalanced' $(FLOW_DIR)/unbalanced.log
+
+# The [frozen] exceptions of signoff/rae_eco1.toml: the committed list must equal one written afresh
+# from this ECO run's report and its start and final netlists (make eco1_frozen_write renews it).
+ECO1_FROZEN = $(RAE_ROOT)/signoff/rae_eco1_frozen.toml
+ECO1_FROZEN_FRESH = $(FLOW_DIR)/frozen/rae_eco1_frozen.toml
+
+$(ECO1_FROZEN_FRESH): $(ECO1_FINAL_DEF) $(RAE_ROOT)/scripts/eco_frozen.py $(RAE_ROOT)/scripts/eco_netlist.py
+	mkdir -p $(dir $@)
+	python3 $(RAE_ROOT)/scripts/eco_frozen.py --report $(ECO_REPORT) --report $(ECO1_FIX_REPORT) --start $(RELEASED_RESULTS)/6_final.v \
+	  --netlist $(RESULTS)/6_final.v $(addprefix --lef ,$(EDIT_LEFS)) --out $@
+
+eco1_frozen: $(ECO1_FROZEN_FRESH)
+	diff -q $(ECO1_FROZEN) $(ECO1_FROZEN_FRESH) || \
+	  { echo "eco1_frozen: signoff/rae_eco1_frozen.toml is not this ECO run's (make eco1_frozen_write)"; exit 1; }
+	grep '^    #' $(ECO1_FROZEN)
+
+eco1_frozen_write: $(ECO1_FROZEN_FRESH)
+	cp $(ECO1_FROZEN_FRESH) $(ECO1_FROZEN)
+
+.PHONY: check_floorplan_unbalanced eco1_frozen eco1_frozen_write
+
+# steps of make signoff for this level besides rae's, ahead of the sign-off run
+LEVEL_STEPS = eco1_eqcheck_edits eco1_frozen check_floorplan_unbalanced

@@ -277,6 +277,10 @@ endif
 eco: $(ECO_ODB)
 	cat $(ECO_REPORT)
 
+# the stitch record for the scan shift run on the final netlist, and a level's own sign-off steps
+SCAN_FINAL_LOG ?= $(LOGS)/4_1_cts.log
+LEVEL_STEPS ?=
+
 # Every clock net above the leaf buffers on the trunk layers, with its rule, after the ECO
 check_clock_layers: $(ECO_DEF)
 	$(CLOCK_LAYER_CHECK) --def $(ECO_DEF)
@@ -312,19 +316,21 @@ final: $(FINAL_DEF)
 
 # Where the cells come from: each stage's database listed by laypnr, then sorted by step and kind
 CENSUS_DIR = $(FLOW_DIR)/census
-CENSUS_STAGES = synthesis:1_synth floorplan:2_1_floorplan taps:2_3_floorplan_tapcell \
+# Each entry is a stage's label and its database, without .odb; an ECO level lists its own.
+census_in = $(foreach entry,$(2),$(firstword $(subst :, ,$(entry))):$(1)/$(lastword $(subst :, ,$(entry))))
+CENSUS_STAGES ?= $(call census_in,$(RESULTS),synthesis:1_synth floorplan:2_1_floorplan taps:2_3_floorplan_tapcell \
 	scan_stitch:3_1_place_gp_skip_io global_placement:3_3_place_gp design_repair:3_4_place_resized \
-	clock_tree:4_1_cts global_route:5_1_grt final:6_final
+	clock_tree:4_1_cts global_route:5_1_grt final:6_final)
+census_label = $(firstword $(subst :, ,$(1)))
 
 cell_census: $(FINAL_DEF)
 	mkdir -p $(CENSUS_DIR)
 	rm -f $(CENSUS_DIR)/*.cells $(CENSUS_DIR)/census.rpt
-	for entry in $(CENSUS_STAGES); do \
-	  CENSUS_ODB=$(RESULTS)/$${entry#*:}.odb CENSUS_OUT=$(CENSUS_DIR)/$${entry#*:}.cells \
-	    laypnr -exit $(RAE_ROOT)/flow/dump_cells.tcl > $(CENSUS_DIR)/$${entry#*:}.log 2>&1 || exit 1; \
-	done
+	$(foreach entry,$(CENSUS_STAGES),CENSUS_ODB=$(lastword $(subst :, ,$(entry))).odb \
+	  CENSUS_OUT=$(CENSUS_DIR)/$(call census_label,$(entry)).cells \
+	  laypnr -exit $(RAE_ROOT)/flow/dump_cells.tcl > $(CENSUS_DIR)/$(call census_label,$(entry)).log 2>&1 || exit 1;)
 	python3 $(RAE_ROOT)/scripts/cell_census.py --exclude 'fill and decap' --out $(CENSUS_DIR)/census.rpt \
-	  $(foreach entry,$(CENSUS_STAGES),--stage $(firstword $(subst :, ,$(entry)))=$(CENSUS_DIR)/$(lastword $(subst :, ,$(entry))).cells)
+	  $(foreach entry,$(CENSUS_STAGES),--stage $(call census_label,$(entry))=$(CENSUS_DIR)/$(call census_label,$(entry)).cells)
 
 # Worst setup and hold in func_aged by path group of the engine, from the final endpoint reports
 TRIAGE = $(FLOW_DIR)/timing_triage.rpt
@@ -334,10 +340,15 @@ timing_triage: $(FINAL_DEF)
 	  --hold $(REPORTS)/6_final_func_aged_fast_hold_ends.rpt --out $(TRIAGE)
 
 # checks of the layout
-check_floorplan: $(PLACED_DEF)
-	python3 $(RAE_ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) --config $(RAE_ROOT)/flow/config.mk \
-	  $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeregfile_128x64, \
-	    --lef $(LEF_DIR)/$(lef).lef)
+# an ECO level sets the routed DEF and its bound
+FLOORPLAN_CHECK_DEF ?= $(PLACED_DEF)
+FLOORPLAN_CHECK_ARGS ?=
+FLOORPLAN_LEFS = $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
+	fakeregfile_128x64,--lef $(LEF_DIR)/$(lef).lef)
+
+check_floorplan: $(FLOORPLAN_CHECK_DEF)
+	python3 $(RAE_ROOT)/scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --config $(RAE_ROOT)/flow/config.mk \
+	  $(FLOORPLAN_LEFS) $(FLOORPLAN_CHECK_ARGS)
 
 # The hook after the power grid lists open supply pins and grid parts cut off; its report must be empty.
 SUPPLY_REPORT = $(REPORTS)/2_4_floorplan_supply.rpt
