@@ -57,4 +57,9 @@ eco1-attempt-5          2     ECO final   +5.1     0        +2.5            0   
 eco1-attempt-6          2     ECO final   -0.9     -0.9     +3.2            0     89,498       --        --      `ECO record <eco1.rst>`_
 eco1-attempt-7          2     ECO final   -8.3     -15.9    +7.8            0     94,341       --        --      `ECO record <eco1.rst>`_
 eco1-attempt-8          2     ECO final   -6.6     -21.9    +3.5            0     89,212       --        --      `ECO record <eco1.rst>`_
+eco1-attempt-9          2     ECO final   +0.8     0        +2.3            0     89,453       --        c26ba37 `ECO record <eco1.rst>`_
+eco1-attempt-10         2     ECO final   -12.8    -68.7    +3.5            0     89,742       --        --      `ECO record <eco1.rst>`_
+eco1-attempt-11         2     ECO final   -314.7   -40,429  +0.8            0                  --        --      `ECO record <eco1.rst>`_
+eco1-attempt-12         2     ECO final   +16.2    0        +9.8            0     90,683       --        --      `ECO record <eco1.rst>`_
+eco1-attempt-13         2     ECO final   +16.2    0        +9.8            0     90,745       --        c5bd218 `ECO record <eco1.rst>`_
 ======================= ===== =========== ======== ======== ====== ======== ===== ============ ========= ======= ==================================

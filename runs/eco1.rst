@@ -222,14 +222,149 @@ design, with no exception listed yet::
 The removed cells are the released logic left without load. The 11,410
 logic changes count every endpoint whose cone now reads a new cell, which
 the cut points make far more than the 130 changed registers and 80 gate
-enables. The exceptions, each with its reason, are to be written from the
-ECO's own lists of removed cells, cut points and new sinks, not from the
-check's output.
+enables. The section on the [frozen] exceptions below tells how they are now
+written from the ECO's own records.
+
+Attempts 9 to 13: clock sizing, port buffers and fix rounds
+-----------------------------------------------------------
+
+Attempt 9 (commit c26ba37) kept attempt 5's clock structure and sized the new
+clock drivers instead: after timing repair, and again after legalisation, a
+new gate or new clock buffer whose loads saw more than 40 ps in the placement
+estimate was made one size stronger (BUFx12f to BUFx16f to BUFx24, ICGx1 to
+ICGx2 to ICGx3), as the released tree's stage does. Repair then saw the same
+clock as in attempt 5 and gave the same counts (2,496, 69 and 1,518). The
+flow's reports had no clock pin over 45 ps (worst 44.0 ps), setup at SS
++0.8 ps aged and +58.0 ps fresh, hold at FF +2.3 ps and +8.7 ps. Sign-off's
+``--only slack,electrical`` on it passed ``slack`` (72 of 72; setup +22.3 ps,
+hold +1.3 ps) and failed ``electrical``::
+
+    fail slew/func/SS: 391 pins over; worst scan_out[6] 0.4248 ns (at most 0.075), scan_out[5] 0.4071 ns (at most 0.075)
+    fail port_buffers 10 ports meet logic with no buffer or pad between: in_sop, in_valid, rst_n, scan_out[0], scan_out[1] and 5 more
+
+The restitching had wired seven ``scan_out`` ports straight to their chains'
+new tail flops across the block, new loads of three inputs hung on the port's
+own net ahead of its buffer, and hold buffers on long new nets reached
+0.15 ns. Attempt 10 keeps each port's buffer (new loads of an input hang on
+its output; a restitched ``scan_out`` keeps its output buffer, whose input
+moves to the new tail) and runs design and hold repair a second time. The
+ports passed, but the repair on the estimate now left setup at -12.8 ps
+(aged, SS) on the new entries' paths into released clock gates
+(``u_fence/clockgate$_91/ENA``), which the estimate had put at +31.8 ps, a
+clock net of six epoch registers at 46.4 ps (five pins), and 159 slew misses
+up to 87.9 ps. Attempt 11 set the gates' clock buffers halfway between gate
+and registers (73 of 80 moved; the estimate's worst new clock net fell from
+74.7 to 40.9 ps) and gave repair margins (20% of slew, 50 ps of setup): 3,956
+design buffers and 5,847 resized cells later, setup was -314.7 ps on paths
+strung through up to 20 buffers, so the margins were taken out again and the
+halfway buffers kept.
+
+The estimate is the cause in each case: on the new long nets it read up to
+45 ps of setup and 17% of slew better than extraction, while clock nets on
+low layers read worse. Attempts 12 and 13 therefore follow the ECO stage with
+fix rounds on the routed database (``flow/eco1_fix.tcl``): the flow's own
+extraction at each corner, new clock drivers whose loads see over 43 ps made
+stronger, design repair, setup repair and hold repair (margin 4 ps) with the
+released cells locked and dont_touch, legalisation, and only the changed
+cells' nets rerouted. A released cell that changes stops the stage; hold
+repair, which also sizes, is undone on released cells and run again, which
+none of the rounds needed. Attempt 12 ran one round and left four slew misses
+at up to 82 ps on its own new buffers; attempt 13 (commits 8214a0b and c5bd218)
+repeats the round until extraction shows nothing left, at most three times::
+
+    eco1_fix: before: 46 slew and load misses, setup 17.6 ps, hold -1.0 ps
+    eco1_fix: round 1: 1 clock drivers stronger, buffers: design 12, setup 0, hold 393; 0 released sizes put back; 755 nets rerouted, 0 markers
+    eco1_fix: after round 1: 4 slew and load misses, setup 16.2 ps, hold 9.8 ps
+    eco1_fix: round 2: 1 clock drivers stronger, buffers: design 2, setup 0, hold 53; 0 released sizes put back; 117 nets rerouted, 0 markers
+    eco1_fix: after round 2: 2 slew and load misses, setup 16.1 ps, hold 9.8 ps
+    eco1_fix: round 3: 0 clock drivers stronger, buffers: design 0, setup 0, hold 7; 0 released sizes put back; 16 nets rerouted, 0 markers
+    eco1_fix: after round 3: 0 slew and load misses, setup 16.2 ps, hold 9.8 ps
+
+=============================== ================ ================ ================
+figure (flow reports)           attempt 9        attempt 10       attempt 13
+=============================== ================ ================ ================
+cells added, removed            14,313, 5,797    14,598, 5,793    15,600, 5,792
+released cells resized, moved   0, 0             0, 0             0, 0
+nets rerouted                   21,600           21,891           22,400 + 888
+design repair buffers           2,496            2,546 + 262      2,621 + 14
+setup repair changes            69               0                177 + 0
+hold repair buffers             1,518            1,542 + 18       2,105 + 453
+router markers                  0                0                0
+setup at SS, aged and fresh     +0.8, +58.0 ps   -12.8, +45.6 ps  +16.2, +61.7 ps
+hold at FF, aged and fresh      +2.3, +8.7 ps    +3.5, +7.1 ps    +9.8, +11.2 ps
+worst clock slew at SS          44.0 ps          46.4 ps          43.1 ps
+clock pins over 45 ps at SS     0                5                0
+slew and load violations at SS  659              159              0
+cells, utilization              89,453, 69.6%    89,742, 69.6%    90,745, 70.3%
+=============================== ================ ================ ================
+
+Where a cell holds a sum, the second term is the later pass: attempt 10's
+second design and hold repair, attempt 13's fix rounds (467 cells added, 14
+new cells resized and one new cell moved in the rounds). Shift setup at SS
+stayed at +4.78 ns in all three, and the chains at 2,666 to 2,672 flops.
+
+The [frozen] exceptions
+-----------------------
+
+``scripts/eco_frozen.py`` writes ``signoff/rae_eco1_frozen.toml``, which
+``signoff/rae_eco1.toml`` includes, from the ECO's own records: the cells
+that the ECO stage and the fix rounds added and removed (their reports), the
+released layout's final netlist, where the ECO starts, and the ECO's final
+netlist. It lists, with a comment giving each group's reason:
+
+* placement: the released cells that the edits left without load, which the
+  ECO removed (5,792 in attempt 13);
+* logic: every endpoint whose logic differs from the released layout's, by a
+  structural signature that sizes, buffers, inverter pairs and swaps of like
+  pins leave alone, as [frozen] logic allows: register and macro inputs, each
+  register's clock through its gates' enables, and output ports (10,898), and
+  the 512 new registers;
+* clock tree: the 80 new clock gates, the 111 clock buffers that the stage
+  made, and the 512 new registers they clock.
+
+A first version counted only the endpoints whose cones read a new cell, with
+clock gates as endpoints of their own. On attempt 10, ``signoff run
+--only frozen`` then still failed: 8,258 logic changes were left, and the
+1,255 clock gates of the list matched no change. The check counts a register
+whose clock gate's enable changed as changed, and no gate on its own; with
+the clock taken into each register's logic the list matched exactly, and the
+run on attempt 10 passed::
+
+    PASS  frozen       8 of 8 items passed, 1017 s
+            note: placement: frozen.except allows 5793 changes
+            note: logic: frozen.except allows 11410 changes
+            note: clock_tree: frozen.except allows 703 changes
+
+``make eco1_frozen ECO=eco1`` writes the list afresh after every ECO run and
+fails when the committed copy differs; with one line taken out of the
+committed copy it failed (``eco1_frozen: signoff/rae_eco1_frozen.toml is not
+this ECO run's``).
+
+Floorplan and scan checks on the ECO's DEF
+------------------------------------------
+
+The ECO has no placement stage of its own, so ``make check_floorplan
+ECO=eco1`` reads its routed DEF (``--routed-max``): utilization without fill
+and decap is bounded by the new cells' placement density (72%), and the
+placement blockages, which guide placement alone, are not held (the released
+final DEF has two mirrored macros 16 nm east of their blockages, where the
+route stage put their pins on the tracks). Lockups are held to their flop's
+clock root, since the tree gives a lockup and the flop before it different
+leaf nets. On attempt 13 it passed with ``8 chains of 2666 to 2672 flops,
+21370 in all`` and 70.3% utilization. ``make check_floorplan_unbalanced
+ECO=eco1`` moves 200 flops of chain 0 to the head of chain 1 in a copy of the
+DEF (``tests/faults/unbalance_chains.py``) and passes only when the check
+fails on it; it did::
+
+    check_floorplan: FAIL chains are unbalanced: [2472, 2872, 2672, 2672, 2672, 2672, 2672, 2666]
+
+The ECO's stitch record (``5_4_eco1_scan.log``) feeds the scan shift run on
+the final netlist (``scan_shift_final``).
 
 Not yet run
 -----------
 
-A layout with every clock pin within 45 ps, the [frozen] exceptions, ``make signoff`` for
-``rae_eco1`` (equivalence on the ECO netlist, timing, electrical, drop, DRC
-and LVS, the own steps), the views and the LEF comparison with release 1.0,
-and the release 1.2 run.
+At the time of writing, the first ``make signoff ECO=eco1`` on attempt 13 is
+running; its result, the views and the LEF comparison with release 1.0 follow
+in this record. The release 1.2 run, with all three levels from one clean
+checkout, has not been run.
