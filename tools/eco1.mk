@@ -145,6 +145,7 @@ ECO1_FINAL_DEF = $(FLOW_DIR)/rae_final.def
 FLOORPLAN_CHECK_DEF = $(ECO1_FINAL_DEF)
 FLOORPLAN_CHECK_ARGS = --routed-max $(ECO1_DENSITY)
 SCAN_FINAL_LOG = $(ECO1_SCAN_LOG)
+POWER_PKG = $(LEVEL_BUILD)/src/rtl/rae_pkg.sv
 CENSUS_STAGES = released:$(RELEASED_RESULTS)/6_final eco:$(RESULTS)/5_4_eco1 fix_round:$(RESULTS)/6_1_fill \
 	final:$(RESULTS)/6_final
 

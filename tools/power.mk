@@ -9,6 +9,8 @@ endif
 POWER_DIR ?= $(LEVEL_BUILD)/power
 POWER_STAMPS = $(POWER_DIR)/stamps
 POWER_NETLIST ?= $(RESULTS)/6_final.v
+# the package that the bench reads its table depths from: the ECO level's patched copy
+POWER_PKG ?= rtl/rae_pkg.sv
 POWER_SPEF ?= $(RESULTS)/6_final.spef
 POWER_ODB ?= $(RESULTS)/6_final.odb
 POWER_FULL_WINDOW ?= 4000 8000
@@ -53,7 +55,7 @@ POWER_VERILATE = poppy verilate --binary --timing --top-module rae_power_top --t
 
 $(POWER_FILES): FORCE $(POWER_CELLS)/cells.f
 	cd $(RAE_ROOT) && { \
-	  echo rtl/rae_pkg.sv; \
+	  echo $(POWER_PKG); \
 	  python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_FILE); \
 	  cat $(POWER_CELLS)/cells.f; \
 	  printf '%s\n' models/fakeregfile_128x64.v models/ICGx1_ASAP7_75t_L.v $(abspath $(POWER_NETLIST)) \
