@@ -361,31 +361,41 @@ logic, with 512 new flops and their clock gates, is placed and routed among
 them. The cell keeps the name ``rae``, so a chip that holds views of both
 releases must keep them apart.
 
-The physical ECO and the sign-off of release 1.2 are not complete yet, so no
-figure of the new layout is given here. Until they are, every figure of the
-two-lane block in these notes is release 1.0's. The insertion delay, power,
-drop and timing margins may move with the new cells, and the release 1.2
-sign-off will give them.
+The figures of the new layout in these notes come from the ECO level's
+sign-off (see the ECO's run record); every other figure of the two-lane block
+is release 1.0's. The views come from ``make views ECO=eco1`` and were
+compared with the released block's views, which ``make views`` writes from
+``rae``'s layout:
 
 =============================== ==============================================
-view or property                release 1.2
+view or property                release 1.2 against release 1.0
 =============================== ==============================================
+LEF abstract                    identical, byte for byte (``diff`` empty):
+                                outline, pins, pin shapes and obstructions
 GDS                             new, from the ECO's layout
 routed netlists                 new, with and without supply pins
 SPEF                            new, extracted from the ECO's layout
 timing models                   new, for the same modes and corners
+mode SDCs                       same clocks, budgets and exceptions; the
+                                reference register of each port budget (the
+                                register nearest the mean clock arrival) is
+                                another one, and the shift modes' hold
+                                exception from ``hclk`` to the ``clk``
+                                registers, written out register by register,
+                                also names the 512 new flops
 outline                         unchanged, 146.88 x 190.35 um
 pins and their order            unchanged on every edge
-port budgets                    unchanged
 clocks and modes                unchanged
 =============================== ==============================================
 
-The LEF abstract will be compared with release 1.0's from the ECO's views,
-and that comparison has not been made yet.
+Integration swaps the GDS, the netlists, the parasitics, the timing models and
+the SDCs, and keeps the abstract, the floorplan and the budgets of release
+1.0. The clock insertion, power and margins of the new layout are given in
+the ECO's run record.
 
 The 512 new flops are stitched into the eight scan chains, which are
-balanced again, so the chains grow beyond release 1.0's 2,602 to 2,608 flops.
-Their lengths will be given with the release 1.2 sign-off.
+balanced again: they hold 2,666 to 2,672 flops (release 1.0: 2,602 to 2,608),
+with the same scan ports. Test programs need the new chain contents.
 
 Firmware sees one change. ``STATUS[15]``, reserved in release 1.0, carries
 bit 5 of the active-window count, which now reaches 32, as in ``rae_lanes4``
