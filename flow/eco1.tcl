@@ -111,8 +111,11 @@ foreach item $eco_cells {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { eco_fail "no master $master_name" }
     if {[$block findInst $name] ne "NULL"} { eco_fail "cell $name exists already" }
-    lappend created [odb::dbInst_create $block $master $name]
-    lappend created_names $name
+    # The database keeps the brackets of a flattened name escaped, as the released cells have them;
+    # with plain brackets the extracted parasitics named 512 new registers that their reader missed.
+    set stored [string map {[ \\[ ] \\]} $name]
+    lappend created [odb::dbInst_create $block $master $stored]
+    lappend created_names $stored
 }
 
 # connections, then cut points

@@ -149,7 +149,9 @@ while {($limits || $setup < 0 || $hold < 0) && $rounds < $::env(ECO1_FIX_ROUNDS)
     set count_0 [llength [$block getInsts]]
     repair_design
     set count_1 [llength [$block getInsts]]
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$confined
+    # sizes only: on extracted wires, buffers that setup repair added came out far worse once
+    # legalised and routed (-447.8 ps after a round that began at -88.3 ps)
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$confined -skip_buffering
     set count_2 [llength [$block getInsts]]
     set restored 0
     for {set pass 1} {$pass <= 2} {incr pass} {

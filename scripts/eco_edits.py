@@ -18,7 +18,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from eco_netlist import Flat, read_lef_pins, read_liberty_functions, simulate  # noqa: E402
+from eco_netlist import Flat, cone_leaves, read_lef_pins, read_liberty_functions, simulate  # noqa: E402
 
 SCAN_TWIN = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
@@ -299,6 +299,43 @@ def main():
                 sys.exit(f"eco_edits: {args.exact} names {item}, which the patched netlist lacks")
             exact |= found
 
+    # A whole copy takes the released reset selection: a released net whose cone reads the same few
+    # registers and ports, a raw reset among them, and gives the same function on every one of their
+    # values, tried in full. The two syntheses built the selection differently, and in the patched one
+    # the raw reset reached the copy's registers in functional mode, though only through terms that
+    # cancel, which the crossing check counts as a crossing.
+    EXACT_LEAVES = 10
+    RAW_RESETS = {("input", "rst_n"), ("input", "hresetn")}
+    exact_taken = Counter()
+
+    def released_net(source):
+        return old.net(source[1]) if source[0] == "port" else old.cells[source[1]][1][source[2]]
+
+    def exact_source(net):
+        leaves = cone_leaves(new, net, EXACT_LEAVES)
+        if not leaves or not leaves & RAW_RESETS or any(leaf[0] == "register" and leaf[1] in fresh for leaf in leaves):
+            return None
+        for source in clean_index.get(new_value[net], ()):
+            old_net = released_net(source)
+            if cone_leaves(old, old_net, EXACT_LEAVES) != leaves:
+                continue
+            order = sorted(leaves)
+            width = 1 << len(order)
+            full = (1 << width) - 1
+            values = {}
+            for index, leaf in enumerate(order):
+                bits = 0
+                for pattern in range(width):
+                    if (pattern >> index) & 1:
+                        bits |= 1 << pattern
+                values[leaf] = bits
+            patched = simulate(new, functions, values, full, nets=[net])[net]
+            released = simulate(old, functions, values, full, nets=[old_net])[old_net]
+            if patched == released:
+                exact_taken[len(order)] += 1
+                return source
+        return None
+
     def net_ref(net, user, whole=False):
         """Reference to the layout net that carries this patched net's pattern, copying its driver
         if the released netlist has no such net. A whole copy takes nothing from the released logic
@@ -325,6 +362,11 @@ def main():
         if net not in tainted and value not in (0, mask) and not whole:
             source = best_source(value, user)
             if source:
+                return source
+        if whole and net not in tainted and value not in (0, mask):
+            source = exact_source(net)
+            if source:
+                cache[net] = source
                 return source
         if new.kind(path) != "gate":
             sys.exit(f"eco_edits: {path} ({new.cells[path][0]}) would have to be copied")
@@ -403,7 +445,7 @@ def main():
         gate_names_for_proof.update({name: gate for gate, name in gate_names.items()})
         write_edited(args, old, new, lef, cells, connections, reconnect, redrive, clocks, gate_names_for_proof)
     write_report(args, old, new, new_registers, changed_state, changed_data, changed_enables, gate_pair,
-                 new_gates, cells, copied, reconnect)
+                 new_gates, cells, copied, reconnect, exact_taken)
 
 
 def write_edited(args, old, new, lef, cells, connections, reconnect, redrive, clocks, renamed):
@@ -560,7 +602,7 @@ def write_edits(args, cells, connections, reconnect, redrive, clocks):
 
 
 def write_report(args, old, new, new_registers, changed_state, changed_data, changed_enables, gate_pair,
-                 new_gates, cells, copied, reconnect):
+                 new_gates, cells, copied, reconnect, exact_taken):
     def group(paths):
         return Counter(re.sub(r"\[\d+\]", "[*]", path) for path in paths)
 
@@ -574,7 +616,9 @@ def write_report(args, old, new, new_registers, changed_state, changed_data, cha
              f"changed clock-gate enables {len(changed_enables)}",
              f"copied gates {len(copied)}",
              f"new cells {len(cells)}",
-             f"reconnected pins {len(reconnect)}", ""]
+             f"reconnected pins {len(reconnect)}",
+             f"released reset selections taken by whole copies, tried on every value of their leaves "
+             f"{sum(exact_taken.values())}", ""]
     lines.append("new registers by name")
     lines += [f"  {count:5d}  {name}" for name, count in sorted(group(new_registers).items())]
     lines.append("changed registers by name")
@@ -582,7 +626,7 @@ def write_report(args, old, new, new_registers, changed_state, changed_data, cha
     lines.append("changed clock-gate enables")
     lines += [f"  {gate_pair[gate]}" for gate in sorted(changed_enables, key=lambda g: gate_pair[g])]
     Path(args.report).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines[:11]))
+    print("\n".join(lines[:12]))
 
 
 if __name__ == "__main__":

@@ -402,9 +402,10 @@ def to_python(expression):
     return parse_or()
 
 
-def simulate(flat, functions, values, mask, overrides=None):
+def simulate(flat, functions, values, mask, overrides=None, nets=None):
     """Values of every net for the given values of top inputs, register states and macro outputs
-    (bit vectors); values maps ('input', name) / ('register', path) / ('macro', path, pin)."""
+    (bit vectors); values maps ('input', name) / ('register', path) / ('macro', path, pin). With nets
+    given, only those nets and their cones are evaluated, and values needs only their leaves."""
     net_value = dict(overrides or {})
     compiled = {}
     visiting = set()
@@ -465,6 +466,36 @@ def simulate(flat, functions, values, mask, overrides=None):
             stack.pop()
         return net_value[net]
 
-    for net in list(flat.driver) + list(flat.loads):
+    for net in (list(flat.driver) + list(flat.loads) if nets is None else nets):
         value_of(net)
     return net_value
+
+
+def cone_leaves(flat, net, limit):
+    """The top inputs, register outputs and macro outputs that a net's combinational cone reads, as
+    keys of simulate's values, or None if there are more than limit or the cone passes a clock gate."""
+    leaves = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen or current.startswith("1'b"):
+            continue
+        seen.add(current)
+        driver = flat.driver.get(current)
+        if driver is None:
+            return None
+        path, pin = driver
+        if path == "":
+            leaves.add(("input", pin))
+        else:
+            cell, pins = flat.cells[path]
+            if SEQUENTIAL.match(cell):
+                leaves.add(("macro", path, pin) if cell.startswith("fakeregfile") else ("register", path))
+            elif CLOCK_GATE.match(cell):
+                return None
+            elif not TIE.match(cell):
+                stack.extend(n for p, n in pins.items() if flat.lef_pins[cell].get(p) == "INPUT")
+        if len(leaves) > limit:
+            return None
+    return leaves
