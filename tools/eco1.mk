@@ -45,7 +45,7 @@ $(ECO1_EDITS) $(ECO1_EDITED) &: $(EDITS_DIR)/edits.stamp
 	  --edits $(ECO1_EDITS) --report $(EDITS_DIR)/endpoints.rpt --edited $(ECO1_EDITED)
 
 eco1_edits: $(ECO1_EDITS)
-	head -n 11 $(EDITS_DIR)/endpoints.rpt
+	head -n 12 $(EDITS_DIR)/endpoints.rpt
 
 # the edits applied to rae's synthesis, proved equal to the patched synthesis register by register
 EDITS_EQ_DIR = $(FLOW_DIR)/eqcheck_edits
