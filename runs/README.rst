@@ -62,4 +62,6 @@ eco1-attempt-10         2     ECO final   -12.8    -68.7    +3.5            0   
 eco1-attempt-11         2     ECO final   -314.7   -40,429  +0.8            0                  --        --      `ECO record <eco1.rst>`_
 eco1-attempt-12         2     ECO final   +16.2    0        +9.8            0     90,683       --        --      `ECO record <eco1.rst>`_
 eco1-attempt-13         2     ECO final   +16.2    0        +9.8            0     90,745       --        c5bd218 `ECO record <eco1.rst>`_
+eco1-signoff-1          2     sign-off    pass     0        pass            pass  90,745       --        c5bd218 `ECO record <eco1.rst>`_
+eco1-attempt-14         2     ECO final   -190.1   --       +9.8            0                  --        b707efd `ECO record <eco1.rst>`_
 ======================= ===== =========== ======== ======== ====== ======== ===== ============ ========= ======= ==================================

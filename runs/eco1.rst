@@ -361,10 +361,102 @@ fails on it; it did::
 The ECO's stitch record (``5_4_eco1_scan.log``) feeds the scan shift run on
 the final netlist (``scan_shift_final``).
 
+First sign-off of the ECO level (attempt 13)
+--------------------------------------------
+
+``make signoff ECO=eco1 SIGNOFF_ARGS=--record`` ran on attempt 13 from commit
+c5bd218, with 6 sign-off jobs. Its own steps before the sign-off run gave::
+
+    PASS  final  7 s
+    PASS  eco1_eqcheck_edits  17 s
+    PASS  eco1_frozen  9 s
+    PASS  check_floorplan_unbalanced  36 s
+    PASS  check_floorplan  17 s
+    PASS  views  117 s
+    FAIL  check_power_sources  11 s
+
+``check_power_sources`` failed on the generator's header alone, which names
+the DEF read; the feed points were the same. The check now leaves that line
+out (commit 87fdc85) and passed on the same DEF, and on a copy with one
+coordinate changed it failed. The sign-off command's checks:
+
+=============== ======= ================================================================
+check           result  what it said
+=============== ======= ================================================================
+lock, size,     pass
+placement,
+structure,
+grid, design,
+macros, lvs
+frozen          pass    8 of 8; the exceptions allow 5,792 placement, 11,410 logic and
+                        703 clock-tree changes
+equiv, rtl      pass    with ``scan_en`` and ``scan_mode`` at 0; 7 of 66,022 compare
+                        points of the RTL check rest on 20,000 random cycles
+crossings       fail    132 crossings with no entry: ``rst_n`` to ``u_payload.free_q``
+                        and ``u_firmware_table.ready`` (clk), in ``func`` and
+                        ``func_aged``
+coverage,       pass    16 of 16 bench items; mutants' survivors 18, 19 and 106, as
+bench, mutants          released
+electrical      pass    25 of 25
+parasitics      fail    1,397 of 92,389 loaded nets have no or partial parasitics,
+                        among them every new leaf net
+slack, corners  pass    72 of 72 and 17 of 17, but on parasitics that miss those nets
+power, ir       error   the parasitics do not fit the layout (net
+                        ``u_active_windows/window\[242\]$_DFFE_PP_`` not found)
+routing, drc,   pass    
+gatesim
+=============== ======= ================================================================
+
+Two faults of the ECO cause the three failures:
+
+* The ECO created its 512 new registers with plain brackets in their names,
+  where the database keeps the released cells' brackets escaped. The DEF then
+  wrote them unescaped, sign-off's extraction named them with escapes, and its
+  reader found neither the instances nor their nets: every net that touches a
+  new register lost its parasitics, and power and drop could not run.
+* ``flow/eco1_exact.txt`` copies the payload free list and the firmware
+  table's ready flags whole from the patched synthesis, back to registers and
+  ports, and that synthesis built the reset selection as
+  ``(rst_n | !scan_mode & q) & (scan_mode | !scan_mode & q)``. With
+  ``scan_mode`` at 0 this is ``q``, the synchronised reset, but ``rst_n``
+  still reaches the 132 registers through ``OR2``, which the structural
+  crossing check counts. The released netlist selects with an ``AO32`` whose
+  ``scan_mode`` input blocks ``rst_n``.
+
+Attempt 14: the two faults mended
+---------------------------------
+
+Commits b707efd and aad1236 mend both (run table row eco1-attempt-14):
+
+* ``flow/eco1.tcl`` stores new instances with escaped brackets, as the
+  released cells are; a lookup by either form finds them.
+* ``scripts/eco_edits.py`` lets a whole copy take a released net whose cone
+  reads a raw reset (``rst_n``, ``hresetn``) and at most ten registers and
+  ports, when both give the same function on every value of those leaves,
+  tried in full. Seven reset selections are taken; the copied gates fall from
+  9,894 to 9,878, and ``make eco1_eqcheck_edits`` proves the new edits
+  (``Verdict: EQUIVALENT (exit 0)``).
+* ``flow/eco1_fix.tcl``'s setup repair sizes only: in a trial its buffers had
+  taken a round from -88.3 to -447.8 ps.
+
+These change the ECO's placement, and from the new start the fix rounds no
+longer converge. In the trial of the committed state the ECO stage left
+setup at -26.1 ps and 124 slew and load misses on extracted wires, and the
+three rounds ended at -124.0, -146.5 and -190.1 ps with 46 misses left;
+design repair strung buffers along the new entries' long nets (ten in a row
+after ``u_active_windows/count[78]``). With the names mended alone, on
+attempt 13's edits, the ECO stage came out differently (hold repair 1,582
+against 2,105) and the rounds ended at -311.0 ps. A trial that repaired on
+global routes in the ECO stage ended the stage at -318.8 ps. Attempt 13 met
+timing by chance of its placement, not by a margin that survives a change.
+
 Not yet run
 -----------
 
-At the time of writing, the first ``make signoff ECO=eco1`` on attempt 13 is
-running; its result, the views and the LEF comparison with release 1.0 follow
-in this record. The release 1.2 run, with all three levels from one clean
-checkout, has not been run.
+The ECO's timing closure after the mends is open: the new entries' logic is
+placed far from its loads in a core at 70% use, and repair on estimates does
+not see what the long nets cost. The next attempt has to reach the flow's
+repair with nets that extraction agrees with, for instance by placing the new
+entries' cells next to the released table's. Sign-off of the ECO level after
+the mends, the before-and-after table against ``rae`` and the release 1.2 run
+have not been run.

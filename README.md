@@ -70,27 +70,42 @@ RTL and bench changes as patches in `eco/` that make applies to a copy
 (`make eco_src`), its own configuration `signoff/rae_eco1.toml` with the
 released block's limits, and its own flow folder (`ECO=eco1`). `rtl/`, `tb/`,
 `rae`'s flow and its database stay as released; the ECO build checks that
-`rae`'s final DEF is unchanged. **`rae_eco1` is not signed off yet**: its
-sign-off, views and the release 1.2 run have not been run
-([ECO record](runs/eco1.rst)). The layout figures below come from ECO
-attempt 5, the ECO stage of commit 5ae1579 on the proved edits of commit
-0918a3b, through `make final ECO=eco1`.
+`rae`'s final DEF is unchanged. **`rae_eco1` is not signed off**
+([ECO record](runs/eco1.rst)). Its first sign-off, on ECO attempt 13 (the
+ECO stage and its fix rounds of commit c5bd218, through `make signoff
+ECO=eco1`), passed every check but three, which two faults of the ECO
+cause: new registers named with plain brackets, whose parasitics sign-off's
+reader missed (`parasitics`, and with it `power` and `ir`), and a reset
+selection copied from the patched synthesis that lets `rst_n` reach 132
+registers through terms that cancel (`crossings`). Commits b707efd and
+aad1236 mend both, but from the changed start the ECO's repair no longer
+meets timing (setup -190.1 ps at SS in the flow's report), so the ECO's
+timing closure is open and release 1.2 has not been run. The table gives
+attempt 13 and its sign-off.
+
+<img src="doc/layout_eco1.png" width="320" alt="the ECO's routed layout, attempt 13: the released clock trunks with the new branches on M6 and M7">
+
+The picture is attempt 13's routed layout, drawn as the released block's
+(`make layout_image ECO=eco1`): the released floorplan and macros, with the
+new branch and gated clock nets among the released trunks on M6 and M7.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | one-beat messages over 20 windows at 40 cycles of read latency | 495 beats per kcycle at least | 500 on the patched RTL; 262 on the released RTL with the same bench | ECO bench |
-| every run of the bench on the patched RTL | pass | 12 of 12 | ECO bench |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7% and 98.9%; 28 of 30, 19 of 20 | ECO bench |
+| every run of the bench on the patched RTL | pass | 12 of 12; sign-off `bench` 16 of 16 | ECO bench, ECO sign-off 1 |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7% and 98.9%; 28 of 30, 19 of 20 | ECO bench, ECO sign-off 1 |
 | 33rd window with the table full and credits free (review finding E4) | stalls | stalls, and its fault is caught by the `conflict` run | ECO bench |
-| ECO edits equal to the patched synthesis | proved, register by register | equivalent (512 new registers, 80 new clock gates, 1,199 cut points, 9,894 copied gates) | `make eco1_edits eco1_eqcheck_edits ECO=eco1` |
-| released layout kept | no released cell moved or resized | 0 moved, 0 resized; 5,797 released cells without load removed; released final DEF unchanged | ECO attempt 5 |
-| routing | no router marker | 0 markers, every net routed (21,600 nets rerouted) | ECO attempt 5 |
-| setup at SS, hold at FF | met in every mode | +5.1 ps aged (+62.2 fresh), hold +2.5 ps aged (+10.0 fresh), shift setup +4.78 ns, from the flow's final reports; sign-off not run | ECO attempt 5 |
-| max transition at SS, clock | 45 ps | missed: 47.8 ps, 14 clock pins over 45 ps on new leaf and gated nets | ECO attempt 5 |
-| clock segments above the leaf | on M6 or M7 | all 3,194 trunks on M6 and M7 under the trunk rule (`scripts/check_clock_layers.py`) | ECO attempt 5 |
-| scan chains | spread within the floorplan check's bound | 2,666 to 2,672 flops | ECO attempt 5 |
-| cells, utilization | | 89,453 in the final report (80,937 released), 69.6% of the core | ECO attempt 5 |
-| [frozen] table | no change outside the ECO's exceptions | ports, pins, pin order and outline kept; placement, logic and clock tree fail with no exception written yet | ECO attempt 5 |
+| ECO edits equal to the patched synthesis | proved, register by register | equivalent (512 new registers, 80 new clock gates, 1,199 cut points, 9,894 copied gates); sign-off `equiv` and `rtl` pass | `make eco1_eqcheck_edits ECO=eco1`, ECO sign-off 1 |
+| released layout kept ([frozen]) | no change outside the ECO's exceptions | `frozen` 8 of 8, with 5,792 removed cells, 11,410 logic endpoints and 703 clock-tree changes excepted (`signoff/rae_eco1_frozen.toml`, written by `scripts/eco_frozen.py`); 0 released cells moved or resized; released final DEF unchanged | ECO sign-off 1 |
+| routing, DRC, LVS | clean | 0 router markers; `routing`, `drc` and `lvs` pass | ECO sign-off 1 |
+| setup at SS, hold at FF | met in every mode | flow's reports: +16.2 ps aged (+61.7 fresh), hold +9.8 ps aged (+11.2 fresh), shift setup +4.78 ns; sign-off `slack` 72 of 72, on parasitics that missed 1,397 nets | ECO attempt 13, ECO sign-off 1 |
+| max transition, clock slew | 75 ps; 45 ps on clock pins | `electrical` 25 of 25; worst clock pin 43.1 ps in the flow's report | ECO sign-off 1 |
+| parasitics, power, drop | every net extracted; power and drop run | missed: 1,397 nets without parasitics, power and drop not run (new registers' names) | ECO sign-off 1 |
+| crossings | every crossing listed and sound | missed: `rst_n` reaches 132 copied registers in `func` (reset selection) | ECO sign-off 1 |
+| clock segments above the leaf | on M6 or M7 | all trunks on M6 and M7 under the trunk rule (`scripts/check_clock_layers.py`) | ECO attempt 5 |
+| scan chains | spread within the floorplan check's bound | 2,666 to 2,672 flops; the check on the ECO's DEF passes, and fails on a copy with 200 flops moved (`make check_floorplan_unbalanced ECO=eco1`) | ECO sign-off 1 |
+| LEF abstract | as release 1.0's | identical, byte for byte | `make views ECO=eco1` |
+| cells, utilization | | 90,745 in the final report (80,937 released), 70.3% of the core | ECO attempt 13 |
 
 ## Release 1.1
 
@@ -240,13 +255,14 @@ models.
 | `make model` | the Murphi models of the message protocol and the hazard pipeline (outside CI, a few minutes) |
 | `make synth`, `make place`, `make final` | synthesis, placement, and the clock tree and routing to GDS |
 | `make excerpts` | the report excerpts of the last `make signoff` into `runs/excerpts/` |
-| `make layout_image` | the layout picture `doc/layout.png` from the routed DEF |
+| `make layout_image` | the layout picture `doc/layout.png` from the routed DEF (`doc/layout_eco1.png` with `ECO=eco1`) |
 | `make cell_census` | the placed cells by the step that added them and by kind ([cell census](runs/cell_census.rst)) |
 | `make timing_triage` | worst setup at SS and hold at FF in `func_aged` by path group of the engine, from the final endpoint reports |
 | `make eqcheck_release` | the two-lane synthesis proved equal, register by register, to release 1.0's synthesis rebuilt from commit 9496d6f |
 | `make TARGET LANES=4` | any of these targets for the four-lane derivative `rae_lanes4`, with its own configuration and result folders |
 | `make eco_src`, `make bench_eco1`, `make early_eco1` | the ECO's patched copy of `rtl/` and `tb/`, its bench, and its early sign-off on the patched synthesis |
-| `make eco1_edits eco1_eqcheck_edits final ECO=eco1` | the ECO: the changed endpoints and edits from the two syntheses, their proof on the released synthesis, and the ECO stage on `rae`'s routed database to GDS |
+| `make eco1_edits eco1_eqcheck_edits final ECO=eco1` | the ECO: the changed endpoints and edits from the two syntheses, their proof on the released synthesis, the ECO stage on `rae`'s routed database and its fix rounds on extracted wires, to GDS |
+| `make signoff ECO=eco1` | the ECO level's sign-off: `make signoff`'s steps with the ECO's DEF, stitch record and census stages, and three more: the edits' proof, the [frozen] exceptions against a fresh list (`make eco1_frozen`) and the chain check's failing case (`make check_floorplan_unbalanced`) |
 | `make gate_idle` | every coarse clock gate closed from the sixteenth idle cycle on, in a harness around the bench |
 | `make response_hold` | the control port's response registers loaded on the edge of their acknowledge toggle and held until the `hclk` side reads them, in a harness around the bench |
 
@@ -256,18 +272,22 @@ models.
 ## Open items
 
 Sign-off of `rae` and `rae_lanes4` has no open item, and `signoff/pending` is
-empty. The functional ECO `rae_eco1` has not been through sign-off yet: its
-[frozen] table lists no exception so far, and its views, own steps and the
-release 1.2 run are still to come ([ECO record](runs/eco1.rst)).
+empty. The functional ECO `rae_eco1` is not signed off, and release 1.2 has
+not been run ([ECO record](runs/eco1.rst)):
 
-- The ECO's layout misses the 45 ps clock transition on 14 pins of new leaf
-  and gated nets (47.8 ps, attempt 5), and its [frozen] table has no
-  exceptions yet.
-- The ECO copies 9,894 gates, against the plan's 2,500 to 3,500 cells. Pattern
+- Its first sign-off (attempt 13, commit c5bd218) failed `crossings`,
+  `parasitics`, `power` and `ir`, for two faults that commits b707efd and
+  aad1236 mend (escaped names of new registers; the released reset selection
+  in whole copies). From the mended start the ECO's repair misses setup
+  (-190.1 ps at SS in the flow's report after three fix rounds): repair on
+  placement estimates does not see what the new entries' long nets cost once
+  routed, and the fix rounds on extracted wires string buffers along them.
+  Timing closure of the ECO, its sign-off and the release are open.
+- The ECO copies 9,878 gates, against the plan's 2,500 to 3,500 cells. Pattern
   matches of released logic failed the edits' proof in rare states, so four
   register groups and two modules' gate enables (`flow/eco1_exact.txt`) are
-  copied whole from the patched synthesis; which of them need no whole copy
-  is not yet found.
+  copied whole from the patched synthesis, apart from seven reset selections
+  that a full check of their few leaves takes from the released netlist.
 
 - Power and drop count the specification's 1.5 mW for each SRAM in place of
   the kit view's clock energy (up to 4.4 mW a macro), through a copy of the
