@@ -26,6 +26,8 @@ MASTER_CLASSES = [
     (re.compile(r'^TIE(HI|LO)'), 'tie cells'),
     (re.compile(r'^(FILLER|DECAP)'), 'fill and decap'),
     (re.compile(r'^DLL'), 'scan lockup latch'),
+    # a stage adds registers only in a functional ECO, whose new registers keep their RTL names
+    (re.compile(r'^SDFH'), 'registers added by a functional ECO'),
 ]
 
 # by the last part of the name (hierarchy stripped), then
@@ -36,6 +38,9 @@ NAME_CLASSES = [
     (re.compile(r'^(load_slew|wire)\d+$'), 'buffers of design repair (slew, load, fanout)'),
     (re.compile(r'^hold\d+$'), 'hold buffers'),
     (re.compile(r'^(clkbuf_|clock_trunk_split|sram_clock_)'), 'clock tree'),
+    (re.compile(r'^eco\d+_cell_\d+$'), 'logic copied by a functional ECO'),
+    (re.compile(r'^eco\d+_gate_\d+$'), 'clock gates added by a functional ECO'),
+    (re.compile(r'^(eco\d+_gate_\d+_clkbuf|eco\d+_clk_(leaf|branch)_\d+)$'), 'clock buffers added by a functional ECO'),
 ]
 
 

@@ -74,3 +74,21 @@ def test_long_wire_repeater_is_design_repair(tmp_path):
     result = run(tmp_path, [('synthesis', cell_list('1', NETLIST)), ('placement', cell_list('3', placed))])
     assert result.returncode == 0, result.stdout
     assert f'{"placement":<19} {"buffers of design repair (slew, load, fanout)":<47} {1:>7}' in result.stdout
+
+
+def test_functional_eco_classes(tmp_path):
+    eco = NETLIST + [('u_t/valid[16]$_DFF_P_', 'SDFHx1_ASAP7_75t_L', 0.3), ('eco1_cell_4', 'AND2x2_ASAP7_75t_L', 0.1),
+                     ('eco1_gate_0', 'ICGx1_ASAP7_75t_L', 0.2), ('eco1_gate_0_clkbuf', 'BUFx12f_ASAP7_75t_L', 0.3),
+                     ('eco1_clk_leaf_2', 'BUFx12f_ASAP7_75t_L', 0.3), ('eco1_clk_branch_1', 'BUFx16f_ASAP7_75t_L', 0.4)]
+    result = run(tmp_path, [('released', cell_list('6', NETLIST)), ('eco', cell_list('5_4', eco))])
+    assert result.returncode == 0, result.stdout
+    for label, count in (('registers added by a functional ECO', 1), ('logic copied by a functional ECO', 1),
+                         ('clock gates added by a functional ECO', 1), ('clock buffers added by a functional ECO', 3)):
+        assert f'{"eco":<19} {label:<47} {count:>7}' in result.stdout
+
+
+def test_eco_cell_of_unknown_kind_fails(tmp_path):
+    eco = NETLIST + [('eco1_stray_1', 'AND2x2_ASAP7_75t_L', 0.1)]
+    result = run(tmp_path, [('released', cell_list('6', NETLIST)), ('eco', cell_list('5_4', eco))])
+    assert result.returncode == 1
+    assert 'in no class' in result.stdout
