@@ -146,8 +146,10 @@ FLOORPLAN_CHECK_DEF = $(ECO1_FINAL_DEF)
 FLOORPLAN_CHECK_ARGS = --routed-max $(ECO1_DENSITY)
 SCAN_FINAL_LOG = $(ECO1_SCAN_LOG)
 POWER_PKG = $(LEVEL_BUILD)/src/rtl/rae_pkg.sv
-CENSUS_STAGES = released:$(RELEASED_RESULTS)/6_final eco:$(RESULTS)/5_4_eco1 fix_round:$(RESULTS)/6_1_fill \
-	final:$(RESULTS)/6_final
+CENSUS_STAGES = $(call census_in,$(RELEASED_RESULTS),synthesis:1_synth floorplan:2_1_floorplan \
+	taps:2_3_floorplan_tapcell scan_stitch:3_1_place_gp_skip_io global_placement:3_3_place_gp \
+	design_repair:3_4_place_resized clock_tree:4_1_cts global_route:5_1_grt released_final:6_final) \
+	eco:$(RESULTS)/5_4_eco1 fix_round:$(RESULTS)/6_1_fill final:$(RESULTS)/6_final
 
 # The chain check must fail on a copy of the ECO's DEF whose chain 0 has lost 200 flops to chain 1.
 check_floorplan_unbalanced: $(ECO1_FINAL_DEF)
