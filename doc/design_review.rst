@@ -227,7 +227,7 @@ record).
      - The eight scan chains hold 2,602 to 2,608 flops, and the 512 new flops would unbalance them.
      - Each new flop joins its nearest chain, and runs at a chain's tail move to the head of the next chain. The ECO writes a stitch record for the scan shift run, and the chain check runs on the ECO's DEF.
      - scan shift through every chain of the ECO netlist; floorplan check on the ECO's DEF, to be seen to fail once on unbalanced chains
-     - open: on attempt 13 the floorplan check passed (2,666 to 2,672 flops) and failed on a copy with 200 flops moved (``make check_floorplan_unbalanced``); the ECO's sign-off is to come
+     - open: on attempt 13 the floorplan check passed (2,666 to 2,672 flops), failed on a copy with 200 flops moved (``make check_floorplan_unbalanced``), and every chain shifted through the routed netlist with no wrong bit; the ECO's sign-off is to come
    * - E4
      - medium
      - At two lanes the active-window table now has as many entries as the message table (32). The bench's case of one window more than the table also fills the message table, whose stall hides a missing active-window stall. The table fills with message-table entries free only while closed windows keep their entries waiting for WAIT_DONE.

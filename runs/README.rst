@@ -14,7 +14,9 @@ worst; sign-off rows give sign-off's own worst. The rows of the functional ECO
 (``eco1-*``) give the ECO stage's slack after repair, estimated from
 placement, where the run stopped in routing, and the final stage's reports
 otherwise; their cells are the final report's count, and their DRC the
-router's markers (175k and 165k are 175,471 and 164,596).
+router's markers (175k and 165k are 175,471 and 164,596). The sign-off row
+``eco1-signoff-1`` rests on parasitics that missed the 1,397 nets of the
+ECO's new registers, and failed (see the record).
 
 ======================= ===== =========== ======== ======== ====== ======== ===== ============ ========= ======= ==================================
 run                     LANES stage       WNS      TNS      hold   overflow DRC   cells        area um2  commit  record
@@ -62,6 +64,6 @@ eco1-attempt-10         2     ECO final   -12.8    -68.7    +3.5            0   
 eco1-attempt-11         2     ECO final   -314.7   -40,429  +0.8            0                  --        --      `ECO record <eco1.rst>`_
 eco1-attempt-12         2     ECO final   +16.2    0        +9.8            0     90,683       --        --      `ECO record <eco1.rst>`_
 eco1-attempt-13         2     ECO final   +16.2    0        +9.8            0     90,745       --        c5bd218 `ECO record <eco1.rst>`_
-eco1-signoff-1          2     sign-off    pass     0        pass            pass  90,745       --        c5bd218 `ECO record <eco1.rst>`_
+eco1-signoff-1          2     sign-off    +35.6    0        +3.4            0     90,745       16,224    c5bd218 `ECO record <eco1.rst>`_
 eco1-attempt-14         2     ECO final   -190.1   --       +9.8            0                  --        b707efd `ECO record <eco1.rst>`_
 ======================= ===== =========== ======== ======== ====== ======== ===== ============ ========= ======= ==================================

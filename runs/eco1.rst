@@ -365,7 +365,8 @@ First sign-off of the ECO level (attempt 13)
 --------------------------------------------
 
 ``make signoff ECO=eco1 SIGNOFF_ARGS=--record`` ran on attempt 13 from commit
-c5bd218, with 6 sign-off jobs. Its own steps before the sign-off run gave::
+c5bd218, with 6 sign-off jobs, and ended ``signoff of rae_eco1: 13 passed, 5
+failed``::
 
     PASS  final  7 s
     PASS  eco1_eqcheck_edits  17 s
@@ -374,6 +375,17 @@ c5bd218, with 6 sign-off jobs. Its own steps before the sign-off run gave::
     PASS  check_floorplan  17 s
     PASS  views  117 s
     FAIL  check_power_sources  11 s
+    FAIL  signoff-run  8949 s
+    FAIL  check_clock_layers  26 s
+    PASS  netlist_figures  9 s
+    FAIL  layout_figures  7 s
+    FAIL  cell_census  14 s
+    PASS  timing_triage  8 s
+    PASS  idle_power  826 s
+    PASS  fourstate  1 s
+    PASS  gate_idle  1 s
+    PASS  response_hold  3 s
+    PASS  scan_shift_final  11 s
 
 ``check_power_sources`` failed on the generator's header alone, which names
 the DEF read; the feed points were the same. The check now leaves that line
@@ -407,7 +419,51 @@ routing, drc,   pass
 gatesim
 =============== ======= ================================================================
 
-Two faults of the ECO cause the three failures:
+The sign-off run ended ``SIGNOFF FAIL rae_eco1 (not signed off): 25 passed;
+failed: crossings, power, ir, parasitics``. Its recorded figures (not
+committed, since the layout is to change) gave setup +35.6 ps and hold
++3.4 ps, on parasitics that missed the nets of the new registers, 16,223.6
+um2 of cells (15,083 released) and 683,734 um of wire (566,744). The own
+steps that failed besides the sign-off run:
+
+* ``check_clock_layers``: 36 segments of new gated nets off M6 and M7, short
+  M4 and M5 jogs of the nets from a new gate to its clock buffer, now that the
+  buffer sits halfway to its registers (attempt 5, with the buffer at its
+  gate, passed);
+* ``layout_figures``: skew of ``clk`` 202.0 ps at SS in ``func_aged``
+  (limit 100), insertion 338.5 ps mean and 502.6 ps latest (released 56.5 ps
+  and 331.6 ps): the new gated subtrees, with a branch buffer, a leaf buffer,
+  the gate and its clock buffer below the released feed net, clock their
+  registers up to 170 ps after the released ones;
+* ``cell_census``: 10,156 added cells in no class, the ECO's copies, gates,
+  clock buffers and registers, for which the census had no class; commits
+  f1248c1 and 46f669d add them and list the released stages before the ECO's.
+
+The scan shift through the ECO's routed netlist passed on every chain::
+
+    chain 0: 2672 flops, true, 5352 bits checked, 0 wrong, 0 known before the length
+    chain 7: 2666 flops, true, 5358 bits checked, 0 wrong, 0 known before the length
+
+and the idle power check gave 2.32% of full load for the standard cells
+(23.131 against 0.536 mW; released 2.24%).
+
+========================================= ================= =================
+figure                                    rae (release 1.1) ECO attempt 13
+========================================= ================= =================
+setup at SS, aged and fresh (flow)        +104.1, +127.4 ps +16.2, +61.7 ps
+hold at FF, aged and fresh (flow)         +8.3, +9.7 ps     +9.8, +11.2 ps
+window counter update group, setup        +161.7 ps         +23.2 ps
+clock skew, insertion mean at SS          56.5, 331.6 ps    202.0, 338.5 ps
+utilization                               66.1%             70.3%
+cells in the final report                 80,937            90,745
+chains                                    2,602 to 2,608    2,666 to 2,672
+idle over full load, standard cells       2.24%             2.32%
+========================================= ================= =================
+
+The released figures are those of the release 1.1 run; drop and full-load
+power of the ECO were not measured (``power`` and ``ir`` could not run).
+
+Two faults of the ECO cause the failed sign-off checks:
 
 * The ECO created its 512 new registers with plain brackets in their names,
   where the database keeps the released cells' brackets escaped. The DEF then
@@ -453,7 +509,8 @@ timing by chance of its placement, not by a margin that survives a change.
 Not yet run
 -----------
 
-The ECO's timing closure after the mends is open: the new entries' logic is
+The ECO's timing closure after the mends is open, and so are the clock skew
+of its new subtrees and the trunk layers of its gated nets: the new entries' logic is
 placed far from its loads in a core at 70% use, and repair on estimates does
 not see what the long nets cost. The next attempt has to reach the flow's
 repair with nets that extraction agrees with, for instance by placing the new

@@ -77,13 +77,19 @@ ECO=eco1`), passed every check but three, which two faults of the ECO
 cause: new registers named with plain brackets, whose parasitics sign-off's
 reader missed (`parasitics`, and with it `power` and `ir`), and a reset
 selection copied from the patched synthesis that lets `rst_n` reach 132
-registers through terms that cancel (`crossings`). Commits b707efd and
+registers through terms that cancel (`crossings`). Three own steps failed
+too: the clock layer check on new gated nets, the clock skew of the new
+subtrees (202 ps against 100) and the cell census, whose classes now cover
+the ECO's cells. Commits b707efd and
 aad1236 mend both, but from the changed start the ECO's repair no longer
 meets timing (setup -190.1 ps at SS in the flow's report), so the ECO's
 timing closure is open and release 1.2 has not been run. The table gives
 attempt 13 and its sign-off.
 
 <img src="doc/layout_eco1.png" width="320" alt="the ECO's routed layout, attempt 13: the released clock trunks with the new branches on M6 and M7">
+
+Excerpts of that sign-off's reports are in
+[runs/excerpts_eco1/](runs/excerpts_eco1/).
 
 The picture is attempt 13's routed layout, drawn as the released block's
 (`make layout_image ECO=eco1`): the released floorplan and macros, with the
@@ -102,8 +108,10 @@ new branch and gated clock nets among the released trunks on M6 and M7.
 | max transition, clock slew | 75 ps; 45 ps on clock pins | `electrical` 25 of 25; worst clock pin 43.1 ps in the flow's report | ECO sign-off 1 |
 | parasitics, power, drop | every net extracted; power and drop run | missed: 1,397 nets without parasitics, power and drop not run (new registers' names) | ECO sign-off 1 |
 | crossings | every crossing listed and sound | missed: `rst_n` reaches 132 copied registers in `func` (reset selection) | ECO sign-off 1 |
-| clock segments above the leaf | on M6 or M7 | all trunks on M6 and M7 under the trunk rule (`scripts/check_clock_layers.py`) | ECO attempt 5 |
-| scan chains | spread within the floorplan check's bound | 2,666 to 2,672 flops; the check on the ECO's DEF passes, and fails on a copy with 200 flops moved (`make check_floorplan_unbalanced ECO=eco1`) | ECO sign-off 1 |
+| clock segments above the leaf | on M6 or M7 | missed: 36 short M4 and M5 segments of new gated nets (`scripts/check_clock_layers.py`); attempt 5 passed | ECO sign-off 1 |
+| clock skew at SS (project's check) | 100 ps | missed: 202.0 ps, the new gated subtrees up to 170 ps late (insertion 338.5 ps mean, 502.6 ps latest) | ECO sign-off 1 |
+| scan chains | spread within the floorplan check's bound; every chain shifts | 2,666 to 2,672 flops, no wrong bit through the routed netlist; the check on the ECO's DEF passes, and fails on a copy with 200 flops moved (`make check_floorplan_unbalanced ECO=eco1`) | ECO sign-off 1 |
+| idle power | 15% of full load at most | 2.32% (released 2.24%) | ECO sign-off 1 |
 | LEF abstract | as release 1.0's | identical, byte for byte | `make views ECO=eco1` |
 | cells, utilization | | 90,745 in the final report (80,937 released), 70.3% of the core | ECO attempt 13 |
 
@@ -278,7 +286,9 @@ not been run ([ECO record](runs/eco1.rst)):
 - Its first sign-off (attempt 13, commit c5bd218) failed `crossings`,
   `parasitics`, `power` and `ir`, for two faults that commits b707efd and
   aad1236 mend (escaped names of new registers; the released reset selection
-  in whole copies). From the mended start the ECO's repair misses setup
+  in whole copies), and the own steps' clock layer check and clock skew
+  (202 ps against 100: the new gated subtrees have more levels than the
+  released ones). From the mended start the ECO's repair misses setup
   (-190.1 ps at SS in the flow's report after three fix rounds): repair on
   placement estimates does not see what the new entries' long nets cost once
   routed, and the fix rounds on extracted wires string buffers along them.
