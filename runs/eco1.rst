@@ -509,6 +509,19 @@ timing by chance of its placement, not by a margin that survives a change.
 Not yet run
 -----------
 
+The clock paths of attempt 13 show where the skew comes from. A released
+register of the table behind its gate sits 11 cells below the clock port
+(``clkbuf_0__12246_``, leaf buffer, gate, clock buffer); a new one sits 14
+below, since its gate hangs from a branch and a leaf buffer on the net of
+``clock_trunk_split_20``, two trunk splits deeper than the released gates'
+feed::
+
+    u_active_windows/window[100]  11  clkbuf_0__12246_ > clkbuf_leaf_0__12246_ > clockgate$_74 > clkbuf
+    u_active_windows/window[242]  14  clkbuf_0__12246_ > split_19 > split_20 > eco1_clk_branch_2 > eco1_clk_leaf_4 > eco1_gate_28 > clkbuf
+
+New gates fed from the net that feeds the released gates' leaf buffers, one
+leaf buffer each group and no branch buffer, would sit at the released depth.
+
 The ECO's timing closure after the mends is open, and so are the clock skew
 of its new subtrees and the trunk layers of its gated nets: the new entries' logic is
 placed far from its loads in a core at 70% use, and repair on estimates does
