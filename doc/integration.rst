@@ -109,9 +109,9 @@ as PCIe ordering does for the NIC's own requests. Writes are posted and have
 no response. A 256-bit request carries one 32-byte chunk, and ``keep`` masks
 whole 64-bit elements.
 
-Full rate with one-beat messages needs a read latency of about 25 cycles or
-less, because 32 messages can be in flight. Longer messages tolerate more (see
-the specification, section Rate and latency).
+Full rate with one-beat messages needs a read latency of about 50 cycles or
+less, because 32 messages (64 at four lanes) can be in flight. Longer messages
+tolerate more (see Ingwiller-RAE specification, Rate and latency).
 
 Firmware and origins
 --------------------

@@ -35,12 +35,13 @@ either clock.
 After ``rst_n`` releases, the engine clears the window table and the hazard
 banks. This takes 140 cycles of ``clk`` at most. ``STATUS.READY`` is 0 until
 it ends, ``in_ready`` stays low and every AHB transfer other than a read of
-``ID`` or ``STATUS`` gets an ERROR response.
+``ID`` or ``STATUS`` gets an ERROR response. While ``rst_n`` is low, AHB
+transfers are answered as before READY.
 
 What each reset does:
 
 * ``rst_n`` alone: every message in flight is dropped without an event, the
-  window table is cleared (every window UNPOSTED, epoch 0), and the fence,
+  window table is cleared to 0 (every window UNPOSTED, epoch 0), and the fence,
   active-window table and firmware table are emptied. The memory system is
   reset by the same ``rst_n`` and owes no responses afterwards. An AHB
   transfer that is waiting for the core gets an ERROR response. The AHB side
@@ -59,6 +60,8 @@ completes on that edge. ``hreadyout`` is 1 while ``hresetn`` is low. After
 ``rst_n`` releases, ingress beats are dropped until the next beat with
 ``in_sop``.
 
+``hclk`` may stop while no AHB transfer is under way and both resets are high.
+
 Ingress stream (west edge)
 --------------------------
 
@@ -75,11 +78,12 @@ in_keep     in     one bit per element; an element with keep 0 is left unchanged
 =========== ====== =================================================================
 
 A message is one header and 1 to 8 payload beats. The header rides on the
-first beat, so a message of N beats takes N transfers. The beat count in the
-header frames the message. ``in_eop`` must be 1 exactly on the last beat; a
-mismatch sets ``ERRORS.FRAME`` and changes nothing else, and a beat with
-``in_sop`` inside a message is taken as a payload beat. A beat without
-``in_sop`` that is not inside a message is dropped.
+first beat, so a message of N beats takes N transfers. ``in_valid`` may fall
+before its beat is taken. The beat count in the header frames the message.
+``in_eop`` must be 1 exactly on the last beat, and a mismatch sets
+``ERRORS.FRAME`` and changes nothing else. A beat with ``in_sop`` inside a
+message is taken as a payload beat, and a beat without ``in_sop`` that is not
+inside a message is dropped. Neither sets ``ERRORS.FRAME``.
 
 Header fields:
 
@@ -204,7 +208,8 @@ different messages may come in any order, with three exceptions. A DONE or
 FIRMWARE event comes after the event of every earlier message that touched a
 line in common with it. WAIT_DONE comes after the DONE events of all the
 window's operations in the epoch and after its last COMPLETE_ACK. A message's
-event never comes before its last beat has been accepted.
+``evt_valid`` rises at the earliest in the cycle after the edge that takes its
+last beat.
 
 Control port (south edge)
 -------------------------
@@ -218,9 +223,9 @@ cycles with ``hreadyout`` low. Reads of reserved bits return 0.
 
 A register access takes the window pipe's next slot ahead of any waiting
 match, so traffic does not hold it up. A WIN_LO read takes 9 ``hclk`` cycles
-from its address phase to ``hreadyout`` high at 800 and 200 MHz, and at most
-10 with the engine taking one message per cycle. A synchronizer that resolves
-late adds one cycle.
+to ``hreadyout`` high, the address phase included (seven wait states), at 800
+and 200 MHz, and at most 10 with the engine taking one message per cycle. A
+synchronizer that resolves late adds one cycle.
 
 ================ ====== ====== ===============================================================
 register         offset access description
@@ -243,7 +248,8 @@ FW_INFO          0x02C  RO     for entry FW_SELECT[1:0]: [0] valid, [4:1] op, [7
                                [15:8] window, [31:16] tag
 FW_ADDR_LO       0x030  RO     [31:5] addr bits 31:5
 FW_ADDR_HI       0x034  RO     [15:0] addr bits 47:32
-FW_KEEP          0x038  RO     keep bit of beat b, element e at bit 4b+e
+FW_KEEP          0x038  RO     keep bit of beat b, element e at bit 4b+e, and 0 for the
+                               bits of beats past the message's length
 FW_ORIGIN        0x03C  RO     [15:0] origin, [31:16] epoch
 FENCE_CLEAR      0x040  WO     [7:0] window, [23:8] origin, [31] every origin of the window
 FENCE_STATUS     0x044  RO     [4:0] fence entries in use, [5] some window is in overflow
@@ -314,7 +320,8 @@ The engine takes each message through these decisions in order.
 5. An accepted COMPLETE decrements ``remaining`` and gets COMPLETE_ACK. If
    ``remaining`` was already 0 it gets CLOSED instead and nothing changes.
    When ``remaining`` reaches 0 the window becomes CLOSED, and WAIT_DONE is
-   posted once the window has no operations in flight.
+   posted once the closed epoch's operations have retired. Operations of a
+   later epoch do not hold it.
 6. An accepted operation counts against its window until it retires. A
    hardware operation retires when its last line does, and gets DONE. A
    firmware operation takes a firmware table entry, keeps its payload, and
@@ -332,20 +339,22 @@ origin acts only on the event of the newest send. With that rule, the
 fence keeps each origin's messages to a window in order across a post, and
 in overflow the window still makes progress one clean message at a time.
 
-A message stalls the decision stage only when it would be accepted and a
-resource is full: the message table, the active-window table, the firmware
+A message that would be accepted stalls the decision stage while a table that
+it needs is full: the message table, the active-window table, the firmware
 table (for a firmware operation) or the wait list. A full wait list stalls
-every operation, even one whose lines would be granted at once. A message that gets RETRY, STALE, CLOSED, BAD_OP or COMPLETE_ACK
-never stalls. An operation that finds the wait list, message
-table, active-window table or firmware table full at its match has not been
-accepted: it repeats its window lookup when the stall ends, and a post to its
-window meanwhile is taken. An operation is in flight from its acceptance until
-it retires, so a later line of an accepted message that waits for room in the
-wait list keeps its window busy. A COMPLETE on an OPEN window whose
-``remaining`` is already 0 gets CLOSED and leaves the entry unchanged.
-WAIT_DONE comes only from a COMPLETE that brings ``remaining`` to 0. A
-COMPLETE touches no lines and no memory, whatever its beat count. The engine
-makes no memory access for a firmware operation.
+every operation, even one whose lines would be granted at once. A message that
+gets RETRY, STALE, CLOSED, BAD_OP or COMPLETE_ACK never stalls on a table.
+While ``evt_ready`` is low, the engine stops taking messages once its event
+queues are full, and goes on when events are taken again. An operation that
+finds the wait list, message table, active-window table or firmware table full
+at its match has not been accepted: it repeats its window lookup when the
+stall ends, and a post to its window meanwhile is taken. An operation is in
+flight from its acceptance until it retires, so a later line of an accepted
+message that waits for room in the wait list keeps its window busy. A COMPLETE
+on an OPEN window whose ``remaining`` is already 0 gets CLOSED and leaves the
+entry unchanged. WAIT_DONE comes only from a COMPLETE that brings
+``remaining`` to 0. A COMPLETE touches no lines and no memory, whatever its
+beat count. The engine makes no memory access for a firmware operation.
 
 Where requests meet
 -------------------
@@ -358,6 +367,9 @@ two operations on one line                      applied in arrival order; the la
 operations on lines whose keys collide          as for one line: the later waits, the result is the same
 operations on different lines                   order free
 more than 16 operations waiting                 the 17th stalls ``in_ready`` until one is released
+operations sent just as the wait list fills     one matched before the wait list is full is accepted
+                                                and waits for room, so a post to its window gets
+                                                ERROR; which of them are is free
 a post (WIN_HI write) racing a message          the message sees the entry either before or after the
                                                 whole 64-bit write, never half of it; which one is free
 a post to a window with operations in flight    ERROR, entry unchanged
@@ -382,9 +394,10 @@ Latency and rate
 
 With no contention, the first read request of a message leaves the port at
 most 7 ``clk`` cycles after its header is accepted (6 as built). The ingress
-takes one beat every ``4 / LANES`` cycles. ``LANES`` is 2 in the released
-block, so the engine takes one beat every two cycles. With the memory always
-ready it sustains that rate for messages of every length up to about 50
+takes beats in consecutive cycles while its buffers have room and sustains one
+beat every ``4 / LANES`` cycles. ``LANES`` is 2 in the released block, so the
+engine sustains one beat every two cycles. With the memory always
+ready it keeps that rate for messages of every length up to about 50
 cycles of read latency, when they go to at most 16 windows at a time. The
 four-lane derivative takes one beat per cycle (see Four lanes). Operations on
 one hot line run at one per memory round trip.
