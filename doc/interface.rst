@@ -18,7 +18,8 @@ Clocks and resets
 =========== ====== =================================================================
 port        dir    description
 =========== ====== =================================================================
-clk         in     core clock, 1.25 ns (800 MHz); every port except AHB is timed on it
+clk         in     core clock, 1.25 ns (800 MHz); every port except AHB is timed
+                   on it
 rst_n       in     core reset, active low, asserted asynchronously
 hclk        in     fabric clock, 5.0 ns (200 MHz), asynchronous to ``clk``
 hresetn     in     fabric reset, active low, asserted asynchronously
@@ -91,7 +92,8 @@ Header fields:
 bits     field   meaning
 ======== ======= ==================================================================
 3:0      op      operation, see below
-4        clean   1 when no earlier message of this origin to this window is unacknowledged
+4        clean   1 when no earlier message of this origin to this window is
+                 unacknowledged
 7:5      beats   number of payload beats minus 1
 15:8     window  window index, 0 to 255
 31:16    origin  origin rank
@@ -364,29 +366,28 @@ case                                            outcome
 =============================================== =====================================================
 two operations on one line                      applied in arrival order; the later one reads memory
                                                 only after the earlier one's last write was accepted
-operations on lines whose keys collide          as for one line: the later waits, the result is the same
+operations on lines whose keys collide          as for one line: the later waits, the result is the
+                                                same
 operations on different lines                   order free
 more than 16 operations waiting                 the 17th stalls ``in_ready`` until one is released
 operations sent just as the wait list fills     one matched before the wait list is full is accepted
                                                 and waits for room, so a post to its window gets
                                                 ERROR; which of them are is free
 a post (WIN_HI write) racing a message          the message sees the entry either before or after the
-                                                whole 64-bit write, never half of it; which one is free
+                                                whole 64-bit write, never half of it; which one is
+                                                free
 a post to a window with operations in flight    ERROR, entry unchanged
-a retry racing a post                           the fence retries every later message of that origin to
-                                                that window until the retried tag comes back
-AHB window access while the decision stage is   the access completes; the stalled message repeats its
-stalled                                         window lookup when the stall ends
-firmware operation and a later operation on     the later one waits until FW_DONE of the firmware one
-one of its lines
+a retry racing a post                           the fence retries every later message of that origin
+                                                to that window until the retried tag comes back
+AHB window access during a decision stall       the access completes; the stalled message repeats its
+                                                window lookup when the stall ends
+later operation on a firmware operation's line  the later one waits until FW_DONE of the firmware one
 a fifth firmware operation                      stalls the decision stage; FW_DONE is never held up
 a 17th window with operations in flight         stalls the decision stage (a 33rd in release 1.2
                                                 and at four lanes)
 FW_DONE and a retire in the same cycle          both take effect
-COMPLETE and the last retire of its window      WAIT_DONE once both have happened, whichever is last
-in the same cycle
-AHB read of a window while a COMPLETE updates   returns the entry before or after the update
-it
+COMPLETE in the same cycle as the last retire   WAIT_DONE once both have happened, whichever is last
+AHB window read while a COMPLETE updates it     returns the entry before or after the update
 =============================================== =====================================================
 
 Latency and rate
