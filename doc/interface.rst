@@ -210,8 +210,8 @@ different messages may come in any order, with three exceptions. A DONE or
 FIRMWARE event comes after the event of every earlier message that touched a
 line in common with it. WAIT_DONE comes after the DONE events of all the
 window's operations in the epoch and after its last COMPLETE_ACK. A message's
-``evt_valid`` rises at the earliest in the cycle after the edge that takes its
-last beat.
+event never comes before its last beat has been accepted. Its ``evt_valid``
+rises at the earliest in the cycle after the edge that takes the last beat.
 
 Control port (south edge)
 -------------------------
@@ -361,34 +361,34 @@ beat count. The engine makes no memory access for a firmware operation.
 Where requests meet
 -------------------
 
-=============================================== =====================================================
-case                                            outcome
-=============================================== =====================================================
-two operations on one line                      applied in arrival order; the later one reads memory
-                                                only after the earlier one's last write was accepted
-operations on lines whose keys collide          as for one line: the later waits, the result is the
-                                                same
-operations on different lines                   order free
-more than 16 operations waiting                 the 17th stalls ``in_ready`` until one is released
-operations sent just as the wait list fills     one matched before the wait list is full is accepted
-                                                and waits for room, so a post to its window gets
-                                                ERROR; which of them are is free
-a post (WIN_HI write) racing a message          the message sees the entry either before or after the
-                                                whole 64-bit write, never half of it; which one is
-                                                free
-a post to a window with operations in flight    ERROR, entry unchanged
-a retry racing a post                           the fence retries every later message of that origin
-                                                to that window until the retried tag comes back
-AHB window access during a decision stall       the access completes; the stalled message repeats its
-                                                window lookup when the stall ends
-later operation on a firmware operation's line  the later one waits until FW_DONE of the firmware one
-a fifth firmware operation                      stalls the decision stage; FW_DONE is never held up
-a 17th window with operations in flight         stalls the decision stage (a 33rd in release 1.2
-                                                and at four lanes)
-FW_DONE and a retire in the same cycle          both take effect
-COMPLETE in the same cycle as the last retire   WAIT_DONE once both have happened, whichever is last
-AHB window read while a COMPLETE updates it     returns the entry before or after the update
-=============================================== =====================================================
+============================================================== =====================================================
+case                                                           outcome
+============================================================== =====================================================
+two operations on one line                                     applied in arrival order; the later one reads memory
+                                                               only after the earlier one's last write was accepted
+operations on lines whose keys collide                         as for one line: the later waits, the result is the
+                                                               same
+operations on different lines                                  order free
+more than 16 operations waiting                                the 17th stalls ``in_ready`` until one is released
+operations sent right behind the one that fills the wait list  one matched before the wait list is full is accepted
+                                                               and waits for room, so a post to its window gets
+                                                               ERROR; which of them are is free
+a post (WIN_HI write) racing a message                         the message sees the entry either before or after the
+                                                               whole 64-bit write, never half of it; which one is
+                                                               free
+a post to a window with operations in flight                   ERROR, entry unchanged
+a retry racing a post                                          the fence retries every later message of that origin
+                                                               to that window until the retried tag comes back
+AHB window access while the decision stage is stalled          the access completes; the stalled message repeats its
+                                                               window lookup when the stall ends
+firmware operation and a later operation on one of its lines   the later one waits until FW_DONE of the firmware one
+a fifth firmware operation                                     stalls the decision stage; FW_DONE is never held up
+a 17th window with operations in flight                        stalls the decision stage (a 33rd in release 1.2
+                                                               and at four lanes)
+FW_DONE and a retire in the same cycle                         both take effect
+COMPLETE and the last retire of its window in the same cycle   WAIT_DONE once both have happened, whichever is last
+AHB read of a window while a COMPLETE updates it               returns the entry before or after the update
+============================================================== =====================================================
 
 Latency and rate
 ----------------
