@@ -1,8 +1,10 @@
-# Functional ECO of rae (rae_eco1), included by tools/flow.mk when ECO = eco1: the patched copy is
-# synthesised by gatesyn as rae is (synth), compared with rae's synthesis (scripts/eco_edits.py),
-# its edits are proved by eqcheck on the released netlist, and laypnr applies them to rae's routed
-# database (flow/eco1.tcl), whose result takes the place of the final stage's input. rae's own
-# stages run by their rules in their own folder and are only read.
+# Functional ECO of release 1.0's routed database for rae_eco1, kept for reference and no longer part
+# of the build: the level is now laid out on its own (tools/flow.mk, ECO = eco1). It ran when
+# tools/flow.mk included it, up to commit 0431e15. There, the patched copy is synthesised by gatesyn as
+# rae is (synth), compared with rae's synthesis (scripts/eco_edits.py), its edits are proved by eqcheck
+# on the released netlist, and laypnr applies them to rae's routed database (flow/eco1.tcl), whose
+# result takes the place of the final stage's input. rae's own stages run by their rules in their own
+# folder and are only read.
 
 RELEASED_FLOW = $(BUILD)/flow/lanes2
 RELEASED_RESULTS = $(RELEASED_FLOW)/results/asap7/rae/base

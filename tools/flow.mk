@@ -9,8 +9,10 @@ LANES ?= 2
 FLOW_VARIANT ?= lanes$(LANES)
 
 # The level that the lane count builds: rae at two lanes, the derivative rae_lanes4 at four, each with
-# its design file and a folder of its own for the checks after the flow. ECO = eco1 builds the
-# functional ECO of rae (rae_eco1) from the patched copy and rae's routed database (tools/eco1.mk).
+# its design file and a folder of its own for the checks after the flow. ECO = eco1 builds release
+# 1.2's level rae_eco1 (32 active-window entries at two lanes) from the patched copy of rtl/ and tb/,
+# through the same stages and floorplan scripts as rae. tools/eco1.mk, the earlier functional ECO of
+# release 1.0's routed database, is no longer part of the build.
 ECO ?=
 ifeq ($(ECO),eco1)
 LANES = 2
@@ -19,6 +21,8 @@ LEVEL = rae_eco1
 DESIGN_FILE = build/eco1/src/design.json
 LEVEL_BUILD = $(BUILD)/eco1
 FILE_LIST = $(BUILD)/eco1/src/rtl.f
+# the package that the power bench reads its table depths from
+POWER_PKG = $(LEVEL_BUILD)/src/rtl/rae_pkg.sv
 else
 LEVEL = $(if $(filter 4,$(LANES)),rae_lanes4,rae)
 DESIGN_FILE = $(if $(filter 4,$(LANES)),design_lanes4.json,design.json)
@@ -41,7 +45,7 @@ RTL_FILES := rtl/rae_pkg.sv $(filter-out rtl/rae_pkg.sv,$(patsubst $(RAE_ROOT)/%
 
 SYNTH_DIR = $(FLOW_DIR)/synth
 NETLIST = $(SYNTH_DIR)/rae.v
-FLOORPLAN_DIR = $(if $(ECO),$(BUILD)/flow/lanes2/floorplan,$(FLOW_DIR)/floorplan)
+FLOORPLAN_DIR = $(FLOW_DIR)/floorplan
 LONG_LIFE_DIR = $(BUILD)/longlife
 LONG_LIFE = $(LONG_LIFE_DIR)/func_aged.sdc
 RESULTS = $(FLOW_DIR)/results/asap7/rae/base
@@ -106,6 +110,12 @@ $(MACRO_VIEW): $(BUILD)/macro/macro_view.stamp
 	python3 $(RAE_ROOT)/scripts/macro_view.py --lib $(MACRO_LIB) --out $@
 
 macro_view: $(MACRO_VIEW)
+
+# the patched copy of the eco1 level, written again whenever rtl/, tb/ or eco/ change
+ifeq ($(ECO),eco1)
+$(FILE_LIST): FORCE
+	cd $(RAE_ROOT) && $(MAKE) --no-print-directory eco_src
+endif
 
 # synthesis
 $(FLOW_DIR)/rtl.f: FORCE
@@ -251,7 +261,6 @@ ECO_EDITS ?=
 CLOCK_LAYER_CHECK = python3 $(RAE_ROOT)/scripts/check_clock_layers.py $(foreach lef,$(LEFS),--lef $(lef)) \
 	--layers M6 M7 --rule clock_trunk
 
-ifeq ($(ECO),)
 $(STAMPS)/eco.stamp: FORCE $(ROUTE_ODB)
 	$(STAMP) $@ $(ROUTE_ODB) $(ROUTE_DEF) $(RESULTS)/5_route.sdc $(REPORTS)/5_route_drc.rpt \
 	  $(RAE_ROOT)/flow/eco.tcl $(RAE_ROOT)/flow/global_route_layers.tcl $(TRUNK_ROUTING_TCL) \
@@ -270,9 +279,6 @@ $(ECO_ODB) $(ECO_DEF) &: $(STAMPS)/eco.stamp
 	touch $(ECO_ODB) $(ECO_DEF)
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 	cat $(ECO_REPORT) | head -n 1
-else
-include $(RAE_ROOT)/tools/eco1.mk
-endif
 
 eco: $(ECO_ODB)
 	cat $(ECO_REPORT)
@@ -316,7 +322,7 @@ final: $(FINAL_DEF)
 
 # Where the cells come from: each stage's database listed by laypnr, then sorted by step and kind
 CENSUS_DIR = $(FLOW_DIR)/census
-# Each entry is a stage's label and its database, without .odb; an ECO level lists its own.
+# Each entry is a stage's label and its database, without .odb.
 census_in = $(foreach entry,$(2),$(firstword $(subst :, ,$(entry))):$(1)/$(lastword $(subst :, ,$(entry))))
 CENSUS_STAGES ?= $(call census_in,$(RESULTS),synthesis:1_synth floorplan:2_1_floorplan taps:2_3_floorplan_tapcell \
 	scan_stitch:3_1_place_gp_skip_io global_placement:3_3_place_gp design_repair:3_4_place_resized \
@@ -339,8 +345,7 @@ timing_triage: $(FINAL_DEF)
 	python3 $(RAE_ROOT)/scripts/timing_triage.py --setup $(REPORTS)/6_final_func_aged_slow_setup_ends.rpt \
 	  --hold $(REPORTS)/6_final_func_aged_fast_hold_ends.rpt --out $(TRIAGE)
 
-# checks of the layout
-# an ECO level sets the routed DEF and its bound
+# checks of the layout, on the placed DEF unless a level names another
 FLOORPLAN_CHECK_DEF ?= $(PLACED_DEF)
 FLOORPLAN_CHECK_ARGS ?=
 FLOORPLAN_LEFS = $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
