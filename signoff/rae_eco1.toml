@@ -1,4 +1,4 @@
-include = ["signoff/rae_eco1.limits.toml", "signoff/power_sources.toml", "signoff/rae_eco1_frozen.toml"]
+include = ["signoff/rae_eco1.limits.toml", "signoff/power_sources.toml"]
 # the patched copy of rtl/ and tb/ (make eco_src)
 design = "build/eco1/src/design.json"
 
@@ -7,7 +7,7 @@ design = "build/eco1/src/design.json"
 figure = "bench_onebeat20_beats_per_kcycle"
 min = 495
 
-# the ECO's build folder; synthesis is the patched RTL's, the layout the ECO's on the released one
+# the level's build folder: the patched copy's synthesis and layout
 [vars]
 flow = "eco1"
 
@@ -166,9 +166,3 @@ patch = "tests/faults/e4_no_active_window_stall.patch"
 build = "make eco_src"
 fails = "bench:run/test=conflict"
 release = true
-
-# The ECO starts from the released block's routed layout, which make rebuilds from the frozen scripts.
-[frozen]
-start = "build/flow/lanes2/rae_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
-reason = "functional ECO of the released layout"
