@@ -147,7 +147,9 @@ stall.
 
 The count of a key is the number of granted and waiting lines with that key.
 A line is granted when the count reads zero, and otherwise takes a wait-list
-entry. A full wait list stalls the decision stage and drops ``in_ready``. A
+entry. A full wait list stalls the decision stage and drops ``in_ready``.
+The lines of a refused message still pass the decision, as drops that take no
+entry and write no count, so a full wait list never holds them up. A
 retire releases the oldest waiter with the same key and writes the count
 without reading it, because the new count is the number of waiters with that
 key that the release search has just found. Each bank has a two-entry write

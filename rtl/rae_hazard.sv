@@ -348,10 +348,11 @@ module rae_hazard #(
   assign head_field = slot_ovr_valid_q[0] ? 8'(slot_ovr_q[0]) : slot_field[0];
   assign head_count = head_field[COUNT_W-1:0];
 
-  // a full write queue takes one more write, so only a retire into it holds the decision
+  // A full write queue takes one more write, so only a retire into it holds the decision. A drop
+  // takes no wait-list entry, so a full wait list holds only the lines that are kept.
   assign queue_stall = queue_valid[slot_key_q[0][1:0]][1] && release_valid
                     && release_key[1:0] == slot_key_q[0][1:0];
-  assign dc_ready    = slot_valid_q[0] && !wait_full && !queue_stall;
+  assign dc_ready    = slot_valid_q[0] && (dc_drop || !wait_full) && !queue_stall;
   assign dec_fire  = dc_valid && dc_ready;
   assign dec_event = dec_fire && !dc_drop;
   assign dec_key   = slot_key_q[0];
