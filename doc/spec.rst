@@ -170,6 +170,13 @@ lookup when the stall ends. AHB window accesses pass it meanwhile. Without
 that, a window read by firmware behind a stalled match would hold
 ``hreadyout`` low, and the FW_DONE that ends the stall could never be written.
 
+The stall ends as soon as the held message has what its own decision needs.
+A refused message needs only room for its outcome. An operation also needs a
+message-table entry and wait-list room, a firmware entry if it is a firmware
+operation, and an active-window entry if its window has none. The repeated
+lookup decides afresh, so a post made meanwhile is seen, and it may stall
+again on another shortage.
+
 Epochs compare as serial numbers modulo 2^16, because a 16-bit epoch wraps
 many times in ten years of service.
 

@@ -3,7 +3,7 @@
 // Headers are queued as they arrive and sent into the window pipe in order. In stage C the fence
 // result, the window entry and the resources decide the message in one cycle. When a resource is
 // missing, the message and every match behind it leave the pipe, and the oldest header is sent
-// again once the resources are back, so register accesses keep flowing meanwhile.
+// again once the resources that it needs are back, so register accesses keep flowing meanwhile.
 module rae_matcher
   import rae_pkg::*;
 (
@@ -122,8 +122,12 @@ module rae_matcher
     end
   end
 
-  // a stalled message waits until every resource that a decision can take is free
-  logic resources;
+  // A stalled message waits only for what its own decision takes, as recorded at the stall, and
+  // not for every table. Its repeated lookup decides afresh and may stall again.
+  logic held_operation;
+  logic held_firmware;
+  logic held_window;
+  logic resume;
 
   // Each accepted operation reserves a message table entry at once, so a full table stalls the match
   // and not the line decision behind it. A retire returns its entry a cycle later.
@@ -133,14 +137,17 @@ module rae_matcher
 
   assign msg_full = msg_credits == '0;
 
-  assign resources = active_free_any && fw_free_any && outcome_room && !wait_full && !msg_full;
+  assign resume = outcome_room
+               && !(held_operation && (wait_full || msg_full))
+               && !(held_firmware && !fw_free_any)
+               && !(held_window && !active_free_any);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       held <= 1'b0;
     end else if (stall) begin
       held <= 1'b1;
-    end else if (resources) begin
+    end else if (resume) begin
       held <= 1'b0;
     end
   end
@@ -255,6 +262,20 @@ module rae_matcher
     end else begin
       msg_retired <= msg_retire;
       msg_credits <= msg_credits + (MSG_W + 1)'(msg_retired) - (MSG_W + 1)'(commit && operation);
+    end
+  end
+
+  // Needs of the message in stage C. No match reaches stage C while one is held, so the flags keep
+  // the held message's needs, and loading them on every match keeps them off the stall term.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_operation <= 1'b0;
+      held_firmware  <= 1'b0;
+      held_window    <= 1'b0;
+    end else if (c_match) begin
+      held_operation <= operation;
+      held_firmware  <= operation && firmware;
+      held_window    <= need_active && !active_present;
     end
   end
 
