@@ -84,8 +84,11 @@ Ingress beats are dropped until the next beat with ``in_sop``.
 
 ``hresetn`` alone returns the AHB side to idle. A register access that the
 core has already started completes in the core, and one that it has not seen
-is dropped. Traffic on the other ports continues. The AHB master must start
-no transfer before the fourth ``hclk`` edge after ``hresetn`` rises.
+is dropped. Traffic on the other ports continues. The AHB master may start
+its first transfer in the first ``hclk`` cycle after ``hresetn`` rises. The
+block holds it with wait states until its own synchronised reset has ended,
+which adds up to three ``hclk`` cycles, and then completes it as usual, with
+an ERROR response if ``STATUS.READY`` is still 0.
 
 While a reset is low, every handshake output (``in_ready``,
 ``mem_rd_req_valid``, ``mem_rd_rsp_ready``, ``mem_wr_req_valid`` and

@@ -25,9 +25,13 @@ hclk        in     fabric clock, 5.0 ns (200 MHz), asynchronous to ``clk``
 hresetn     in     fabric reset, active low, asserted asynchronously
 =========== ====== =================================================================
 
-The AHB master must start no transfer before the fourth ``hclk`` edge after
-``hresetn`` rises, because the port's own reset is released through a
-synchroniser. Each reset must be held low for at least 20 ns, and for at least 8 cycles of
+The AHB master may start a transfer in the first ``hclk`` cycle after
+``hresetn`` rises. The port's own reset is released through a synchroniser
+two or three ``hclk`` edges later, and a transfer whose address phase comes
+before then gets wait states until it ends. It is then handled as any other
+transfer, so it takes effect or, while ``STATUS.READY`` is 0, gets an ERROR
+response. Such a transfer takes up to three ``hclk`` cycles longer than
+usual. Each reset must be held low for at least 20 ns, and for at least 8 cycles of
 ``clk`` and 4 cycles of ``hclk``, with both clocks running. That covers the
 two-flop synchronisers, two edges behind a closed clock gate and the handshake
 between the clocks. Resets may assert and release at any time relative to

@@ -290,8 +290,15 @@ The extra toggle flops make the reset arrive before any toggle change that
 the reset itself causes, so a reset of one side cannot leave an edge that
 replays a transfer.
 
-Every flop except the reset synchronisers has a synchronous reset, because no
-ASAP7 scan flop has an asynchronous one. The handshake outputs are also
+Every flop except the reset synchronisers and one flag of the control port
+has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+The flag marks an AHB address phase that came in the first cycles after
+``hresetn`` rose, while the port's synchronised reset still held its state
+machine, and the port answers that transfer with wait states until the reset
+ends. ``hresetn`` clears the flag directly, so a new reset drops the kept
+transfer at once. Its release needs no synchroniser, because the master, in
+the same reset, drives IDLE at that edge and holds the flag's input at 0. The
+flag stays off the scan chains. The handshake outputs are also
 forced inactive by the raw reset port, so no transfer completes on the edge
 where a reset arrives. Each clock gate's enable is ORed with its domain's
 reset, so flops behind a closed gate still see edges in reset. In

@@ -194,6 +194,7 @@ module rae
     .hclk          (hclk),
     .rst_fabric    (rst_fabric),
     .rst_hs_fabric (rst_hs_fabric),
+    .hresetn       (hresetn),
     .hsel          (hsel),
     .haddr         (haddr),
     .htrans        (htrans),

@@ -5,12 +5,15 @@
 // flipping a request toggle, and the clk side issues one creq for it, keeps the crsp data and flips
 // its acknowledge toggle. Both toggles pass a synchroniser and two more flops, the handshake flops
 // are reset by the union of both resets, and an access still waiting for that reset gets an ERROR.
+// An address phase that comes while the fabric reset is still being released is held, with wait
+// states, and handled once that reset ends.
 module rae_ahb
   import rae_pkg::*;
 (
   input  logic        hclk,
   input  logic        rst_fabric,
   input  logic        rst_hs_fabric,
+  input  logic        hresetn,
   input  logic        hsel,
   input  logic [11:0] haddr,
   input  logic [1:0]  htrans,
@@ -100,10 +103,50 @@ module rae_ahb
   logic local_id;
   logic local_status;
 
-  assign accept       = hsel & htrans[1] & hready;
-  assign word_access  = (hsize == 3'd2) & (haddr[1:0] == 2'b00);
-  assign local_id     = ~hwrite & (haddr == REG_ID);
-  assign local_status = ~hwrite & (haddr == REG_STATUS);
+  // early address phase
+  // A transfer may start in the first cycle after hresetn rises, while rst_fabric still holds the
+  // state machine, so its address phase is kept here with wait states until rst_fabric falls. The
+  // flag is cleared by hresetn itself and needs no synchroniser, because the master, in the same
+  // reset, drives IDLE at the release edge and so holds the flag's input at its reset value.
+  logic        bus_accept;
+  logic        early_next;
+  logic        early_valid;
+  logic        early_write;
+  logic [11:0] early_addr;
+  logic [2:0]  early_size;
+
+  assign bus_accept = hsel & htrans[1] & hready;
+  assign early_next = rst_fabric & (early_valid | bus_accept);
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      early_valid <= 1'b0;
+    end else begin
+      early_valid <= early_next;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (rst_fabric && !early_valid && bus_accept) begin
+      early_write <= hwrite;
+      early_addr  <= haddr;
+      early_size  <= hsize;
+    end
+  end
+
+  // the kept address phase comes first, the bus waits behind it with hready low
+  logic        phase_write;
+  logic [11:0] phase_addr;
+  logic [2:0]  phase_size;
+
+  assign phase_write = early_valid ? early_write : hwrite;
+  assign phase_addr  = early_valid ? early_addr : haddr;
+  assign phase_size  = early_valid ? early_size : hsize;
+
+  assign accept       = early_valid | bus_accept;
+  assign word_access  = (phase_size == 3'd2) & (phase_addr[1:0] == 2'b00);
+  assign local_id     = ~phase_write & (phase_addr == REG_ID);
+  assign local_status = ~phase_write & (phase_addr == REG_STATUS);
 
   // response sequencing
   logic        hreadyout_next;
@@ -167,7 +210,7 @@ module rae_ahb
             if (local_id) begin
               hrdata_next = ID_VALUE;
             end
-          end else if (hwrite) begin
+          end else if (phase_write) begin
             load_request      = 1'b1;
             fabric_state_next = FABRIC_WDATA;
             hreadyout_next    = 1'b0;
@@ -185,7 +228,7 @@ module rae_ahb
   always_ff @(posedge hclk) begin
     if (rst_fabric) begin
       fabric_state <= FABRIC_IDLE;
-      hreadyout    <= 1'b1;
+      hreadyout    <= ~early_next;
       hresp        <= 1'b0;
       hrdata       <= '0;
     end else begin
@@ -207,8 +250,8 @@ module rae_ahb
   // held request
   always_ff @(posedge hclk) begin
     if (load_request) begin
-      request_write <= hwrite;
-      request_addr  <= haddr;
+      request_write <= phase_write;
+      request_addr  <= phase_addr;
     end
   end
 
