@@ -85,7 +85,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_min",
-      "+test=fp64"
+      "+test=fp64",
+      "+test=refusals"
     ]
   },
   "spec": "doc/spec.rst",
