@@ -86,7 +86,8 @@
       "+test=reset_fabric",
       "+test=reset_min",
       "+test=fp64",
-      "+test=refusals"
+      "+test=refusals",
+      "+test=stall_resume"
     ]
   },
   "spec": "doc/spec.rst",
