@@ -87,7 +87,8 @@
       "+test=reset_min",
       "+test=fp64",
       "+test=refusals",
-      "+test=stall_resume"
+      "+test=stall_resume",
+      "+test=retire_order"
     ]
   },
   "spec": "doc/spec.rst",
