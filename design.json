@@ -88,7 +88,8 @@
       "+test=fp64",
       "+test=refusals",
       "+test=stall_resume",
-      "+test=retire_order"
+      "+test=retire_order",
+      "+test=fabric_first"
     ]
   },
   "spec": "doc/spec.rst",
