@@ -85,11 +85,7 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_min",
-      "+test=fp64",
-      "+test=refusals",
-      "+test=stall_resume",
-      "+test=retire_order",
-      "+test=fabric_first"
+      "+test=fp64"
     ]
   },
   "spec": "doc/spec.rst",

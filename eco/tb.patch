@@ -1,5 +1,5 @@
 diff --git a/tb/rae_tb.sv b/tb/rae_tb.sv
-index 9a3125d..1cd715b 100644
+index e667659..4543c10 100644
 --- a/tb/rae_tb.sv
 +++ b/tb/rae_tb.sv
 @@ -190,11 +190,11 @@ module rae_tb;
@@ -41,7 +41,7 @@ index 9a3125d..1cd715b 100644
    endtask
  
    task automatic expect_fence(input string what);
-@@ -782,11 +783,11 @@ module rae_tb;
+@@ -803,11 +804,11 @@ module rae_tb;
      check_rate(rate, "one- and two-beat messages in turn");
      measure_stream(1200, 3, 20, "one_to_three_20_windows", rate);
      check_rate(rate, "one- to three-beat messages over 20 windows");
@@ -57,7 +57,7 @@ index 9a3125d..1cd715b 100644
  
      window_reads_under_stream();
    endtask
-@@ -1089,7 +1090,13 @@ module rae_tb;
+@@ -1110,7 +1111,13 @@ module rae_tb;
      longint      reads_before;
      longint      beats_before;
      longint      started;
@@ -71,7 +71,7 @@ index 9a3125d..1cd715b 100644
      deadline_cycles = 120000;
      u_mem.latency = 40;
      post_open_windows(0, WINDOW_ENTRIES + 1);
-@@ -1166,6 +1173,98 @@ module rae_tb;
+@@ -1187,6 +1194,98 @@ module rae_tb;
      expect_status(0, 0, 0, "after the window limit");
      post_window(WINDOW_ENTRIES, epoch_of[WINDOW_ENTRIES], 16, 0, WIN_OPEN);
  
@@ -171,7 +171,7 @@ index 9a3125d..1cd715b 100644
      u_mem.hold_responses = 1;
      serials.delete();
 diff --git a/tb/runs.txt b/tb/runs.txt
-index b3dcde0..7b67111 100644
+index 46c8af5..c7b9671 100644
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
 @@ -1,8 +1,8 @@
@@ -180,8 +180,8 @@ index b3dcde0..7b67111 100644
 ++test=onebeat          header-to-read latency on an idle engine (at most 7 cycles); back-to-back one-beat messages at 16 cycles of read latency and line-crossing two-beat messages at 40, each at one beat per 4/LANES cycles; then at 40 cycles and against the same rate: 1000 one-beat messages, one- and two-beat messages in turn, one- to three-beat messages over 20 windows, and one-beat messages over 20 windows (printed as FIGURE onebeat20_beats_per_kcycle; it needs the 32 active-window entries, and 16 entries give about 262 at two lanes); a WIN_LO read timed on an idle engine and under a full-rate one-beat stream, at most WIN_ACCESS_MAX_HCLK (10 hclk cycles), with the stream's rate checked around it
  +test=random +seed=1   random operations, sizes, windows, stale and closed epochs, an unposted window, reserved opcodes and firmware operations with tags shared across origins, on a small set of colliding lines, with random backpressure on every port; memory, events and fence end to end
  +test=random +seed=2   as above with another seed, read latency and backpressure mix
--+test=conflict         same-line order, colliding keys, a message whose two lines collide, address wrap, the active-window stall (one window more than the table's 16 entries at two lanes, 32 at four) and the full message-table stall (32 entries at two lanes, 64 at four), a post meanwhile taken and seen in both, each active-window entry in turn holding one window with every message-table entry in flight (a firmware operation keeps the window in its entry while the lower ones drain), a full wait list (the seventeenth stalls unaccepted and sees a post made meanwhile, a later line waiting for room keeps its window busy, release order, recovery)
-++test=conflict         same-line order, colliding keys, a message whose two lines collide, address wrap, the active-window stall (one window more than the table's 32 entries, which at two lanes also fills the message table), the same stall with message-table entries free (four windows closed by COMPLETE keep their entries while the event port is held and their WAIT_DONE events cannot be taken, beside open windows with reads owed; the next window is neither accepted nor read while STATUS shows a full table, and goes ahead once the events are taken), the full message-table stall (32 entries at two lanes, 64 at four), a post meanwhile taken and seen in both, each active-window entry in turn holding one window with every message-table entry in flight (a firmware operation keeps the window in its entry while the lower ones drain), a full wait list (the seventeenth stalls unaccepted and sees a post made meanwhile, a later line waiting for room keeps its window busy, release order, recovery)
+-+test=conflict         same-line order, colliding keys, a message whose two lines collide, address wrap, the active-window stall (one window more than the table's 16 entries at two lanes, 32 at four) and the full message-table stall (32 entries at two lanes, 64 at four), a post meanwhile taken and seen in both, each active-window entry in turn holding one window with every message-table entry in flight (a firmware operation keeps the window in its entry while the lower ones drain), a full wait list (the seventeenth stalls unaccepted and sees a post made meanwhile, a later line waiting for room keeps its window busy, release order, recovery); after a reset of both domains, refusals beside a full wait list (sixteen waiters on one line behind a held read response; an ADD to an unposted window, an ADD of an earlier epoch, an ADD and a COMPLETE to a closed window, a reserved opcode and a COMPLETE each get their event within 50 cycles while the list stays full)
+++test=conflict         same-line order, colliding keys, a message whose two lines collide, address wrap, the active-window stall (one window more than the table's 32 entries, which at two lanes also fills the message table), the same stall with message-table entries free (four windows closed by COMPLETE keep their entries while the event port is held and their WAIT_DONE events cannot be taken, beside open windows with reads owed; the next window is neither accepted nor read while STATUS shows a full table, and goes ahead once the events are taken), the full message-table stall (32 entries at two lanes, 64 at four), a post meanwhile taken and seen in both, each active-window entry in turn holding one window with every message-table entry in flight (a firmware operation keeps the window in its entry while the lower ones drain), a full wait list (the seventeenth stalls unaccepted and sees a post made meanwhile, a later line waiting for room keeps its window busy, release order, recovery); after a reset of both domains, refusals beside a full wait list (sixteen waiters on one line behind a held read response; an ADD to an unposted window, an ADD of an earlier epoch, an ADD and a COMPLETE to a closed window, a reserved opcode and a COMPLETE each get their event within 50 cycles while the list stays full)
  +test=epochs           early retries, unposted windows retrying every epoch, posts racing two origins' streams with resends, stale and closed epochs, COMPLETE and WAIT_DONE, epoch wrap, post to a busy window, fence full and overflow with the clean bit (only epoch retries take entries), FENCE_CLEAR
- +test=firmware         firmware payload registers, FW_DONE by entry and tag (refused for another tag, an empty entry or one waiting for its lines), a later operation and WAIT_DONE held until FW_DONE, the fifth firmware operation (a post meanwhile is taken and seen), shared tags across origins, a full wait list behind firmware (a post meanwhile is taken and seen)
+ +test=firmware         firmware payload registers, FW_DONE by entry and tag (refused for another tag, an empty entry or one waiting for its lines), a later operation and WAIT_DONE held until FW_DONE, the fifth firmware operation (a post meanwhile is taken and seen), shared tags across origins, a full wait list behind firmware (a post meanwhile is taken and seen); after a reset of both domains, operations retiring around a held line (an ADD to another window beside an ADD waiting for a held FADD32 gets DONE within 100 cycles of its write, and a post to that window 200 cycles later gets OKAY; twice the message table of one- to three-beat ADDs on other lines all get DONE while a FADD32 is held; a one-line ADD on the first line of a two-line ADD whose second line waits for a held FMUL gets DONE after it); after another such reset, stalls that end once their own resource is back (twice the message table of one-beat ADDs beside four held firmware operations all finish; 60 RETRY, COMPLETE_ACK or BAD_OP messages behind a full message table, then a full active-window table, with the event port held for 200 cycles, all answered within 600 cycles of its release; with both tables full, where the message table is at least twice the active-window table, a stalled ADD reads memory once the oldest ADD of every window retires)
  +test=ahb              reset values, refusal before READY, reserved bits, window read-back and staging, errors for non-word, unmapped and deselected transfers, ERRORS write-one-to-clear, framing errors and dropped beats
