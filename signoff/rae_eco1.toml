@@ -103,6 +103,12 @@ from = ["hresetn"]
 to = ["u_resets.u_fabric_clk.capture", "u_resets.u_fabric_hclk.capture"]
 reason = "fabric reset, asserted asynchronously and released through a synchroniser in each clock"
 
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb.early_valid"]
+reason = "flag of an AHB address phase taken while the fabric reset is still being released, cleared by hresetn directly; the master is in the same reset and drives IDLE at the release edge, so the flag's input equals its reset value there and the release needs no synchroniser"
+
 # faults
 # Each is planted in rtl/, and the patched copy that the bench reads is written again from it.
 
