@@ -141,8 +141,8 @@ if {$shift} {
     set_false_path -hold -from $resets
 
     # While hresetn is low the port drives hreadyout high and hresp low through one gate. The AHB
-    # master is held in the same reset and samples neither until the release, which the
-    # synchronised fabric reset follows by four hclk edges, so this path has no timing to meet.
+    # master is held in the same reset and samples neither before the first hclk edge after the
+    # release, by which time both come from their registers, so this path has no timing to meet.
     set_false_path -from [get_ports hresetn] -to [get_ports {hreadyout hresp}]
 }
 
