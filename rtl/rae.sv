@@ -380,7 +380,7 @@ module rae
   logic [2:0]          decided_beats;
   logic [116:0]        outcome_entry;
   logic                outcome_room;
-  logic                head_retire;
+  logic                msg_retire;
 
   rae_matcher u_matcher (
     .clk                (clk_match),
@@ -422,7 +422,7 @@ module rae
     .fw_free_any        (fw_free_any),
     .fw_index           (fw_alloc_index),
     .wait_full          (wait_used[4]),
-    .msg_retire         (head_retire),
+    .msg_retire         (msg_retire),
     .msg_addr           (decided_addr),
     .msg_tag            (decided_tag),
     .msg_window         (decided_window),
@@ -767,51 +767,51 @@ module rae
 
   // ------------------------------------------------------------------ message table
 
-  logic                head_valid;
-  logic                head_firmware;
-  logic [1:0]          head_slot;
-  logic [WINDOW_W-1:0] head_window;
-  logic [ORIGIN_W-1:0] head_origin;
-  logic [TAG_W-1:0]    head_tag;
-  logic [EPOCH_W-1:0]  head_epoch;
+  logic                msg_ready;
+  logic                msg_ready_firmware;
+  logic [1:0]          msg_ready_slot;
+  logic [WINDOW_W-1:0] msg_ready_window;
+  logic [ORIGIN_W-1:0] msg_ready_origin;
+  logic [TAG_W-1:0]    msg_ready_tag;
+  logic [EPOCH_W-1:0]  msg_ready_epoch;
 
   rae_message_table u_message_table (
-    .clk            (clk_message),
-    .rst            (rst),
-    .alloc          (msg_alloc),
-    .alloc_addr     (msg_addr),
-    .alloc_tag      (msg_tag),
-    .alloc_window   (msg_window),
-    .alloc_origin   (msg_origin),
-    .alloc_epoch    (msg_epoch),
-    .alloc_op       (msg_op),
-    .alloc_beats    (msg_beats),
-    .alloc_firmware (msg_firmware),
-    .alloc_slot     (msg_slot),
-    .alloc_index    (msg_next),
-    .free_any       (msg_free),
-    .line_valid     (msg_line_valid),
-    .line_index     (msg_line_index),
-    .line_last      (msg_line_last),
-    .line_counted   (msg_line_counted),
-    .hold_valid     (hold_valid),
-    .hold_index     (hold_index),
-    .write_valid    (beat_done),
-    .write_index    (beat_msg),
-    .issue_index    (issue_index),
-    .issue_addr     (issue_addr),
-    .response_index (response_index),
-    .response_addr  (response_addr),
-    .response_op    (response_op),
-    .head_valid     (head_valid),
-    .head_firmware  (head_firmware),
-    .head_slot      (head_slot),
-    .head_window    (head_window),
-    .head_origin    (head_origin),
-    .head_tag       (head_tag),
-    .head_epoch     (head_epoch),
-    .head_retire    (head_retire),
-    .busy           (busy_message)
+    .clk             (clk_message),
+    .rst             (rst),
+    .alloc           (msg_alloc),
+    .alloc_addr      (msg_addr),
+    .alloc_tag       (msg_tag),
+    .alloc_window    (msg_window),
+    .alloc_origin    (msg_origin),
+    .alloc_epoch     (msg_epoch),
+    .alloc_op        (msg_op),
+    .alloc_beats     (msg_beats),
+    .alloc_firmware  (msg_firmware),
+    .alloc_slot      (msg_slot),
+    .alloc_index     (msg_next),
+    .free_any        (msg_free),
+    .line_valid      (msg_line_valid),
+    .line_index      (msg_line_index),
+    .line_last       (msg_line_last),
+    .line_counted    (msg_line_counted),
+    .hold_valid      (hold_valid),
+    .hold_index      (hold_index),
+    .write_valid     (beat_done),
+    .write_index     (beat_msg),
+    .issue_index     (issue_index),
+    .issue_addr      (issue_addr),
+    .response_index  (response_index),
+    .response_addr   (response_addr),
+    .response_op     (response_op),
+    .retire_valid    (msg_ready),
+    .retire_firmware (msg_ready_firmware),
+    .retire_slot     (msg_ready_slot),
+    .retire_window   (msg_ready_window),
+    .retire_origin   (msg_ready_origin),
+    .retire_tag      (msg_ready_tag),
+    .retire_epoch    (msg_ready_epoch),
+    .retire          (msg_retire),
+    .busy            (busy_message)
   );
 
   // ------------------------------------------------------------------ firmware table
@@ -889,28 +889,28 @@ module rae
   logic        evt_valid_core;
 
   rae_completion u_completion (
-    .wait_valid     (wait_valid),
-    .wait_window    (wait_window),
-    .wait_epoch     (wait_epoch),
-    .wait_taken     (wait_taken),
-    .head_valid     (head_valid),
-    .head_firmware  (head_firmware),
-    .head_slot      (head_slot),
-    .head_window    (head_window),
-    .head_origin    (head_origin),
-    .head_tag       (head_tag),
-    .head_epoch     (head_epoch),
-    .head_retire    (head_retire),
-    .done_valid     (done_valid),
-    .done_window    (done_window),
-    .posted         (fw_posted),
-    .posted_index   (fw_posted_index),
-    .decision_valid (decision_event_valid),
-    .decision_data  (decision_event_data),
-    .decision_ready (decision_event_ready),
-    .queue_room     (queue_room),
-    .queue_push     (queue_push),
-    .queue_data     (queue_data)
+    .wait_valid       (wait_valid),
+    .wait_window      (wait_window),
+    .wait_epoch       (wait_epoch),
+    .wait_taken       (wait_taken),
+    .message_valid    (msg_ready),
+    .message_firmware (msg_ready_firmware),
+    .message_slot     (msg_ready_slot),
+    .message_window   (msg_ready_window),
+    .message_origin   (msg_ready_origin),
+    .message_tag      (msg_ready_tag),
+    .message_epoch    (msg_ready_epoch),
+    .message_retire   (msg_retire),
+    .done_valid       (done_valid),
+    .done_window      (done_window),
+    .posted           (fw_posted),
+    .posted_index     (fw_posted_index),
+    .decision_valid   (decision_event_valid),
+    .decision_data    (decision_event_data),
+    .decision_ready   (decision_event_ready),
+    .queue_room       (queue_room),
+    .queue_push       (queue_push),
+    .queue_data       (queue_data)
   );
 
   rae_event_queue u_event_queue (

@@ -179,8 +179,7 @@ module rae_line_decision
   assign {addr, op, beats, accept, firmware, entry, has_event, kind, wait_direct, closing,
           window, origin, tag, epoch} = outcomes[outcome_head];
 
-  // The first line of an accepted operation takes the next message table entry, in order, so the
-  // table also orders the completion events.
+  // the first line of an accepted operation takes the free message table entry
   logic             allocated;
   logic [MSG_W-1:0] allocated_index;
   logic             need_entry;
