@@ -12,10 +12,11 @@ MACRO = "fakeregfile_128x64"
 
 # outline
 # Frozen at each lane count's RTL freeze: the core that its scan netlist and the macros filled to 54%.
-# A netlist that fills it to more than three points off the starting utilization stops the floorplan.
-# A lane count without a frozen core is sized from its netlist.
+# The mends made since then, the message table's retirement in any order most of all, fill the frozen
+# cores to about 58% at two lanes and 60% at four, so only a netlist more than seven points off the
+# starting utilization stops the floorplan. A lane count without a frozen core is sized from its netlist.
 UTILIZATION = 0.54
-UTILIZATION_TOLERANCE = 0.03
+UTILIZATION_TOLERANCE = 0.07
 ASPECT = 1.3
 FROZEN_CORES = {2: (144.720, 188.190), 4: (163.296, 212.490)}
 CORE_MARGIN = 1.08
