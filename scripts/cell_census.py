@@ -35,7 +35,7 @@ NAME_CLASSES = [
     (re.compile(r'^(input|output)\d+$'), 'port buffers'),
     (re.compile(r'^rebuffer\d+$'), 'buffers of timing repair'),
     (re.compile(r'^(remap|clone|split)\d+$'), 'logic rebuilt by timing repair'),
-    (re.compile(r'^(load_slew|wire)\d+$'), 'buffers of design repair (slew, load, fanout)'),
+    (re.compile(r'^(load_slew|wire|max_cap)\d+$'), 'buffers of design repair (slew, load, fanout)'),
     (re.compile(r'^hold\d+$'), 'hold buffers'),
     (re.compile(r'^(clkbuf_|clock_trunk_split|sram_clock_)'), 'clock tree'),
     (re.compile(r'^eco\d+_cell_\d+$'), 'logic copied by a functional ECO'),

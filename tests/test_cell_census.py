@@ -76,6 +76,13 @@ def test_long_wire_repeater_is_design_repair(tmp_path):
     assert f'{"placement":<19} {"buffers of design repair (slew, load, fanout)":<47} {1:>7}' in result.stdout
 
 
+def test_load_repair_buffer_is_design_repair(tmp_path):
+    placed = NETLIST + [('u_a/max_cap105757', 'BUFx6f_ASAP7_75t_L', 0.1)]
+    result = run(tmp_path, [('synthesis', cell_list('1', NETLIST)), ('placement', cell_list('3', placed))])
+    assert result.returncode == 0, result.stdout
+    assert f'{"placement":<19} {"buffers of design repair (slew, load, fanout)":<47} {1:>7}' in result.stdout
+
+
 def test_functional_eco_classes(tmp_path):
     eco = NETLIST + [('u_t/valid[16]$_DFF_P_', 'SDFHx1_ASAP7_75t_L', 0.3), ('eco1_cell_4', 'AND2x2_ASAP7_75t_L', 0.1),
                      ('eco1_gate_0', 'ICGx1_ASAP7_75t_L', 0.2), ('eco1_gate_0_clkbuf', 'BUFx12f_ASAP7_75t_L', 0.3),
