@@ -77,7 +77,7 @@ Units
      - in-order queue of 128 outstanding reads (slot, message, beat, keep, last beat of line)
      - flops
    * - message table
-     - 32 messages in flight (address, tag, window, origin, epoch, op, beats left)
+     - 32 messages in flight (address, tag, window, origin, epoch, op, beats left), taken and retired in any order
      - flops
    * - ALU lanes
      - ``LANES`` lanes of integer operations and a pipelined FP64 adder
@@ -155,6 +155,26 @@ without reading it, because the new count is the number of waiters with that
 key that the release search has just found. Each bank has a two-entry write
 queue that the forwarding compare covers, so reads are only for decisions,
 and a retire never waits on a stalled decision.
+
+Message table
+~~~~~~~~~~~~~
+
+An accepted operation takes any free entry of the message table, chosen a
+cycle ahead, and the entry retires once the operation is complete, whatever
+the order in which operations complete. Retiring in arrival order would let
+one operation that waits for a line, behind a firmware operation for
+instance, hold every later one in flight. The interface still wants a DONE or
+FIRMWARE event after the event of every earlier message on a common line, and
+a two-line message whose second line waits has already retired its first, so
+a later message on that first line can complete before it. Each entry
+therefore counts the valid entries that overlap its lines in the cycle after
+its allocation, and each retirement decrements the count of the entries that
+it overlaps. An entry retires only with its count at zero, so every valid
+entry overlapping it then is later, and no age order is kept. Lines overlap
+where the low 12 line bits meet as ranges and a fold of the upper bits, as in
+the line key, is equal. Two messages on different lines therefore wait for
+each other only where their keys collide. Complete entries retire
+round-robin, one a cycle.
 
 Window pipe and matcher
 ~~~~~~~~~~~~~~~~~~~~~~~
