@@ -462,10 +462,14 @@ The RTL is frozen with two lanes. The outline is fixed at a die of
 146.88 x 190.35 um (27,958 um2), 1.30:1 with west and east the long edges,
 around a core of 144.72 x 188.19 um. The synthesized cells (10,368 um2), the
 area that scan flops and lockup latches add (1,522 um2) and the ten macros
-(2,809 um2) fill it to 54.0%. The floorplan script keeps this core and
-stops when a netlist fills it to more than three points off 54%. From here on
-an RTL change needs a reason from a report, a review or a failing test,
-written in its commit.
+(2,809 um2) fill it to 54.0%. The floorplan script keeps this core. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, written in its commit. Four faults found after the freeze were mended
+in the control port, the decision stage and the message table, and the
+message table's retirement in any order added about 1,000 um2 of cells, so
+the mended netlist fills the frozen core to 58.0% (59.6% with 32
+active-window entries). The floorplan script stops a netlist that fills it
+to more than seven points off 54%.
 
 Four-lane derivative
 --------------------
@@ -489,10 +493,7 @@ over its round trip of about 54 cycles at 40 cycles of read latency, and 32
 active-window entries hold as many windows as that leaves in flight when
 each message goes to a new window. The index and count widths follow the
 depths, and ``STATUS[15]`` carries the sixth bit of the active-window count.
-At two lanes every depth and width is as before: the two-lane synthesis of
-the derivative's RTL is byte-identical to release 1.0's, and
-``make eqcheck_release`` proves it equal register by register to release
-1.0's synthesis rebuilt from its commit.
+At two lanes every depth and width is as before.
 
 Register accesses take the window pipe's next slot ahead of matches at both
 lane counts, so a match in every cycle delays a WIN_LO read by at most one
@@ -514,8 +515,9 @@ payload macros and the memory data pins, and the memory data registers at the
 east pins. Placed at 1.25 ns in ``func_aged`` at SS, the derivative met
 setup with 62.7 ps to spare, so no RTL change was needed for timing.
 
-The four-lane RTL is frozen at the RTL of commit 0d9080c, the first with the
-deeper tables, and no RTL change followed it. The derivative's
+The four-lane RTL was frozen at the RTL of commit 0d9080c, the first with
+the deeper tables. The four mends since then fill its core to 60.1%. The
+derivative's
 outline is a die of 165.456 x 214.650 um (35,515 um2), 1.30:1 with west and
 east the long edges, around a core of 163.296 x 212.490 um. The synthesized
 cells (13,939 um2), the area that scan adds (1,967 um2) and the ten macros
