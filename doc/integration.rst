@@ -352,58 +352,22 @@ Ingwiller-RAE interface, Four lanes):
   accept requests and return data at that rate to keep the engine at its
   lane rate.
 
-Functional ECO (release 1.2)
-----------------------------
+Release 1.2 with 32 active-window entries (``rae_eco1``)
+--------------------------------------------------------
 
-Release 1.2 (``rae_eco1``) is the released block with 32 active-window entries
-at two lanes in place of 16, which removes release 1.0's known limit on
-one-beat messages spread over more than 16 windows (see Ingwiller-RAE
-specification, Rate and latency). It is made as a functional ECO on release
-1.0's routed layout, in which the released cells keep their places and the new
-logic, with 512 new flops and their clock gates, is placed and routed among
-them. The cell keeps the name ``rae``, so a chip that holds views of both
-releases must keep them apart.
+``rae_eco1`` is the released block with 32 active-window entries at two lanes
+in place of 16, which removes the limit on one-beat messages spread over more
+than 16 windows (see Ingwiller-RAE specification, Rate and latency). It is
+laid out from the same floorplan scripts, outline, pin plan, macro places and
+supply grid as ``rae``, through the same stages, so it is a hard block of its
+own with the same abstract. The cell keeps the name ``rae``, so a chip that
+holds views of both blocks must keep them apart. ``make views ECO=eco1``
+writes its views into ``build/eco1/views/``.
 
-The figures of the new layout in these notes come from the ECO level's
-sign-off (see the ECO's run record); every other figure of the two-lane block
-is release 1.0's. The views come from ``make views ECO=eco1`` and were
-compared with the released block's views, which ``make views`` writes from
-``rae``'s layout:
-
-=============================== ==============================================
-view or property                release 1.2 against release 1.0
-=============================== ==============================================
-LEF abstract                    identical, byte for byte (``diff`` empty):
-                                outline, pins, pin shapes and obstructions
-GDS                             new, from the ECO's layout
-routed netlists                 new, with and without supply pins
-SPEF                            new, extracted from the ECO's layout
-timing models                   new, for the same modes and corners
-mode SDCs                       same clocks, budgets and exceptions; the
-                                reference register of each port budget (the
-                                register nearest the mean clock arrival) is
-                                another one, and the shift modes' hold
-                                exception from ``hclk`` to the ``clk``
-                                registers, written out register by register,
-                                also names the 512 new flops
-outline                         unchanged, 146.88 x 190.35 um
-pins and their order            unchanged on every edge
-clocks and modes                unchanged
-=============================== ==============================================
-
-Integration swaps the GDS, the netlists, the parasitics, the timing models and
-the SDCs, and keeps the abstract, the floorplan and the budgets of release
-1.0. The clock insertion, power and margins of the new layout are given in
-the ECO's run record.
-
-The 512 new flops are stitched into the eight scan chains, which are
-balanced again: they hold 2,666 to 2,672 flops (release 1.0: 2,602 to 2,608),
-with the same scan ports. Test programs need the new chain contents.
-
-Firmware sees one change. ``STATUS[15]``, reserved in release 1.0, carries
-bit 5 of the active-window count, which now reaches 32, as in ``rae_lanes4``
-(see Ingwiller-RAE interface, Control port). Firmware that masks the reserved
-bits by release 1.0's map reads 0 active windows when 32 are active. Up to 32
-windows can have operations in flight before the decision stage stalls. At
-full rate the memory interface carries one read and one write every two
-cycles, as in release 1.0.
+Firmware sees one change. ``STATUS[15]``, reserved in ``rae``, carries bit 5
+of the active-window count, which reaches 32, as in ``rae_lanes4`` (see
+Ingwiller-RAE interface, Control port). Firmware that masks the reserved bits
+by ``rae``'s map reads 0 active windows when 32 are active. Up to 32 windows
+can have operations in flight before the decision stage stalls. At full rate
+the memory interface carries one read and one write every two cycles, as in
+``rae``.
