@@ -14,17 +14,14 @@ or fails, is marked open. For six high findings a release fault
 that the named test still fails on it. Release 1.2 adds a seventh fault, for
 E4.
 
-E4 of the ECO's findings is closed by the ECO's bench runs. On the ECO's RTL,
-sign-off's lock, design, bench, coverage and mutants checks passed, with 12
-of 12 bench runs and 500 beats per kcycle over 20 windows; the same bench
-fails ``onebeat`` at 262 on the released RTL and passes its other 11 runs
-there, and with E4's fault it fails only the ``conflict`` run's new case. The
-ECO's first sign-off (attempt 13) passed equivalence, electrical, the
-[frozen] table, the floorplan check on the ECO's DEF and its failing case,
-and left ``crossings``, ``parasitics``, ``power`` and ``ir`` failing for two
-faults that are now mended; after the mends the ECO misses setup, so E1, E2,
-E3 and E5 stay open until the ECO's sign-off passes (see the ECO's run
-record).
+E4 is closed by the bench runs of ``rae_eco1``. On its RTL, sign-off's lock,
+design, bench, coverage and mutants checks passed, with 12 of 12 bench runs
+and 500 beats per kcycle over 20 windows; the same bench fails ``onebeat`` at
+262 on ``rae``'s RTL, and with E4's fault it fails only the ``conflict`` run's
+case. ``rae_eco1`` is now laid out on its own through ``rae``'s stages rather
+than as an ECO of release 1.0's routed database, so E1, E3 and E5, which
+concern the ECO's edits of that database, no longer apply, and E2's checks
+are those of any layout (sign-off ``equiv`` and ``rtl``).
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +200,7 @@ record).
      - A derivative RTL change that alters the two-lane engine would give a new netlist, layout and timing model under the name of release 1.0, which chip integration already holds.
      - Every derivative change takes effect only at four lanes (depths and widths derived from ``RAE_LANES``). A change that cannot be kept out of the two-lane engine waits for a release of its own.
      - ``make eqcheck_release``: the two-lane synthesis proved equal, register by register, to release 1.0's synthesis rebuilt from its commit, after the table change
-     - closed
+     - closed at the four-lane RTL freeze; the four fault mends of release 1.2 change the two-lane RTL since
    * - D4
      - low
      - 54% of the four-lane netlist needs 6.3 to 7.1% more core than the released block before the tables grow, not the 5% that the plan assumed.
@@ -215,19 +212,19 @@ record).
      - The logic copied from synthesis gets no placement repair, so about 48 start nets double their load. Each ``look_window`` bit drives 64 sinks, and each retire-window and ``add_epoch`` bit drives 32.
      - Design repair and setup repair run before hold repair and buffer the start nets with new and resized cells only. Their buffers count in the ECO's size.
      - the ECO's run record (slew, and setup of the window counter update group, before and after repair); sign-off ``electrical`` and timing at every corner
-     - open: attempt 13 passed ``electrical`` and ``slack`` (on parasitics that missed the new registers' nets); after the mends setup misses by 190 ps in the flow's report
+     - no longer applies: the level is laid out on its own, and repair runs on every net (the ECO's attempts are in its run record)
    * - E2
      - medium
      - Synthesis gates enabled registers, so the new entries come behind new clock gates (80, where the plan reckoned about 32) and the enables of existing gates change. Copying the register D cones alone fails equivalence.
      - Changed endpoints are found at every register and every clock-gate enable by comparing the two syntheses. Cones are copied with their gates, and new gated subtrees hang under the coarse gate.
      - sign-off equivalence and RTL checks on the ECO netlist; the list of changed endpoints in the ECO's run record
-     - open: sign-off ``equiv`` and ``rtl`` passed on attempt 13; the mended edits are proved by ``make eco1_eqcheck_edits`` and wait for sign-off
+     - open: sign-off ``equiv`` and ``rtl`` of ``rae_eco1``'s own layout have not been run
    * - E3
      - medium
      - The eight scan chains hold 2,602 to 2,608 flops, and the 512 new flops would unbalance them.
      - Each new flop joins its nearest chain, and runs at a chain's tail move to the head of the next chain. The ECO writes a stitch record for the scan shift run, and the chain check runs on the ECO's DEF.
      - scan shift through every chain of the ECO netlist; floorplan check on the ECO's DEF, to be seen to fail once on unbalanced chains
-     - open: on attempt 13 the floorplan check passed (2,666 to 2,672 flops), failed on a copy with 200 flops moved (``make check_floorplan_unbalanced``), and every chain shifted through the routed netlist with no wrong bit; the ECO's sign-off is to come
+     - no longer applies: the level's flow stitches its chains as ``rae``'s does
    * - E4
      - medium
      - At two lanes the active-window table now has as many entries as the message table (32). The bench's case of one window more than the table also fills the message table, whose stall hides a missing active-window stall. The table fills with message-table entries free only while closed windows keep their entries waiting for WAIT_DONE.
@@ -239,4 +236,4 @@ record).
      - Run in the released block's own flow folder, or through an edit of its ECO stage script (``flow/eco.tcl``), the ECO would change the released block's layout and results.
      - The ECO has its own make target, folder (``build/flow/eco1``) and scripts (``flow/eco1.tcl``, ``tools/eco1.mk``), and reads the released routed database by path. Its build checks that the released final DEF is unchanged.
      - the ECO build's check of the released final DEF; sign-off of ``rae`` still passing in the release 1.2 run
-     - open: the released final DEF's checksum held after every ECO run; the release 1.2 run is to come
+     - no longer applies: the level has a flow folder of its own and reads nothing of ``rae``'s

@@ -530,3 +530,13 @@ repair with nets that extraction agrees with, for instance by placing the new
 entries' cells next to the released table's. Sign-off of the ECO level after
 the mends, the before-and-after table against ``rae`` and the release 1.2 run
 have not been run.
+
+Superseded by a layout of its own
+---------------------------------
+
+Four faults of the RTL were mended after these attempts (see the release 1.2
+record), so release 1.0's routed database no longer holds the released RTL,
+and ``rae`` itself got a new layout. ``rae_eco1`` is now laid out from the
+patched copy through ``rae``'s stages and floorplan scripts, with no
+[frozen] table. The ECO's scripts and its frozen list stay in the tree,
+outside the build and CI, and run at commit 0431e15.

@@ -236,7 +236,7 @@ run, and without them 29.
 | `models/` | the project's simulation models of the SRAM macro and the clock-gate cell |
 | `tb/` | the top-level bench (`rae_tb`) and unit benches in `tb/unit/` |
 | `model/` | the Python reference model, the vector generator and the Murphi models |
-| `eco/` | the functional ECO's RTL and bench patches, applied to a copy by `make eco_src` |
+| `eco/` | the RTL and bench patches of `rae_eco1` (32 active-window entries at two lanes), applied to a copy by `make eco_src` |
 | `tests/` | pytest tests of the model and the own scripts, the four-state, scan, power and clock-gate harnesses; `tests/cases/` holds the generated operation vectors |
 | `constraints/` | the SDC for the modes `func`, `func_aged`, `shift` and `shift_aged` |
 | `flow/` | floorplan, grid, scan, clock tree, routing, views and report scripts for OpenROAD-flow-scripts |
@@ -263,14 +263,13 @@ models.
 | `make model` | the Murphi models of the message protocol and the hazard pipeline (outside CI, a few minutes) |
 | `make synth`, `make place`, `make final` | synthesis, placement, and the clock tree and routing to GDS |
 | `make excerpts` | the report excerpts of the last `make signoff` into `runs/excerpts/` |
-| `make layout_image` | the layout picture `doc/layout.png` from the routed DEF (`doc/layout_eco1.png` with `ECO=eco1`) |
+| `make layout_image` | the layout picture `doc/layout.png` from the routed DEF (`doc/layout_eco1.png` with `ECO=eco1`, `doc/layout_lanes4.png` with `LANES=4`) |
 | `make cell_census` | the placed cells by the step that added them and by kind ([cell census](runs/cell_census.rst)) |
 | `make timing_triage` | worst setup at SS and hold at FF in `func_aged` by path group of the engine, from the final endpoint reports |
-| `make eqcheck_release` | the two-lane synthesis proved equal, register by register, to release 1.0's synthesis rebuilt from commit 9496d6f |
+| `make eqcheck_release` | the two-lane synthesis compared, register by register, with release 1.0's synthesis rebuilt from commit 9496d6f; since the four mends of release 1.2 it is no longer equal, and the target is kept to show the difference |
 | `make TARGET LANES=4` | any of these targets for the four-lane derivative `rae_lanes4`, with its own configuration and result folders |
-| `make eco_src`, `make bench_eco1`, `make early_eco1` | the ECO's patched copy of `rtl/` and `tb/`, its bench, and its early sign-off on the patched synthesis |
-| `make eco1_edits eco1_eqcheck_edits final ECO=eco1` | the ECO: the changed endpoints and edits from the two syntheses, their proof on the released synthesis, the ECO stage on `rae`'s routed database and its fix rounds on extracted wires, to GDS |
-| `make signoff ECO=eco1` | the ECO level's sign-off: `make signoff`'s steps with the ECO's DEF, stitch record and census stages, and three more: the edits' proof, the [frozen] exceptions against a fresh list (`make eco1_frozen`) and the chain check's failing case (`make check_floorplan_unbalanced`) |
+| `make eco_src`, `make bench_eco1`, `make early_eco1` | the patched copy of `rtl/` and `tb/` for `rae_eco1`, its bench, and its early sign-off on the patched synthesis |
+| `make TARGET ECO=eco1` | any of the flow and sign-off targets for `rae_eco1`, laid out from the patched copy through `rae`'s stages and floorplan scripts |
 | `make gate_idle` | every coarse clock gate closed from the sixteenth idle cycle on, in a harness around the bench |
 | `make response_hold` | the control port's response registers loaded on the edge of their acknowledge toggle and held until the `hclk` side reads them, in a harness around the bench |
 
