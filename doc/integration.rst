@@ -6,7 +6,12 @@ closed at the NIC's long-life grade. These notes give what the chip around it
 must provide and what it can rely on. Port and register definitions are in the
 interface specification (Ingwiller-RAE interface). Figures come from the
 release 1.1 run of commit c0dd0a7, which gave release 1.0's figures unchanged
-(see the run table under runs), unless a paragraph names another.
+(see the run table under runs), unless a paragraph names another. They
+describe the layouts of the RTL before the four mends of release 1.2. The
+layout of the mended RTL keeps the outline, pins, budgets and supply mesh,
+and its clock insertion, drop, power and scan chains are in the release 1.2
+run record (for ``rae``: insertion 307.8 ps at SS in ``func_aged`` by
+sign-off's measure, drop 1.41%, 39.1 mW, eight chains of 2,709 flops).
 
 Clocks
 ------

@@ -66,4 +66,8 @@ eco1-attempt-12         2     ECO final   +16.2    0        +9.8            0   
 eco1-attempt-13         2     ECO final   +16.2    0        +9.8            0     90,745       --        c5bd218 `ECO record <eco1.rst>`_
 eco1-signoff-1          2     sign-off    +35.6    0        +3.4            0     90,745       16,224    c5bd218 `ECO record <eco1.rst>`_
 eco1-attempt-14         2     ECO final   -190.1   --       +9.8            0                  --        b707efd `ECO record <eco1.rst>`_
+rae-1.2-route           2     routed      +114.9   0        +9.2   0        0     101,452      --        7db0658 `release 1.2 record <release_1_2.rst>`_
+eco1-1.2-route          2     routed      +112.3   0        +7.5   0        2     105,066      --        7db0658 `release 1.2 record <release_1_2.rst>`_
+lanes4-1.2-grt          4     global rt.  +69.7    0               1                           --        7db0658 `release 1.2 record <release_1_2.rst>`_
+rae-1.2-signoff         2     sign-off    +124.1   0        +8.7   0        0     101,442      17,025    ad788ba `release 1.2 record <release_1_2.rst>`_
 ======================= ===== =========== ======== ======== ====== ======== ===== ============ ========= ======= ==================================

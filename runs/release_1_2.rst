@@ -1,0 +1,154 @@
+Release 1.2 runs: four engine faults mended, new layouts
+========================================================
+
+Four faults of the RTL broke rules of the interface specification. They are
+mended in ``rtl/``, from which all three levels are built, so every level got
+a new layout from its unchanged floorplan scripts, outline and pin plan. This
+record covers the faults and their tests, the new layouts and the first
+sign-off of ``rae`` on them. The runs were made from commits 7db0658 (layouts)
+and ad788ba (sign-off of ``rae``), on 6 layout threads each.
+
+Faults and tests
+----------------
+
+Each fault has a phase in the bench that failed on the RTL before the mend, at
+both lane counts, and passes after it. Sign-off allows at most 12 bench runs,
+so each phase is the last of an existing run and starts from a reset of both
+domains, after the run's own phases.
+
+* Refused messages behind a full wait list (Ingwiller-RAE interface, Message
+  handling). The lines of a refused message passed the hazard decision as
+  drops, and the decision waited for wait-list room for drops too. Run
+  ``conflict``, which failed with "ADD to the unposted window 2 with 16
+  wait-list entries in use: expected EVT_RETRY within 50 cycles, saw no event".
+  The hazard unit no longer makes drops wait for room.
+* The end of a stall. The matcher held a stalled message until every table and
+  queue had room. Run ``firmware``, whose stall phase failed with "64 one-beat
+  ADDs beside four held firmware operations: expected all to finish within 4000
+  cycles, saw 32 finish" (128 and 64 at four lanes). The matcher now records
+  what the stalled message needs, and a refused message waits only for room for
+  its event.
+* Retirement behind a held line. The message table retired only its oldest
+  entry, so an operation waiting behind a held firmware operation kept every
+  later one in flight. Run ``firmware``, which failed with "ADD to window 5
+  written back while an unrelated FADD32 is held: expected EVT_DONE within 100
+  cycles, saw no event". The table now retires entries in any order and keeps
+  the event order of messages on a common line by counting earlier overlapping
+  entries (Ingwiller-RAE specification, Message table). The same phase checks
+  that a one-line ADD on the first line of a two-line ADD, whose second line
+  waits behind a held FMUL, gets DONE after it.
+* The control port after ``hresetn``. A transfer whose address phase came in
+  the first two or three ``hclk`` cycles after the release got OKAY and was
+  dropped. Run ``reset_fabric``, whose AHB master now starts in the first
+  cycle after the release, failed with "first access after hresetn: WIN_INDEX
+  read AHB_OKAY 0x00000000, expected 0x00000032", and its new phase with
+  "WIN_INDEX write of 0x80 sampled at hclk edge 1 after hresetn rose 0.010 ns
+  after an edge: expected OKAY with WIN_INDEX 0x80 after it, or ERROR with 0x20
+  kept; saw AHB_OKAY and WIN_INDEX 0x00000020". The port now keeps such an
+  address phase, with wait states, until its synchronised reset ends. The AHB
+  unit bench also starts in the first cycle after the release, and its check
+  that ``hreadyout`` stays high during the fabric reset now applies only when
+  no transfer is in its data phase, since the mend must insert wait states
+  there.
+
+With the mends, sign-off's bench passed 16 of 16 items at both lane counts
+(``signoff run --only lock,design,bench`` on the integrated RTL), and the
+seven planted review faults still applied to the mended RTL.
+
+New layouts
+-----------
+
+Each level was laid out from a clean build folder with ``make final``
+(``LANES=4`` and ``ECO=eco1`` for the other two), side by side on 6, 6 and 3
+threads. The floorplan script keeps each frozen core. Figures are from the
+flow's final reports at SS (setup) and FF (hold).
+
+=============================== ================ ================ ================
+figure                          ``rae``          ``rae_eco1``     ``rae_lanes4``
+=============================== ================ ================ ================
+synthesized cells               65,753           68,434           94,655
+starting utilization            58.0%            59.6%            60.1%
+stage reached                   GDS              GDS              global route
+setup, aged and fresh           +114.9, +149.3   +112.3, +142.1   +69.7 (global
+                                ps               ps               route, aged)
+hold, aged and fresh            +9.2, +10.7 ps   +7.5, +10.3 ps   --
+worst clock slew                41.1 ps          42.6 ps          --
+cells in the final report       101,452          105,066          --
+utilization after routing       73.3%            74.9%            73.8% (global
+                                                                  route)
+router markers                  0                2 (M5 spacing)   --
+=============================== ================ ================ ================
+
+Against release 1.1's ``rae`` (80,927 placed cells, 66.1% routed, +104.1 ps
+and +8.3 ps), the block is 25% larger in cells. The census of the new layout
+gives 64,020 synthesized cells and 11,897 buffers of timing repair after the
+clock tree (886 um2), most of them on the message table's compare and retire
+nets, which fan out to every entry.
+
+Three findings stay open:
+
+* ``rae_lanes4`` stops before detailed routing, as the flow requires, because
+  global routing ends with one gcell edge on M3 one track over its adjusted
+  capacity (free tracks remain), at (60.4, 196.7) um in the message table's
+  cells. Its 64 entries with their two compare ports are the densest wiring
+  of the block, and the core starts at 60.1% against a placement density of
+  0.62, which leaves the placer no room to spread them.
+* ``rae_eco1``'s routed layout keeps two M5 spacing markers. The ECO stage
+  rerouted their four nets and left two markers.
+* Routed utilization is 73.3% for ``rae`` and 74.9% for ``rae_eco1``,
+  against the specification's own target of 72% at most, so the
+  ``layout_figures`` step fails on it. The target stays.
+
+Sign-off of ``rae``
+-------------------
+
+A first ``make release`` on commit 7db0658 ran every own step but stopped the
+sign-off command, which refuses to write the record under ``--release``. The
+sign-off then ran on its own as ``make signoff-run SIGNOFF_ARGS=--record`` on
+commit ad788ba (documents and the cell census apart, the same files), on the
+same layout, and wrote ``rae``'s row of ``runs/signoff.csv``::
+
+    SIGNOFF PASS rae: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It took 81 minutes with 8 jobs beside the other two layouts and a landing-check
+run. Own steps of the first run: 12 of 15 passed. ``cell_census`` failed on 38
+buffers of load repair (``max_cap``) that no class named; with that class added
+it passes. ``layout_figures`` fails on routed utilization, 73.3% against the
+specification's own target of 72%, with skew 74.2 ps and insertion 341.8 ps
+(mean) within theirs. The views' check passed, with clock to output within
+8.81 ps at SS and 6.69 ps at FF.
+
+================================ ===================== =====================
+figure                           release 1.1           mended RTL
+================================ ===================== =====================
+verdict                          PASS, 30 passed       PASS, 28 passed (not
+                                 (``--release``)       under ``--release``)
+setup at SS, aged, fresh         +104.1 ps, +127.4 ps  +124.1 ps, +148.9 ps
+hold at FF, aged, fresh          +8.3 ps, +9.7 ps      +8.7 ps, +10.1 ps
+shift setup at SS                +4.79 ns              +4.76 ns
+slack items                      72 of 72              78 of 78
+static drop, VSS and VDD         1.37%, 1.19%          1.41%, 1.03%
+power at the workload            37.3 mW               39.1 mW
+idle power                       2.24%                 2.40%
+synthesized cells                57,073                65,743
+placed cells, cell area          80,927, 15,083 um2    101,442, 17,025 um2
+utilization, floorplan, routed   54.0%, 66.1%          58.0%, 73.3%
+skew, insertion at SS            56.5 ps, 331.6 ps     74.2 ps, 341.8 ps
+scan chains                      2,602 to 2,608 flops  2,709 flops each
+coverage                         99.7%, 98.9%          99.7%, 99.0%
+mutants                          28 of 30, 19 of 20    28 of 30, 19 of 20
+================================ ===================== =====================
+
+The mutant survivors are the same three as before (18 and 19, which keep a
+coarse clock gate open, and 105, the control port's response load). Slack
+items rose from 72 to 78 with the recovery check of the control port's new
+flag, which ``hresetn`` resets directly (+1.09 ns at SS).
+
+Not run
+-------
+
+* The release run (``make release``) of any level on the mended RTL, so the
+  review faults have not been planted in it.
+* Sign-off of ``rae_eco1`` and of ``rae_lanes4``, whose layouts are open (see
+  above), and their own steps.
+* ``make eqcheck_release``, which now compares two different RTLs.

@@ -12,108 +12,102 @@ per cycle, is built from the same RTL and repository (see below).
 
 <img src="doc/layout.png" width="320" alt="routed layout: payload SRAMs on the west side, window and hazard SRAMs in the south band, clock trunks on M6 and M7">
 
-The picture is the routed block of the release run, drawn by OpenROAD's
-`save_image` (`make layout_image`): the ten SRAMs hatched, four payload macros down the
-west side and the window and hazard macros in the south band, with the clock
-trunks on M6 (blue) and M7 (pink). Supply, signal and fill wiring are hidden.
+The picture is `rae`'s routed block of the mended RTL, drawn by OpenROAD's
+`save_image` (`make layout_image`): the ten SRAMs hatched, four payload macros
+down the west side and the window and hazard macros in the south band, with
+the clock trunks on M6 (blue) and M7 (pink). Supply, signal and fill wiring
+are hidden.
 
-**Status: release 1.1, signed off at the block level for both lane counts.**
-From one clean checkout of commit c0dd0a7, `make release` and `make release
-LANES=4` ran side by side and ended `SIGNOFF PASS rae: 30 passed` and
-`SIGNOFF PASS rae_lanes4: 30 passed` under `signoff run --release`, in all
-four modes at every corner, with every review fault caught, the views checked
-and all fifteen of the project's own steps passed ([release 1.1
-run](runs/release_1_1.rst)). `signoff/pending` is empty. The released block's
-netlist and layout are release 1.0's, and every figure below, from that run
-unless its row names another, equals release 1.0's. Release 1.2, the
-functional ECO `rae_eco1`, is in progress and not signed off (see below).
+**Status: release 1.2 in progress.** Four faults of the RTL against the
+interface specification are mended, so every level has a new layout (see
+Release 1.2 below and its [record](runs/release_1_2.rst)). On the mended RTL,
+`rae`'s sign-off (`make signoff-run SIGNOFF_ARGS=--record` on commit ad788ba)
+ended `SIGNOFF PASS rae: 28 passed`, with every own step but the routed-utilization target. `rae_eco1` is routed with two router markers left, and
+`rae_lanes4` stops at global route with one overflowing gcell edge; neither
+has been signed off, and release 1.2 has not been run. Release 1.1 (commit
+c0dd0a7) is the last release signed off at every level. The table gives
+`rae` on the mended RTL, from that sign-off unless its row names another run.
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup at SS, aged (`func_aged`) | met at 1.25 ns | +104.1 ps (+127.4 ps fresh); worst at a coarse clock gate's enable from `mem_wr_req_ready` | release run |
-| hold at FF, fresh and aged | met | +9.7 ps fresh, +8.3 ps aged | release run |
-| every mode (`func`, `func_aged`, `shift`, `shift_aged`) at SS, TT and FF | met | 72 of 72 slack items; shift setup +4.79 ns, shift hold as function | release run |
-| timing by path group (`func_aged`) | met | least setup +104.8 ps (port paths to coarse gate enables), FP64 stages +153.5 ps, read data to write data +133.1 ps; least hold +8.6 ps ([integration notes](doc/integration.rst), `make timing_triage`) | release run |
-| cells | about 50,000; limit 100,000 | 57,073 synthesized (56,429 logic); 80,927 placed with port, repair, tree and hold buffers ([cell census](runs/cell_census.rst)) | release run |
-| cell area | | 15,083 um2 without taps and macros; SRAMs 2,809 um2 | release run |
-| `LANES` | 2 to 4, nearest 50,000 cells | 2 (57,607 against 66,301 with four) | trial synthesis |
-| throughput | one beat per 4/`LANES` cycles, 99% | 100.0% (500 beats per kcycle in steady state; the bench also fails a rate above the lane rate) | release run (bench) |
+| setup at SS, aged (`func_aged`) | met at 1.25 ns | +124.1 ps (+148.9 ps fresh); worst in the FP64 adder from its alignment shift to the sum | sign-off 1.2 |
+| hold at FF, fresh and aged | met | +10.1 ps fresh, +8.7 ps aged | sign-off 1.2 |
+| every mode (`func`, `func_aged`, `shift`, `shift_aged`) at SS, TT and FF | met | 78 of 78 slack items; shift setup +4.76 ns, shift hold as function | sign-off 1.2 |
+| timing by path group (`func_aged`) | met | least setup +114.9 ps (FP64 stages), message table's retire compare to its gates +116.9 ps, read data to write data +127.5 ps; least hold +9.2 ps (`make timing_triage`, flow's extraction, [excerpt](runs/excerpts/timing_triage.txt)) | sign-off 1.2 |
+| cells | about 50,000; limit 100,000 | 65,743 synthesized (64,832 logic); 101,442 placed with port, repair, tree and hold buffers | sign-off 1.2 |
+| cell area | | 17,025 um2 without taps and macros; SRAMs 2,809 um2 | sign-off 1.2 |
+| `LANES` | 2 to 4, nearest 50,000 cells | 2 (57,607 against 66,301 with four, at the first synthesis) | trial synthesis |
+| throughput | one beat per 4/`LANES` cycles, 99% | 100.0% (500 beats per kcycle in steady state; the bench also fails a rate above the lane rate) | sign-off 1.2 (bench) |
 | header to read request | 7 cycles at most | 6 cycles (bench assertion) | bench `onebeat` |
-| SLVT share | 28% of cells at most | 2.4% of 80,927 (`scripts/netlist_figures.py`) | release run |
-| flops behind clock gates | 90% at least | 99.5% (20,759 of 20,858) (`scripts/netlist_figures.py`) | release run |
-| coarse clock gates closed when idle | 16 cycles at most (specification) | one cycle into each of four quiet windows (`make gate_idle`) | release run |
-| idle power | 15% of full load at most | 2.24% (0.506 mW idle against 22.546 mW, standard cells at TT) (`scripts/idle_power.py`) | release run |
-| max transition at SS | 75 ps data, 45 ps clock | met (`electrical`, 25 of 25); worst data slew 72.7 ps; worst clock slew 39.9 ps in the flow's final report | release run |
-| clock segments above the leaf | on M6 or M7 | all 3,105 trunks on M6 and M7 (`scripts/check_clock_layers.py`), double spacing at minimum width | release run |
-| clock skew and insertion at SS | 100 ps and 400 ps (own targets) | 56.5 ps and 331.6 ps at the registers (`scripts/layout_figures.py`); sign-off skew 54.5 ps, port skew 25.0 ps | release run |
-| static IR drop | 2.5% per rail, 1.5 mW per macro | 1.37% (9.6 mV, VSS), 1.19% (VDD) at 37.3 mW | release run |
-| coverage | 90% of lines and branches | 99.7% and 98.9% (in CI too) | release run |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors fail the gate check and the third the held-data check (`make response_hold`), both run in CI and in the release ([survivors](runs/mutants.rst)) | release run |
-| starting utilization | 54% | 54.0% at the floorplan, 66.1% routed | release run |
-| outline | 1.3:1, west and east long; at most 27,960 um2 | 146.88 x 190.35 um die (27,958.6 um2), frozen | release run (goal) |
-| hand-off views | pins on the pin plan; models against the block's own timing | pins on their edge, layer and span; setup and hold within 0.02 ps (1 ps allowed), clock to output within 8.2 ps at SS and 5.5 ps at FF (10 ps allowed) (`scripts/check_views.py`) | release run |
-| four-state reset, scan shift | no unknown control output; every chain shifts | 1,185 samples, no X or Z; 8 chains of 2,602 to 2,608 flops, no wrong bit, through the routed netlist | release run |
+| SLVT share | 28% of cells at most | 2.2% of 101,442 (`scripts/netlist_figures.py`) | sign-off 1.2 |
+| flops behind clock gates | 90% at least | 99.5% (21,560 of 21,673) (`scripts/netlist_figures.py`) | sign-off 1.2 |
+| coarse clock gates closed when idle | 16 cycles at most (specification) | one cycle into each of four quiet windows (`make gate_idle`) | sign-off 1.2 |
+| idle power | 15% of full load at most | 2.40% (0.584 mW idle against 24.342 mW, standard cells at TT) (`scripts/idle_power.py`) | sign-off 1.2 |
+| max transition at SS | 75 ps data, 45 ps clock | met (`electrical`, 25 of 25); worst data slew 68.3 ps; worst clock slew 41.1 ps in the flow's final report | sign-off 1.2 |
+| clock segments above the leaf | on M6 or M7 | all 3,319 trunks on M6 and M7 (`scripts/check_clock_layers.py`), double spacing at minimum width | sign-off 1.2 |
+| clock skew and insertion at SS | 100 ps and 400 ps (own targets) | 74.2 ps and 341.8 ps at the registers (`scripts/layout_figures.py`); sign-off skew 67.9 ps, port skew 31.0 ps | sign-off 1.2 |
+| static IR drop | 2.5% per rail, 1.5 mW per macro | 1.41% (9.9 mV, VSS), 1.03% (VDD) at 39.1 mW, 15.1 mW of it in the SRAMs | sign-off 1.2 |
+| coverage | 90% of lines and branches | 99.7% and 99.0% (in CI too) | sign-off 1.2 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors fail the gate check and the third the held-data check (`make response_hold`), both run in CI ([survivors](runs/mutants.rst)) | sign-off 1.2 |
+| starting utilization | 54% | 54.0% at the RTL freeze; the mended RTL fills the frozen core to 58.0% at the floorplan | sign-off 1.2 |
+| routed utilization | 72% at most (own target) | missed: 73.3% | sign-off 1.2 |
+| outline | 1.3:1, west and east long; at most 27,960 um2 | 146.88 x 190.35 um die (27,958.6 um2), frozen | sign-off 1.2 (goal) |
+| hand-off views | pins on the pin plan; models against the block's own timing | pins on their edge, layer and span; clock to output within 8.81 ps at SS and 6.69 ps at FF (10 ps allowed) (`scripts/check_views.py`) | sign-off 1.2 |
+| four-state reset, scan shift | no unknown control output; every chain shifts | 1,185 samples, no X or Z; 8 chains of 2,709 flops, no wrong bit, through the routed netlist | sign-off 1.2 |
+
+"Sign-off 1.2" is `rae`'s sign-off on the mended RTL: `make signoff-run
+SIGNOFF_ARGS=--record` on commit ad788ba (`SIGNOFF PASS rae: 28 passed`, with
+`faults` and `record` not applicable outside a release), with the own steps of
+`make release` on commit 7db0658, whose layout is the same ([release 1.2
+record](runs/release_1_2.rst)). Its figures are in `runs/signoff.csv`.
 
 Figures come from the runs listed in [runs/](runs/README.rst), with short
 excerpts of the sign-off reports in [runs/excerpts/](runs/excerpts/).
 
-## Release 1.2 in progress: functional ECO `rae_eco1`
+## Release 1.2 in progress: four engine faults mended, new layouts
 
-Release 1.0's one function limit is that one-beat messages spread over more
-than 16 windows run below the lane rate at two lanes (262 beats per kcycle
-over 20 windows against 500). Chip integration holds release 1.0's abstract,
-so the fix, 32 active-window entries at two lanes as at four, is made as a
-functional ECO on release 1.0's routed database: level `rae_eco1`, with the
-RTL and bench changes as patches in `eco/` that make applies to a copy
-(`make eco_src`), its own configuration `signoff/rae_eco1.toml` with the
-released block's limits, and its own flow folder (`ECO=eco1`). `rtl/`, `tb/`,
-`rae`'s flow and its database stay as released; the ECO build checks that
-`rae`'s final DEF is unchanged. **`rae_eco1` is not signed off**
-([ECO record](runs/eco1.rst)). Its first sign-off, on ECO attempt 13 (the
-ECO stage and its fix rounds of commit c5bd218, through `make signoff
-ECO=eco1`), passed every check but three, which two faults of the ECO
-cause: new registers named with plain brackets, whose parasitics sign-off's
-reader missed (`parasitics`, and with it `power` and `ir`), and a reset
-selection copied from the patched synthesis that lets `rst_n` reach 132
-registers through terms that cancel (`crossings`). Three own steps failed
-too: the clock layer check on new gated nets, the clock skew of the new
-subtrees (202 ps against 100) and the cell census, whose classes now cover
-the ECO's cells. Commits b707efd and
-aad1236 mend both, but from the changed start the ECO's repair no longer
-meets timing (setup -190.1 ps at SS in the flow's report), so the ECO's
-timing closure is open and release 1.2 has not been run. The table gives
-attempt 13 and its sign-off.
+Four faults of the RTL broke rules of the interface specification, at both
+lane counts:
 
-<img src="doc/layout_eco1.png" width="320" alt="the ECO's routed layout, attempt 13: the released clock trunks with the new branches on M6 and M7">
+- a refused message waited behind a full wait list, because the lines of a
+  refused message still waited for wait-list room as drops;
+- a stalled decision stage resumed only when every table had room, not when
+  what the stalled message needed was back;
+- the message table retired only its oldest entry, so one operation waiting
+  for a line (behind a held firmware operation, say) kept every later one in
+  flight and its entry taken;
+- an AHB transfer in the first two or three `hclk` cycles after `hresetn`
+  rose got OKAY and was dropped.
 
-Excerpts of that sign-off's reports are in
-[runs/excerpts_eco1/](runs/excerpts_eco1/).
+All four are mended in `rtl/`, and each has a phase of the bench that failed
+before the mend and passes after it, at both lane counts ([release 1.2
+record](runs/release_1_2.rst)). The message table now retires entries in any
+order and counts, for each entry, the earlier entries on a common line, which
+keeps the interface's event order. That costs about 1,000 um2 of cells at two
+lanes, so the frozen outlines start at 58.0% at two lanes, 59.6% with 32
+active-window entries and 60.1% at four, against 54% at the RTL freeze, and
+every level needs a new layout. The layouts use the unchanged floorplan
+scripts, outlines and pin plans.
 
-The picture is attempt 13's routed layout, drawn as the released block's
-(`make layout_image ECO=eco1`): the released floorplan and macros, with the
-new branch and gated clock nets among the released trunks on M6 and M7.
+`rae_eco1`, the block with 32 active-window entries at two lanes (the patches
+in `eco/`), is now laid out on its own through `rae`'s stages in place of a
+functional ECO of release 1.0's routed database, since that database no
+longer holds the released RTL. The ECO's scripts stay in the tree outside the
+build and CI (`tools/eco1.mk`, `flow/eco1.tcl`, `flow/eco1_fix.tcl`,
+`scripts/eco_edits.py`, `scripts/eco_frozen.py` with
+`signoff/rae_eco1_frozen.toml`); they run at commit 0431e15 ([ECO
+record](runs/eco1.rst)), and nothing here is claimed from them.
 
-| target | limit | measured | run |
-| --- | --- | --- | --- |
-| one-beat messages over 20 windows at 40 cycles of read latency | 495 beats per kcycle at least | 500 on the patched RTL; 262 on the released RTL with the same bench | ECO bench |
-| every run of the bench on the patched RTL | pass | 12 of 12; sign-off `bench` 16 of 16 | ECO bench, ECO sign-off 1 |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7% and 98.9%; 28 of 30, 19 of 20 | ECO bench, ECO sign-off 1 |
-| 33rd window with the table full and credits free (review finding E4) | stalls | stalls, and its fault is caught by the `conflict` run | ECO bench |
-| ECO edits equal to the patched synthesis | proved, register by register | equivalent (512 new registers, 80 new clock gates, 1,199 cut points, 9,894 copied gates); sign-off `equiv` and `rtl` pass | `make eco1_eqcheck_edits ECO=eco1`, ECO sign-off 1 |
-| released layout kept ([frozen]) | no change outside the ECO's exceptions | `frozen` 8 of 8, with 5,792 removed cells, 11,410 logic endpoints and 703 clock-tree changes excepted (`signoff/rae_eco1_frozen.toml`, written by `scripts/eco_frozen.py`); 0 released cells moved or resized; released final DEF unchanged | ECO sign-off 1 |
-| routing, DRC, LVS | clean | 0 router markers; `routing`, `drc` and `lvs` pass | ECO sign-off 1 |
-| setup at SS, hold at FF | met in every mode | flow's reports: +16.2 ps aged (+61.7 fresh), hold +9.8 ps aged (+11.2 fresh), shift setup +4.78 ns; sign-off `slack` 72 of 72, on parasitics that missed 1,397 nets | ECO attempt 13, ECO sign-off 1 |
-| max transition, clock slew | 75 ps; 45 ps on clock pins | `electrical` 25 of 25; worst clock pin 43.1 ps in the flow's report | ECO sign-off 1 |
-| parasitics, power, drop | every net extracted; power and drop run | missed: 1,397 nets without parasitics, power and drop not run (new registers' names) | ECO sign-off 1 |
-| crossings | every crossing listed and sound | missed: `rst_n` reaches 132 copied registers in `func` (reset selection) | ECO sign-off 1 |
-| clock segments above the leaf | on M6 or M7 | missed: 36 short M4 and M5 segments of new gated nets (`scripts/check_clock_layers.py`); attempt 5 passed | ECO sign-off 1 |
-| clock skew at SS (project's check) | 100 ps | missed: 202.0 ps, the new gated subtrees up to 170 ps late (insertion 338.5 ps mean, 502.6 ps latest) | ECO sign-off 1 |
-| scan chains | spread within the floorplan check's bound; every chain shifts | 2,666 to 2,672 flops, no wrong bit through the routed netlist; the check on the ECO's DEF passes, and fails on a copy with 200 flops moved (`make check_floorplan_unbalanced ECO=eco1`) | ECO sign-off 1 |
-| idle power | 15% of full load at most | 2.32% (released 2.24%) | ECO sign-off 1 |
-| LEF abstract | as release 1.0's | identical, byte for byte | `make views ECO=eco1` |
-| cells, utilization | | 90,745 in the final report (80,937 released), 70.3% of the core | ECO attempt 13 |
+| level | layout of the mended RTL | sign-off |
+| --- | --- | --- |
+| `rae` | routed, 0 router markers; setup +114.9 ps aged at SS, hold +9.2 ps at FF (flow's reports) | `SIGNOFF PASS rae: 28 passed` (not yet under `--release`); own steps 14 of 15, routed utilization 73.3% against 72% |
+| `rae_eco1` | routed; setup +112.3 ps, hold +7.5 ps; 2 M5 spacing markers left | not run |
+| `rae_lanes4` | stopped at global route: one gcell edge on M3 one track over its adjusted capacity, in the message table | not run |
+
+Release 1.1 (below) stays the last release signed off at every level; its
+layouts hold the RTL before the mends.
 
 ## Release 1.1
 
@@ -141,8 +135,8 @@ moved, because the two levels shared the machine: the sign-off took 144
 minutes against 75, and the faults 18 minutes against 5.
 
 Closed at both levels: every sign-off check under the release bars, the
-goals, the fifteen own steps, the views' check and the six review faults.
-None of the open items below is a sign-off item.
+goals, the fifteen own steps, the views' check and the six review faults,
+on the RTL before the four mends of release 1.2.
 
 ## Release 1.0
 
@@ -190,7 +184,7 @@ synthesis rebuilt from commit 9496d6f. `make TARGET LANES=4` builds and
 checks the derivative (configuration `signoff/rae_lanes4.toml`, flow variant
 `lanes4`, results under `build/lanes4/` and `build/signoff/lanes4/`).
 
-**Status: release 1.1, signed off at the block level.** The outline is
+**Status: release 1.1, signed off at the block level; the layout of the mended RTL stops at global route (see Release 1.2).** The outline is
 frozen at a die of 165.456 x 214.650 um (35,515 um2). `make release LANES=4`
 from the clean checkout of release 1.1 ended `SIGNOFF PASS rae_lanes4: 30
 passed` under `--release`, with its six review faults caught, both goals met
@@ -278,25 +272,24 @@ models.
 
 ## Open items
 
-Sign-off of `rae` and `rae_lanes4` has no open item, and `signoff/pending` is
-empty. The functional ECO `rae_eco1` is not signed off, and release 1.2 has
-not been run ([ECO record](runs/eco1.rst)):
+Release 1.2 is not complete. Of its three levels only `rae` has been signed
+off on the mended RTL, and `signoff/pending` is empty:
 
-- Its first sign-off (attempt 13, commit c5bd218) failed `crossings`,
-  `parasitics`, `power` and `ir`, for two faults that commits b707efd and
-  aad1236 mend (escaped names of new registers; the released reset selection
-  in whole copies), and the own steps' clock layer check and clock skew
-  (202 ps against 100: the new gated subtrees have more levels than the
-  released ones). From the mended start the ECO's repair misses setup
-  (-190.1 ps at SS in the flow's report after three fix rounds): repair on
-  placement estimates does not see what the new entries' long nets cost once
-  routed, and the fix rounds on extracted wires string buffers along them.
-  Timing closure of the ECO, its sign-off and the release are open.
-- The ECO copies 9,878 gates, against the plan's 2,500 to 3,500 cells. Pattern
-  matches of released logic failed the edits' proof in rare states, so four
-  register groups and two modules' gate enables (`flow/eco1_exact.txt`) are
-  copied whole from the patched synthesis, apart from seven reset selections
-  that a full check of their few leaves takes from the released netlist.
+- `rae_lanes4`'s layout stops before detailed routing, as the flow requires:
+  global routing ends with one gcell edge on M3 one track over its adjusted
+  capacity, at (60.4, 196.7) um among the message table's cells. Its 64
+  entries with two compare ports each are the densest wiring of the block,
+  and the core starts at 60.1% against a placement density of 0.62. Its
+  sign-off has not been run.
+- `rae_eco1`'s routed layout keeps two M5 spacing markers, which its ECO stage
+  did not clear. Its sign-off has not been run.
+- Routed utilization is 73.3% for `rae` and 74.9% for `rae_eco1`, over the
+  specification's own target of 72%, so the `layout_figures` step fails. The
+  message table's retirement in any order costs about 1,000 um2 of cells and
+  11,900 timing-repair buffers follow it; a leaner table (fewer compare ports
+  or narrower compares) is the way back under the target.
+- The release run of all three levels from one clean checkout (`make
+  release`) has not been made on the mended RTL.
 
 - Power and drop count the specification's 1.5 mW for each SRAM in place of
   the kit view's clock energy (up to 4.4 mW a macro), through a copy of the
@@ -315,7 +308,7 @@ not been run ([ECO record](runs/eco1.rst)):
   unchanged RTL. The bench stamps a transfer's end 50 ps after the clock edge
   that completes it, so a reset that falls in that gap is wrongly taken as
   overlapping the transfer. The project's simulator draws such an offset and
-  sign-off's does not. The bench is locked, so the run stays as it is
+  sign-off's does not. The run is left as it is
   ([mutant survivors](runs/mutants.rst)).
 - The timing models' clock to output leaves out the wire from an output
   buffer to its pin (up to 8.2 ps at SS), as the views' check shows
@@ -338,8 +331,8 @@ not been run ([ECO record](runs/eco1.rst)):
   The requirements' trunk layers and clock transition are both met.
 
 The RTL is frozen: from here on an RTL change needs a reason from a report, a
-review or a failing test, written in its commit. One change has been made since the
-freeze: the design's assertions are disabled while the reset is unknown as
-well as asserted (commit 6f737cc), because four-state runs of the bench saw
-them fire at the first clock edge. Synthesis of the RTL before and after it
-gives the same netlist, byte for byte.
+review or a failing test, written in its commit. Since the freeze the design's
+assertions are disabled while the reset is unknown as well as asserted
+(commit 6f737cc), and four faults against the interface specification were
+mended (see Release 1.2 above), each with a bench phase that failed before the
+mend.
