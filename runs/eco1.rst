@@ -540,3 +540,13 @@ and ``rae`` itself got a new layout. ``rae_eco1`` is now laid out from the
 patched copy through ``rae``'s stages and floorplan scripts, with no
 [frozen] table. The ECO's scripts and its frozen list stay in the tree,
 outside the build and CI, and run at commit 0431e15.
+
+The ``frozen`` results above do not show that released logic was kept. Its
+logic exceptions were written by ``scripts/eco_frozen.py`` from the ECO's own
+final netlist, and ``make eco1_frozen`` only compared that list with a fresh
+one, so the logic item could not fail whatever the ECO did to released logic.
+Only its placement and clock-tree items judged the ECO. A list written from
+the ECO's inputs before it runs (the changed endpoints of the two syntheses,
+the groups copied whole and their cut points, the registers behind changed
+gate enables and the restitch plan) would be needed to judge logic, and none
+was written, since the ECO no longer builds any level.
