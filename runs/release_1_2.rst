@@ -94,7 +94,13 @@ Three findings stay open:
   of the block, and the core starts at 60.1% against a placement density of
   0.62, which leaves the placer no room to spread them.
 * ``rae_eco1``'s routed layout keeps two M5 spacing markers. The ECO stage
-  rerouted their four nets and left two markers.
+  rerouted their four nets and left two markers. A partial sign-off
+  (``signoff run signoff/rae_eco1.toml --only slack,electrical,routing`` on
+  commit 7b34db5) passed ``slack`` (78 of 78, setup +122.1 ps aged at SS, hold
+  +8.1 ps at FF) and ``electrical``, and failed ``routing`` on three M5
+  end-of-line keep-out markers between two nets at the west pin edge of
+  hazard bank 0's SRAM (72.24 to 72.26 um, 13.696 um), the pin edge that the
+  floorplan's pin-access rule is meant to keep clear.
 * Routed utilization is 73.3% for ``rae`` and 74.9% for ``rae_eco1``,
   against the specification's own target of 72% at most, so the
   ``layout_figures`` step fails on it. The target stays.

@@ -103,7 +103,7 @@ record](runs/eco1.rst)), and nothing here is claimed from them.
 | level | layout of the mended RTL | sign-off |
 | --- | --- | --- |
 | `rae` | routed, 0 router markers; setup +114.9 ps aged at SS, hold +9.2 ps at FF (flow's reports) | `SIGNOFF PASS rae: 28 passed` (not yet under `--release`); own steps 14 of 15, routed utilization 73.3% against 72% |
-| `rae_eco1` | routed; setup +112.3 ps, hold +7.5 ps; 2 M5 spacing markers left | not run |
+| `rae_eco1` | routed; setup +112.3 ps, hold +7.5 ps; 2 M5 spacing markers left | partial run only: `slack` 78 of 78 (+122.1 ps, +8.1 ps), `electrical` pass, `routing` failed on 3 M5 end-of-line markers at hazard bank 0's SRAM pins |
 | `rae_lanes4` | stopped at global route: one gcell edge on M3 one track over its adjusted capacity, in the message table | not run |
 
 Release 1.1 (below) stays the last release signed off at every level; its
@@ -282,7 +282,9 @@ off on the mended RTL, and `signoff/pending` is empty:
   and the core starts at 60.1% against a placement density of 0.62. Its
   sign-off has not been run.
 - `rae_eco1`'s routed layout keeps two M5 spacing markers, which its ECO stage
-  did not clear. Its sign-off has not been run.
+  did not clear; sign-off's `routing` check fails on them (three M5
+  end-of-line keep-out markers at the west pin edge of hazard bank 0's SRAM),
+  while `slack` and `electrical` pass. Its full sign-off has not been run.
 - Routed utilization is 73.3% for `rae` and 74.9% for `rae_eco1`, over the
   specification's own target of 72%, so the `layout_figures` step fails. The
   message table's retirement in any order costs about 1,000 um2 of cells and
