@@ -228,8 +228,9 @@ global_route: $(GRT_ODB)
 	grep -h 'GRT-0096\|overflow' $(LOGS)/5_1_grt.log | tail -n 3
 	cat $(REPORTS)/5_1_grt_layout.rpt
 
-# Detailed routing starts only from a global route without overflow and with setup at the slow corner
-# no worse than ROUTE_SETUP_FLOOR (ps), since repair after it is slow and moves wires.
+# Detailed routing starts only when the last global route, whose guides it follows, ends without
+# overflow, and with setup at the slow corner no worse than ROUTE_SETUP_FLOOR (ps), since repair after
+# it is slow and moves wires.
 ROUTE_ODB = $(RESULTS)/5_route.odb
 ROUTE_DEF = $(RESULTS)/5_2_route.def
 ROUTE_SETUP_FLOOR ?= -20
@@ -239,7 +240,7 @@ $(STAMPS)/route.stamp: FORCE $(GRT_ODB)
 	  --var ROUTE_SETUP_FLOOR=$(ROUTE_SETUP_FLOOR)
 
 $(ROUTE_ODB) $(ROUTE_DEF) &: $(STAMPS)/route.stamp
-	python3 $(RAE_ROOT)/scripts/check_route_start.py --log $(LOGS)/5_1_grt.log \
+	python3 $(RAE_ROOT)/tools/route_start.py --log $(LOGS)/5_1_grt.log \
 	  --report $(REPORTS)/5_1_grt_layout.rpt --setup-floor $(ROUTE_SETUP_FLOOR)
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(LOGS)/5_2_* $(LOGS)/5_3_* $(REPORTS)/5_route_drc.rpt*
 	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
