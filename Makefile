@@ -23,7 +23,7 @@ ci:
 	bash scripts/steps.sh
 
 test-model:
-	$(PYTHON) -m pytest -q tests
+	$(PYTHON) -m pytest -q tests tools
 
 test-units:
 	bash tb/unit/run_alu.sh
