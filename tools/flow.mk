@@ -21,6 +21,8 @@ LEVEL = rae_eco1
 DESIGN_FILE = build/eco1/src/design.json
 LEVEL_BUILD = $(BUILD)/eco1
 FILE_LIST = $(BUILD)/eco1/src/rtl.f
+# routing findings of this layout for the ECO stage
+ECO_FINDINGS = flow/eco1_route_findings.txt
 # the package that the power bench reads its table depths from
 POWER_PKG = $(LEVEL_BUILD)/src/rtl/rae_pkg.sv
 else
@@ -250,26 +252,30 @@ route: $(ROUTE_ODB)
 
 # ECO on the routed database (flow/eco.tcl), run by laypnr in the flow's environment. It reroutes
 # the clock trunks' wires off the trunk layers (listed by scripts/check_clock_layers.py, with the wire's
-# layer kept out of its box meanwhile), the nets of the router's markers, and the nets of any cell
-# edits given in ECO_EDITS (a Tcl file), with unchanged cells fixed. Its database takes the place of
-# the flow's density-fill stage (6_1_fill.odb), which this platform leaves as a copy of the routed
-# one. With nothing to do it passes the routed database on unchanged.
+# layer kept out of its box meanwhile), the nets of a level's own findings in ECO_FINDINGS (same form),
+# the nets of the router's markers, and the nets of any cell edits given in ECO_EDITS (a Tcl file),
+# with unchanged cells fixed. Its database takes the place of the flow's density-fill stage
+# (6_1_fill.odb), which this platform leaves as a copy of the routed one. With nothing to do it passes
+# the routed database on unchanged.
 ECO_ODB = $(RESULTS)/6_1_fill.odb
 ECO_DEF = $(RESULTS)/5_4_eco.def
 ECO_TARGETS = $(RESULTS)/5_4_eco_targets.txt
 ECO_REPORT = $(REPORTS)/5_4_eco.rpt
 ECO_EDITS ?=
+ECO_FINDINGS ?=
 CLOCK_LAYER_CHECK = python3 $(RAE_ROOT)/scripts/check_clock_layers.py $(foreach lef,$(LEFS),--lef $(lef)) \
 	--layers M6 M7 --rule clock_trunk
 
 $(STAMPS)/eco.stamp: FORCE $(ROUTE_ODB)
 	$(STAMP) $@ $(ROUTE_ODB) $(ROUTE_DEF) $(RESULTS)/5_route.sdc $(REPORTS)/5_route_drc.rpt \
 	  $(RAE_ROOT)/flow/eco.tcl $(RAE_ROOT)/flow/global_route_layers.tcl $(TRUNK_ROUTING_TCL) \
-	  $(RAE_ROOT)/scripts/check_clock_layers.py $(ECO_EDITS) $(LAYOUT_SETTINGS)
+	  $(RAE_ROOT)/scripts/check_clock_layers.py $(ECO_EDITS) $(addprefix $(RAE_ROOT)/,$(ECO_FINDINGS)) \
+	  $(LAYOUT_SETTINGS)
 
 $(ECO_ODB) $(ECO_DEF) &: $(STAMPS)/eco.stamp
 	rm -f $(ECO_ODB) $(ECO_DEF) $(ECO_TARGETS) $(ECO_REPORT) $(RESULTS)/6_1_fill.sdc $(REPORTS)/5_4_eco_drc.rpt
 	$(CLOCK_LAYER_CHECK) --def $(ROUTE_DEF) --targets $(ECO_TARGETS)
+	$(if $(ECO_FINDINGS),cat $(RAE_ROOT)/$(ECO_FINDINGS) >> $(ECO_TARGETS))
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(RAE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_ODB_IN=$(abspath $(ROUTE_ODB)) ECO_SDC=$(abspath $(RESULTS)/5_route.sdc) \
 	  ECO_DEF_IN=$(abspath $(ROUTE_DEF)) ECO_ODB_OUT=$(abspath $(ECO_ODB)) ECO_DEF_OUT=$(abspath $(ECO_DEF)) \
