@@ -1,0 +1,16 @@
+# rae_lanes4: a repeater halfway along the clock branch of payload SRAM 3
+# The branch buffer stands beside the parent of the leaf buffer nearest the SRAM, 152 um of trunk from
+# the SRAM's pin buffer, and the edge at that buffer's input was 76.6 ps at SS against the 45 ps clock
+# limit. A BUFx24 at the midpoint of the route (16 um west, then 60 um north) halves each run.
+set block [ord::get_db_block]
+set repeater [insert_buffer -net sram_clock_branch_7_net -buffer_cell BUFx24_ASAP7_75t_L \
+    -location {61.8 159.8} -buffer_name sram_clock_repeater_7 -net_name sram_clock_repeater_7_net]
+
+# both halves are clock trunks, with the trunk rule
+foreach term [$repeater getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    $net setSigType CLOCK
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    lappend ::eco_nets [$net getName]
+}
