@@ -85,25 +85,66 @@ gives 64,020 synthesized cells and 11,897 buffers of timing repair after the
 clock tree (886 um2), most of them on the message table's compare and retire
 nets, which fan out to every entry.
 
-Three findings stay open:
+Two layouts did not close on that run, and routed utilization misses the
+specification's own target of 72% at most (73.3% for ``rae``, 74.9% for
+``rae_eco1``), so the ``layout_figures`` step fails on it. The target stays.
 
-* ``rae_lanes4`` stops before detailed routing, as the flow requires, because
-  global routing ends with one gcell edge on M3 one track over its adjusted
-  capacity (free tracks remain), at (60.4, 196.7) um in the message table's
-  cells. Its 64 entries with their two compare ports are the densest wiring
-  of the block, and the core starts at 60.1% against a placement density of
-  0.62, which leaves the placer no room to spread them.
-* ``rae_eco1``'s routed layout keeps two M5 spacing markers. The ECO stage
-  rerouted their four nets and left two markers. A partial sign-off
-  (``signoff run signoff/rae_eco1.toml --only slack,electrical,routing`` on
-  commit 7b34db5) passed ``slack`` (78 of 78, setup +122.1 ps aged at SS, hold
-  +8.1 ps at FF) and ``electrical``, and failed ``routing`` on three M5
-  end-of-line keep-out markers between two nets at the west pin edge of
-  hazard bank 0's SRAM (72.24 to 72.26 um, 13.696 um), the pin edge that the
-  floorplan's pin-access rule is meant to keep clear.
-* Routed utilization is 73.3% for ``rae`` and 74.9% for ``rae_eco1``,
-  against the specification's own target of 72% at most, so the
-  ``layout_figures`` step fails on it. The target stays.
+* ``rae_lanes4`` was stopped before detailed routing by the project's route
+  gate. Global routing of the whole design had left one gcell edge on M3 one
+  track over its adjusted capacity (free tracks remained), at (60.4, 196.7) um
+  in the message table's cells. The gate read only that route.
+* ``rae_eco1`` kept two M5 end-of-line markers after routing. The ECO stage
+  rerouted their nets and left them. A partial sign-off (``signoff run
+  signoff/rae_eco1.toml --only slack,electrical,routing`` on commit 7b34db5)
+  passed ``slack`` (78 of 78, setup +122.1 ps aged at SS, hold +8.1 ps at FF)
+  and ``electrical``, and failed ``routing`` on three M5 end-of-line keep-out
+  markers between two nets at the west pin edge of hazard bank 0's SRAM
+  (72.24 to 72.26 um, 13.696 um).
+
+Closing ``rae_eco1`` and ``rae_lanes4``
+---------------------------------------
+
+The four-lane route gate first. The flow routes the whole design once at the
+global route stage, then again incrementally after each repair, and the
+detailed router follows the guides of the last route. In the four-lane log the
+route after design repair still reported the edge, and the route after hold
+repair, which moved the nets through it, reported no overflow. The gate now
+judges the last route (commit 214c24a) and has unit tests with
+six bad logs. On the unchanged global route it printed ``route start:
+overflow 0 in the last of 4 global routes (full 1, incremental 1,
+incremental 0, incremental 0), setup at the slow corner 69.7 ps``, and
+``rae_lanes4`` then routed with no marker.
+
+Its final report had one clock pin over the 45 ps limit, 76.6 ps at SS at
+the input of payload SRAM 3's pin buffer (``sram_clock_buffer_7``). The branch
+buffer that feeds it stands beside the parent of the leaf buffer nearest the
+SRAM, which lies 152 um of trunk away at four lanes. The ECO stage now takes
+cell edits for this level (``flow/lanes4_eco_edits.tcl``, commit 0d06432):
+one BUFx24 halfway along that route, with both halves on the trunk rule. The
+pin then saw 41.2 ps at SS. The SRAM's clock came 7 ps later at FF, so the
+hold of its read enable fell from +11.8 to +4.9 ps (aged).
+
+For ``rae_eco1`` a trial on the routed database rerouted the two tied SRAM
+inputs (``wdata_in[13]`` and ``[14]``, 144 nm apart on M4) with M5 kept out
+beside the pins, and ended with no marker in three seconds. The router's own
+clean-up command and a reroute without the keep-out left both markers. The
+level now names that finding in ``flow/eco1_route_findings.txt``, which the
+ECO stage adds to the clock layer check's findings (commits 4ab7499 and
+4adc01c): ``eco: ... nets rerouted 4; markers 2 before, 0 after``.
+
+The ECO stages of ``rae`` are unchanged, and its layout with them.
+
+=============================== ================ ================
+figure                          ``rae_eco1``     ``rae_lanes4``
+=============================== ================ ================
+setup, aged and fresh           +112.3, +143.7   +71.5, +126.7 ps
+                                ps
+hold, aged and fresh            +6.9, +10.3 ps   +4.0, +8.1 ps
+worst clock slew                42.6 ps          41.2 ps
+cells in the final report       105,066          135,138
+utilization after routing       74.9%            73.8%
+router markers after the ECO    0                0
+=============================== ================ ================
 
 Sign-off of ``rae``
 -------------------
@@ -157,4 +198,5 @@ Not run
   review faults have not been planted in it.
 * Sign-off of ``rae_eco1`` and of ``rae_lanes4``, whose layouts are open (see
   above), and their own steps.
-* ``make eqcheck_release``, which now compares two different RTLs.
+* The equivalence check against release 1.0's netlist, which now compares two
+  different RTLs.
