@@ -20,8 +20,9 @@ and 500 beats per kcycle over 20 windows; the same bench fails ``onebeat`` at
 262 on ``rae``'s RTL, and with E4's fault it fails only the ``conflict`` run's
 case. ``rae_eco1`` is now laid out on its own through ``rae``'s stages rather
 than as an ECO of release 1.0's routed database, so E1, E3 and E5, which
-concern the ECO's edits of that database, no longer apply, and E2's checks
-are those of any layout (sign-off ``equiv`` and ``rtl``).
+concern the ECO's edits of that database, no longer apply. E2's checks are
+those of any layout (sign-off ``equiv`` and ``rtl``), and they passed in the
+level's own sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +219,7 @@ are those of any layout (sign-off ``equiv`` and ``rtl``).
      - Synthesis gates enabled registers, so the new entries come behind new clock gates (80, where the plan reckoned about 32) and the enables of existing gates change. Copying the register D cones alone fails equivalence.
      - Changed endpoints are found at every register and every clock-gate enable by comparing the two syntheses. Cones are copied with their gates, and new gated subtrees hang under the coarse gate.
      - sign-off equivalence and RTL checks on the ECO netlist; the list of changed endpoints in the ECO's run record
-     - open: sign-off ``equiv`` and ``rtl`` of ``rae_eco1``'s own layout have not been run
+     - closed: sign-off ``equiv`` and ``rtl`` passed on ``rae_eco1``'s own layout (release 1.2 record); ``rtl`` rests 174 of 68,467 compare points on 20,000 random cycles, as it does for ``rae``
    * - E3
      - medium
      - The eight scan chains hold 2,602 to 2,608 flops, and the 512 new flops would unbalance them.

@@ -191,12 +191,49 @@ coarse clock gate open, and 105, the control port's response load). Slack
 items rose from 72 to 78 with the recovery check of the control port's new
 flag, which ``hresetn`` resets directly (+1.09 ns at SS).
 
+Sign-off of ``rae_eco1``
+------------------------
+
+``make signoff ECO=eco1 SIGNOFF_ARGS=--record`` ran on commit 4adc01c, on the
+layout above, with 6 jobs and a landing-check run beside it for part of its
+98 minutes, and wrote the level's rows of ``runs/signoff.csv``::
+
+    SIGNOFF PASS rae_eco1: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Own steps: 14 of 15 passed. ``layout_figures`` fails on routed utilization,
+74.9% against the specification's own 72%, with skew 62.7 ps and insertion
+343.6 ps (mean, aged) within theirs. The views' check passed, with clock to
+output within 8.86 ps at SS and 6.07 ps at FF.
+
+================================ ===================== =====================
+figure                           ``rae``               ``rae_eco1``
+================================ ===================== =====================
+setup at SS, aged, fresh         +124.1 ps, +148.9 ps  +123.0 ps, +144.5 ps
+hold at FF, aged, fresh          +8.7 ps, +10.1 ps     +8.3 ps, +9.7 ps
+shift setup at SS                +4.76 ns              +4.77 ns
+slack items                      78 of 78              78 of 78
+static drop (worst rail)         1.41%                 1.36% (9.5 mV)
+power at the workload            39.1 mW               38.8 mW
+idle power                       2.40%                 2.49%
+synthesized cells                65,743                68,424
+placed cells, cell area          101,442, 17,025 um2   105,056, 17,463 um2
+routed utilization               73.3%                 74.9%
+sign-off skew, port skew         67.9 ps, 31.0 ps      54.7 ps, 28.3 ps
+scan chains                      2,709 flops each      2,773 flops each
+SLVT share, gated flops          2.2%, 99.5%           2.5%, 99.5%
+coverage                         99.7%, 99.0%          99.7%, 99.0%
+mutants                          28 of 30, 19 of 20    28 of 30, 19 of 20
+================================ ===================== =====================
+
+The mutant survivors are the same three as ``rae``'s. Sign-off's ``equiv``
+and ``rtl`` checks passed on this layout, which closes the design review's
+finding E2. ``rtl`` rests 174 of 68,467 compare points on 20,000 random
+cycles, as it does for ``rae``.
+
 Not run
 -------
 
 * The release run (``make release``) of any level on the mended RTL, so the
   review faults have not been planted in it.
-* Sign-off of ``rae_eco1`` and of ``rae_lanes4``, whose layouts are open (see
-  above), and their own steps.
 * The equivalence check against release 1.0's netlist, which now compares two
   different RTLs.
