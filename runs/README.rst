@@ -71,7 +71,8 @@ eco1-1.2-route          2     routed      +112.3   0        +7.5   0        2   
 lanes4-1.2-grt          4     global rt.  +69.7    0               1                           --        7db0658 `release 1.2 record <release_1_2.rst>`_
 rae-1.2-signoff         2     sign-off    +124.1   0        +8.7   0        0     101,442      17,025    ad788ba `release 1.2 record <release_1_2.rst>`_
 eco1-1.2-eco            2     routed      +112.3   0        +6.9   0        0     105,066      --        4adc01c `release 1.2 record <release_1_2.rst>`_
-lanes4-1.2-route        4     routed      +71.5    0        +4.0   0        0     135,137      --        01629e2 `release 1.2 record <release_1_2.rst>`_
+lanes4-1.2-route        4     routed      +71.5    0        +4.0   0        0     135,137      --        4adc01c `release 1.2 record <release_1_2.rst>`_
 lanes4-1.2-eco          4     routed      +71.5    0        +4.0   0        0     135,138      --        0d06432 `release 1.2 record <release_1_2.rst>`_
 eco1-1.2-signoff        2     sign-off    +123.0   0        +8.3   0        0     105,056      17,463    4adc01c `release 1.2 record <release_1_2.rst>`_
+lanes4-1.2-signoff      4     sign-off    +82.6    0        +2.1   0        0     135,128      22,642    b565b53 `release 1.2 record <release_1_2.rst>`_
 ======================= ===== =========== ======== ======== ====== ======== ===== ============ ========= ======= ==================================

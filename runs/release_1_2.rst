@@ -4,9 +4,11 @@ Release 1.2 runs: four engine faults mended, new layouts
 Four faults of the RTL broke rules of the interface specification. They are
 mended in ``rtl/``, from which all three levels are built, so every level got
 a new layout from its unchanged floorplan scripts, outline and pin plan. This
-record covers the faults and their tests, the new layouts and the first
-sign-off of ``rae`` on them. The runs were made from commits 7db0658 (layouts)
-and ad788ba (sign-off of ``rae``), on 6 layout threads each.
+record covers the faults and their tests, the new layouts and the sign-off of
+each level on them. The first layouts were made from commit 7db0658 on 6
+layout threads each, and the runs that closed the other two levels from
+commits 4adc01c (8 threads for ``rae_lanes4``, 4 for ``rae_eco1``) and
+0d06432 (4 threads, the four-lane ECO stage and final report).
 
 Faults and tests
 ----------------
@@ -229,6 +231,84 @@ The mutant survivors are the same three as ``rae``'s. Sign-off's ``equiv``
 and ``rtl`` checks passed on this layout, which closes the design review's
 finding E2. ``rtl`` rests 174 of 68,467 compare points on 20,000 random
 cycles, as it does for ``rae``.
+
+Sign-off of ``rae_lanes4``
+--------------------------
+
+``make signoff LANES=4 SIGNOFF_ARGS=--record`` ran on commit b565b53 (with
+``rae_eco1``'s rows of ``runs/signoff.csv`` not yet committed, so the steps
+name it ``b565b53+uncommitted``), on the layout above, with 6 jobs, and wrote
+the level's rows of ``runs/signoff.csv``. The sign-off command took 178
+minutes, most of it in the timing audits::
+
+    SIGNOFF PASS rae_lanes4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Own steps: 12 of 15 passed. ``layout_figures`` fails on routed utilization,
+73.8% against the specification's own 72%. ``check_clock_layers`` fails on
+three M5 pieces of the root trunk ``clknet_0_clk``, 0.024 to 0.128 um long at
+(77.87, 59.3) um::
+
+    clknet_0_clk: M5 (77.868 59.280) (77.868 59.408), 0.128 um long, off its cells
+    check_clock_layers: FAIL: 3 trunk segments or nets off M6/M7 or the rule
+
+The ECO stage had rerouted that net, with M5 kept out where the router had
+first left a jog (78.17 to 78.24 um, 59.93 to 60.16 um), and the new route
+jogged on M5 elsewhere. The stage does not check its own result again, and
+the failure was seen only in the sign-off's steps. The layout then needs a
+further finding and a new sign-off.
+
+``views`` fails on five findings of the timing models, the first such failure
+at four lanes:
+
+* Setup at ``evt_ready``: the models read 113.06 ps at SS (aged), where the
+  block's own timing gives 120.98 ps, and 4.2 to 4.4 ps low at FF. The
+  block's worst path from that port runs through two of the kit's full adders
+  (FAx1), once from a CON output to the same cell's SN output. The model
+  writer leaves that output-to-output arc out: a timing session on the routed
+  database with ``set_disable_timing -from CON -to SN`` on every FAx1 gave the
+  block 113.06 ps, the model's figure to the hundredth. The check's 1 ps
+  allowance stays, and the models stay optimistic at that port by that much.
+* Clock to output at ``evt_data[48]`` and ``evt_data[49]``: 10.36 and 10.31 ps
+  early at SS, over the 10 ps allowed, from the wire between the output buffer
+  and the pin that the models leave out.
+
+The integration notes tell a chip how to allow for both. The models of the
+other two levels agree as before (within 8.86 ps at SS and 6.07 ps at FF for
+``rae_eco1``).
+
+The repeater on payload SRAM 3's clock branch made that SRAM's clock later, so
+the worst hold of the level is now its read enable from
+``u_payload/read_en``: +2.1 ps aged and +5.3 ps fresh at FF
+by sign-off's measure (+4.9 and +8.1 ps in the flow's final report, +11.8 ps
+aged before the repeater).
+
+================================ ===================== =====================
+figure                           release 1.1           mended RTL
+================================ ===================== =====================
+verdict                          PASS, 30 passed       PASS, 28 passed (not
+                                 (``--release``)
+setup at SS, aged, fresh         +91.8 ps, +114.0 ps   +82.6 ps, +131.5 ps
+hold at FF, aged, fresh          +8.0 ps, +9.5 ps      +2.1 ps, +5.3 ps
+slack items                      72 of 72              78 of 78
+static drop (worst rail)         1.71%                 1.96% (13.8 mV)
+power at the workload            50.0 mW               51.5 mW
+synthesized cells                78,270                94,645
+placed cells, cell area          119,614, 20,506 um2   135,128, 22,642 um2
+routed utilization               67.6%                 73.8%
+sign-off skew, port skew         57.6 ps, 33.2 ps      49.2 ps, 15.5 ps
+coverage                         99.7%, 98.9%          99.7%, 99.0%
+mutants                          28 of 30, 19 of 20    28 of 30, 18 of 20
+================================ ===================== =====================
+
+The worst setup path is in lane 2's FP64 adder, from its third stage to the
+sum (+82.6 ps), where release 1.1 had +91.8 ps. The mutant check passed
+(28 of 30 and 18 of 20 against 26 and 14). Its survivors 17 and 18 are the
+two-lane survivors 18 and 19 under other numbers (the window pipe's clock
+gate held open, the count of undecided hazard lookups stuck), which change
+only power (see Mutant survivors). Survivor 96 is new: a control mutant that
+writes the ``slot`` field of every message-table entry at each allocation.
+The bench has no test yet that kills it, and it is listed in the README.
+``rtl`` rests 392 of 87,631 compare points on 20,000 random cycles, most of them the message table's counts of earlier entries.
 
 Not run
 -------

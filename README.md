@@ -20,13 +20,13 @@ are hidden.
 
 **Status: release 1.2 in progress.** Four faults of the RTL against the
 interface specification are mended, so every level has a new layout (see
-Release 1.2 below and its [record](runs/release_1_2.rst)). On the mended RTL,
-`rae`'s sign-off (`make signoff-run SIGNOFF_ARGS=--record` on commit ad788ba)
-ended `SIGNOFF PASS rae: 28 passed`, with every own step but the routed-utilization target. `rae_eco1` is routed with two router markers left, and
-`rae_lanes4` stops at global route with one overflowing gcell edge; neither
-has been signed off, and release 1.2 has not been run. Release 1.1 (commit
-c0dd0a7) is the last release signed off at every level. The table gives
-`rae` on the mended RTL, from that sign-off unless its row names another run.
+Release 1.2 below and its [record](runs/release_1_2.rst)). On the mended RTL
+every level is signed off: `SIGNOFF PASS rae: 28 passed`, `SIGNOFF PASS
+rae_eco1: 28 passed` and `SIGNOFF PASS rae_lanes4: 28 passed`. Each passed
+every own step but the routed-utilization target, except that at four lanes
+the timing models' check and the clock layer check also fail. The release
+run, which plants the review's faults, has not been made on the mended RTL. Release 1.1 (commit c0dd0a7) is the last release. The table gives
+`rae` on the mended RTL, from its sign-off unless its row names another run.
 
 ## Targets and results
 
@@ -100,11 +100,20 @@ build and CI (`tools/eco1.mk`, `flow/eco1.tcl`, `flow/eco1_fix.tcl`,
 `signoff/rae_eco1_frozen.toml`); they run at commit 0431e15 ([ECO
 record](runs/eco1.rst)), and nothing here is claimed from them.
 
-| level | layout of the mended RTL | sign-off |
+Each level's layout was closed in its own flow. At four lanes the route gate
+now judges the last global route, whose guides the detailed router follows
+(the full route left one M3 gcell edge a track over its adjusted capacity,
+the route after hold repair none), and the ECO stage adds a repeater halfway
+along payload SRAM 3's 152 um clock branch, whose pin buffer saw a 76.6 ps
+edge. For `rae_eco1` the ECO stage reroutes two tied SRAM inputs of hazard
+bank 0 with M5 kept out beside their pins, which clears the router's two M5
+markers. `rae`'s layout and stages are unchanged.
+
+| level | layout of the mended RTL | sign-off (`make signoff SIGNOFF_ARGS=--record`) |
 | --- | --- | --- |
-| `rae` | routed, 0 router markers; setup +114.9 ps aged at SS, hold +9.2 ps at FF (flow's reports) | `SIGNOFF PASS rae: 28 passed` (not yet under `--release`); own steps 14 of 15, routed utilization 73.3% against 72% |
-| `rae_eco1` | routed; setup +112.3 ps, hold +7.5 ps; 2 M5 spacing markers left | partial run only: `slack` 78 of 78 (+122.1 ps, +8.1 ps), `electrical` pass, `routing` failed on 3 M5 end-of-line markers at hazard bank 0's SRAM pins |
-| `rae_lanes4` | stopped at global route: one gcell edge on M3 one track over its adjusted capacity, in the message table | not run |
+| `rae` | routed, 0 router markers; 101,452 cells, 73.3% | `SIGNOFF PASS rae: 28 passed` on commit ad788ba; setup +124.1 ps aged at SS, hold +8.7 ps at FF; own steps 14 of 15 |
+| `rae_eco1` | routed, 0 markers after the ECO stage; 105,066 cells, 74.9% | `SIGNOFF PASS rae_eco1: 28 passed` on commit 4adc01c; setup +123.0 ps, hold +8.3 ps; own steps 14 of 15 |
+| `rae_lanes4` | routed, 0 markers, one repeater added by the ECO stage; 135,138 cells, 73.8% | `SIGNOFF PASS rae_lanes4: 28 passed` on commit b565b53; setup +82.6 ps, hold +2.1 ps; own steps 12 of 15 (utilization, timing models, clock layers) |
 
 Release 1.1 (below) stays the last release signed off at every level; its
 layouts hold the RTL before the mends.
@@ -184,7 +193,7 @@ synthesis rebuilt from commit 9496d6f. `make TARGET LANES=4` builds and
 checks the derivative (configuration `signoff/rae_lanes4.toml`, flow variant
 `lanes4`, results under `build/lanes4/` and `build/signoff/lanes4/`).
 
-**Status: release 1.1, signed off at the block level; the layout of the mended RTL stops at global route (see Release 1.2).** The outline is
+**Status: release 1.1, signed off at the block level; the layout of the mended RTL is signed off without `--release` (see Release 1.2).** The outline is
 frozen at a die of 165.456 x 214.650 um (35,515 um2). `make release LANES=4`
 from the clean checkout of release 1.1 ended `SIGNOFF PASS rae_lanes4: 30
 passed` under `--release`, with its six review faults caught, both goals met
@@ -272,26 +281,33 @@ models.
 
 ## Open items
 
-Release 1.2 is not complete. Of its three levels only `rae` has been signed
-off on the mended RTL, and `signoff/pending` is empty:
+Release 1.2 is not complete, and `signoff/pending` is empty:
 
-- `rae_lanes4`'s layout stops before detailed routing, as the flow requires:
-  global routing ends with one gcell edge on M3 one track over its adjusted
-  capacity, at (60.4, 196.7) um among the message table's cells. Its 64
-  entries with two compare ports each are the densest wiring of the block,
-  and the core starts at 60.1% against a placement density of 0.62. Its
-  sign-off has not been run.
-- `rae_eco1`'s routed layout keeps two M5 spacing markers, which its ECO stage
-  did not clear; sign-off's `routing` check fails on them (three M5
-  end-of-line keep-out markers at the west pin edge of hazard bank 0's SRAM),
-  while `slack` and `electrical` pass. Its full sign-off has not been run.
-- Routed utilization is 73.3% for `rae` and 74.9% for `rae_eco1`, over the
-  specification's own target of 72%, so the `layout_figures` step fails. The
-  message table's retirement in any order costs about 1,000 um2 of cells and
-  11,900 timing-repair buffers follow it; a leaner table (fewer compare ports
-  or narrower compares) is the way back under the target.
-- The release run of all three levels from one clean checkout (`make
-  release`) has not been made on the mended RTL.
+- The release run of the three levels from one clean checkout (`make
+  release`), which also plants the review's faults, has not been made on the
+  mended RTL. Each level's sign-off ran without `--release`.
+- Routed utilization is 73.3% for `rae`, 74.9% for `rae_eco1` and 73.8% for
+  `rae_lanes4`, over the specification's own target of 72%, so the
+  `layout_figures` step fails at every level. The message table's retirement
+  in any order costs about 1,000 um2 of cells at two lanes and 11,900
+  timing-repair buffers follow it; a leaner table (fewer compare ports or
+  narrower compares) is the way back under the target.
+- `rae_lanes4`'s timing models fail the views' check: setup at `evt_ready`
+  reads 7.9 ps low at SS (aged), because the model writer leaves out the
+  output-to-output arc of the kit's full adder on that port's worst path, and
+  the clock to output of `evt_data[48]` and `[49]` reads 10.4 ps early against
+  the 10 ps allowed (see the integration notes).
+- `rae_lanes4` misses the requirement that clock segments above the leaf run
+  on M6 or M7 by three M5 pieces of the root trunk `clknet_0_clk`, 0.024 to
+  0.128 um long at (77.87, 59.3) um, so `check_clock_layers` fails. The ECO
+  stage rerouted that net to take an earlier jog off M5 and left these; it
+  does not check its own result again. A further finding, a new layout of
+  the ECO stage and a new sign-off are needed.
+- `rae_lanes4`'s sign-off leaves a new mutant survivor, 96 (control): the
+  `slot` field of every message-table entry written at each allocation. No
+  test kills it yet. Its other two survivors are two lanes' 18 and 19.
+- The repeater on `rae_lanes4`'s SRAM 3 clock branch leaves that SRAM's read
+  enable with the level's least hold, 2.1 ps aged at FF.
 
 - Power and drop count the specification's 1.5 mW for each SRAM in place of
   the kit view's clock energy (up to 4.4 mW a macro), through a copy of the
