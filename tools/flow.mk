@@ -201,14 +201,19 @@ place: $(PLACED_DEF)
 # clock tree and the later stages, with flow/layout.mk on top of flow/config.mk
 # Each stage reads the database of the one before, its own hooks and both settings files. `-o` with the
 # placed DEF continues from the placed database without looking at the RTL.
-ORFS_LAYOUT = $(subst flow/config.mk,flow/layout.mk,$(ORFS)) TRUNK_ROUTING_TCL=$(TRUNK_ROUTING_TCL)
+ORFS_LAYOUT = $(subst flow/config.mk,flow/layout.mk,$(ORFS)) TRUNK_ROUTING_TCL=$(TRUNK_ROUTING_TCL) \
+	SETUP_REPAIR_ARGS='$(SETUP_REPAIR_ARGS)'
 TRUNK_ROUTING_TCL = $(RAE_ROOT)/tools/trunk_routing.tcl
 LAYOUT_SETTINGS = $(RAE_ROOT)/flow/config.mk $(RAE_ROOT)/flow/layout.mk $(FLOW_SETTINGS)
 CTS_ODB = $(RESULTS)/4_cts.odb
+# Setup repair after the tree changes the cells of failing paths alone. Sizing every cell there for
+# slack and area, whichever ends fail, added 6.7% of cell area for slack that sign-off did not need,
+# and the repair at global route closes what this one leaves.
+SETUP_REPAIR_ARGS ?= -few_cells
 
 $(STAMPS)/cts.stamp: FORCE $(PLACED_DEF) $(LONG_LIFE)
 	$(STAMP) $@ $(RESULTS)/3_5_place_dp.odb $(RESULTS)/2_floorplan.sdc $(FLOW_SDC) $(LONG_LIFE) \
-	  $(SIGNOFF_HELPER) $(CTS_HOOKS) $(LAYOUT_SETTINGS)
+	  $(SIGNOFF_HELPER) $(CTS_HOOKS) $(LAYOUT_SETTINGS) --var 'SETUP_REPAIR_ARGS=$(SETUP_REPAIR_ARGS)'
 
 $(CTS_ODB): $(STAMPS)/cts.stamp
 	rm -f $(RESULTS)/3_place.* $(RESULTS)/4_* $(LOGS)/4_* $(REPORTS)/4_*
@@ -265,6 +270,10 @@ ECO_TARGETS = $(RESULTS)/5_4_eco_targets.txt
 ECO_REPORT = $(REPORTS)/5_4_eco.rpt
 ECO_EDITS ?=
 ECO_FINDINGS ?=
+# A reroute can leave a trunk jog off its layers somewhere else, so the stage checks its result and
+# starts again from the routed database with the new wires kept out as well, up to ECO_ROUNDS times.
+# What is left after that fails check_clock_layers.
+ECO_ROUNDS ?= 3
 CLOCK_LAYER_CHECK = python3 $(RAE_ROOT)/scripts/check_clock_layers.py $(foreach lef,$(LEFS),--lef $(lef)) \
 	--layers M6 M7 --rule clock_trunk
 
@@ -272,19 +281,26 @@ $(STAMPS)/eco.stamp: FORCE $(ROUTE_ODB)
 	$(STAMP) $@ $(ROUTE_ODB) $(ROUTE_DEF) $(RESULTS)/5_route.sdc $(REPORTS)/5_route_drc.rpt \
 	  $(RAE_ROOT)/flow/eco.tcl $(RAE_ROOT)/flow/global_route_layers.tcl $(TRUNK_ROUTING_TCL) \
 	  $(RAE_ROOT)/scripts/check_clock_layers.py $(ECO_EDITS) $(addprefix $(RAE_ROOT)/,$(ECO_FINDINGS)) \
-	  $(LAYOUT_SETTINGS)
+	  $(LAYOUT_SETTINGS) --var ECO_ROUNDS=$(ECO_ROUNDS)
 
 $(ECO_ODB) $(ECO_DEF) &: $(STAMPS)/eco.stamp
-	rm -f $(ECO_ODB) $(ECO_DEF) $(ECO_TARGETS) $(ECO_REPORT) $(RESULTS)/6_1_fill.sdc $(REPORTS)/5_4_eco_drc.rpt
+	rm -f $(ECO_ODB) $(ECO_DEF) $(ECO_TARGETS) $(ECO_TARGETS).round $(ECO_REPORT) $(RESULTS)/6_1_fill.sdc \
+	  $(REPORTS)/5_4_eco_drc.rpt
 	$(CLOCK_LAYER_CHECK) --def $(ROUTE_DEF) --targets $(ECO_TARGETS)
 	$(if $(ECO_FINDINGS),cat $(RAE_ROOT)/$(ECO_FINDINGS) >> $(ECO_TARGETS))
-	$(ORFS_LAYOUT) run RUN_SCRIPT=$(RAE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_ODB_IN=$(abspath $(ROUTE_ODB)) ECO_SDC=$(abspath $(RESULTS)/5_route.sdc) \
-	  ECO_DEF_IN=$(abspath $(ROUTE_DEF)) ECO_ODB_OUT=$(abspath $(ECO_ODB)) ECO_DEF_OUT=$(abspath $(ECO_DEF)) \
-	  ECO_REPORT=$(abspath $(ECO_REPORT)) ECO_DRC_IN=$(abspath $(REPORTS)/5_route_drc.rpt) \
-	  ECO_DRC_OUT=$(abspath $(REPORTS)/5_4_eco_drc.rpt) ECO_TARGETS=$(abspath $(ECO_TARGETS)) \
-	  $(if $(ECO_EDITS),ECO_EDITS=$(abspath $(ECO_EDITS))) > /dev/null || { tail -n 30 $(LOGS)/5_4_eco.log; exit 1; }
-	test -s $(ECO_ODB) && test -s $(ECO_DEF)
+	for round in $(shell seq $(ECO_ROUNDS)); do \
+	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(RAE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_ODB_IN=$(abspath $(ROUTE_ODB)) ECO_SDC=$(abspath $(RESULTS)/5_route.sdc) \
+	    ECO_DEF_IN=$(abspath $(ROUTE_DEF)) ECO_ODB_OUT=$(abspath $(ECO_ODB)) ECO_DEF_OUT=$(abspath $(ECO_DEF)) \
+	    ECO_REPORT=$(abspath $(ECO_REPORT)) ECO_DRC_IN=$(abspath $(REPORTS)/5_route_drc.rpt) \
+	    ECO_DRC_OUT=$(abspath $(REPORTS)/5_4_eco_drc.rpt) ECO_TARGETS=$(abspath $(ECO_TARGETS)) \
+	    $(if $(ECO_EDITS),ECO_EDITS=$(abspath $(ECO_EDITS))) > /dev/null || { tail -n 30 $(LOGS)/5_4_eco.log; exit 1; }; \
+	  test -s $(ECO_ODB) && test -s $(ECO_DEF) || exit 1; \
+	  $(CLOCK_LAYER_CHECK) --def $(ECO_DEF) --targets $(ECO_TARGETS).round || exit 1; \
+	  if ! test -s $(ECO_TARGETS).round; then echo "eco: round $$round left no clock wire off the trunk layers"; break; fi; \
+	  echo "eco: round $$round left $$(wc -l < $(ECO_TARGETS).round) clock wires off the trunk layers"; \
+	  cat $(ECO_TARGETS).round >> $(ECO_TARGETS); \
+	done
 	touch $(ECO_ODB) $(ECO_DEF)
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 	cat $(ECO_REPORT) | head -n 1
