@@ -155,13 +155,34 @@ set ::clock_tree_built 1
 source $::env(RAE_SDC)
 estimate_parasitics -placement
 
+# leaf buffers behind clock gates
+# The builder roots the tree below each clock gate with the root buffer, so most gates drive one
+# BUFx12f that drives six or seven registers, over 4,000 of them at four lanes. These start at the
+# smallest buffer, and the rounds below make each stronger until its edge is within a tighter aim,
+# because a weak driver's edge grows more from this estimate to the routed wires (45.2 ps at global
+# route for 40 ps here).
+set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set smallest [$db findMaster [lindex $sizes 0]]
+set gate_leaves [dict create]
+dict for {name kind} [clock_network] {
+    if {$kind ne "leaf"} continue
+    set driver [net_driver [$block findNet $name]]
+    if {$driver eq "" || ![is_clock_buffer $driver] || [$driver getMaster] eq $smallest} continue
+    set gate [net_driver [[signal_term $driver Input] getNet]]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} continue
+    $driver swapMaster $smallest
+    dict set gate_leaves [$driver getName] 1
+}
+puts "cts: [dict size $gate_leaves] leaf buffers behind clock gates made [lindex $sizes 0]"
+estimate_parasitics -placement
+
 # clock edges inside the tree
 # The builder aims at the register pins alone, and on extracted wires the inputs of some tree buffers
 # came out up to 2 ps over the 45 ps limit, against 42 ps in this estimate. Drivers whose loads see more
-# than 40 ps here are made one size stronger, in up to three rounds.
+# than 40 ps here (35 ps behind gates) are made one size stronger, in up to four rounds.
 set clock_slew_aim 40.0
-set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-for {set round 1} {$round <= 3} {incr round} {
+set gate_leaf_aim 35.0
+for {set round 1} {$round <= 4} {incr round} {
     set stronger 0
     dict for {name kind} [clock_network] {
         set net [$block findNet $name]
@@ -175,7 +196,8 @@ for {set round 1} {$round <= 3} {incr round} {
             set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
             set slowest [expr {max($slowest, [get_property $pin slew_max])}]
         }
-        if {$slowest <= $clock_slew_aim} continue
+        set aim [expr {[dict exists $gate_leaves [$driver getName]] ? $gate_leaf_aim : $clock_slew_aim}]
+        if {$slowest <= $aim} continue
         $driver swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
         incr stronger
     }
@@ -186,7 +208,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # timing repair, setup and hold at both corners
 set cells_before [llength [$block getInsts]]
-repair_timing_helper
+repair_timing_helper {*}[expr {[info exists ::env(SETUP_REPAIR_ARGS)] ? $::env(SETUP_REPAIR_ARGS) : ""}]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -26,7 +26,9 @@ export CLOCK_TRUNK_WIDTH ?= *1
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(RAE_ROOT)/flow/global_route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RAE_ROOT)/flow/report_global_route.tcl
-export ROUTING_LAYER_ADJUSTMENT = 0.25
+# A reserve of 0.25 left one gcell edge a track over its adjusted capacity at four lanes, in the
+# message table north of the centre, where the detailed router had free tracks; 0.20 left none.
+export ROUTING_LAYER_ADJUSTMENT = 0.20
 export TRUNK_LAYER_ADJUSTMENT = 0.10
 
 # detailed route and fill
