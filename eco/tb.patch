@@ -1,5 +1,5 @@
 diff --git a/tb/rae_tb.sv b/tb/rae_tb.sv
-index e667659..4543c10 100644
+index 15a04c9..5cf05df 100644
 --- a/tb/rae_tb.sv
 +++ b/tb/rae_tb.sv
 @@ -190,11 +190,11 @@ module rae_tb;
@@ -171,7 +171,7 @@ index e667659..4543c10 100644
      u_mem.hold_responses = 1;
      serials.delete();
 diff --git a/tb/runs.txt b/tb/runs.txt
-index 46c8af5..c7b9671 100644
+index 4d0892d..32ccffb 100644
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
 @@ -1,8 +1,8 @@
@@ -180,8 +180,8 @@ index 46c8af5..c7b9671 100644
 ++test=onebeat          header-to-read latency on an idle engine (at most 7 cycles); back-to-back one-beat messages at 16 cycles of read latency and line-crossing two-beat messages at 40, each at one beat per 4/LANES cycles; then at 40 cycles and against the same rate: 1000 one-beat messages, one- and two-beat messages in turn, one- to three-beat messages over 20 windows, and one-beat messages over 20 windows (printed as FIGURE onebeat20_beats_per_kcycle; it needs the 32 active-window entries, and 16 entries give about 262 at two lanes); a WIN_LO read timed on an idle engine and under a full-rate one-beat stream, at most WIN_ACCESS_MAX_HCLK (10 hclk cycles), with the stream's rate checked around it
  +test=random +seed=1   random operations, sizes, windows, stale and closed epochs, an unposted window, reserved opcodes and firmware operations with tags shared across origins, on a small set of colliding lines, with random backpressure on every port; memory, events and fence end to end
  +test=random +seed=2   as above with another seed, read latency and backpressure mix
--+test=conflict         same-line order, colliding keys, a message whose two lines collide, address wrap, the active-window stall (one window more than the table's 16 entries at two lanes, 32 at four) and the full message-table stall (32 entries at two lanes, 64 at four), a post meanwhile taken and seen in both, each active-window entry in turn holding one window with every message-table entry in flight (a firmware operation keeps the window in its entry while the lower ones drain), a full wait list (the seventeenth stalls unaccepted and sees a post made meanwhile, a later line waiting for room keeps its window busy, release order, recovery); after a reset of both domains, refusals beside a full wait list (sixteen waiters on one line behind a held read response; an ADD to an unposted window, an ADD of an earlier epoch, an ADD and a COMPLETE to a closed window, a reserved opcode and a COMPLETE each get their event within 50 cycles while the list stays full)
-++test=conflict         same-line order, colliding keys, a message whose two lines collide, address wrap, the active-window stall (one window more than the table's 32 entries, which at two lanes also fills the message table), the same stall with message-table entries free (four windows closed by COMPLETE keep their entries while the event port is held and their WAIT_DONE events cannot be taken, beside open windows with reads owed; the next window is neither accepted nor read while STATUS shows a full table, and goes ahead once the events are taken), the full message-table stall (32 entries at two lanes, 64 at four), a post meanwhile taken and seen in both, each active-window entry in turn holding one window with every message-table entry in flight (a firmware operation keeps the window in its entry while the lower ones drain), a full wait list (the seventeenth stalls unaccepted and sees a post made meanwhile, a later line waiting for room keeps its window busy, release order, recovery); after a reset of both domains, refusals beside a full wait list (sixteen waiters on one line behind a held read response; an ADD to an unposted window, an ADD of an earlier epoch, an ADD and a COMPLETE to a closed window, a reserved opcode and a COMPLETE each get their event within 50 cycles while the list stays full)
+-+test=conflict         same-line order, colliding keys, a message whose two lines collide, address wrap, the active-window stall (one window more than the table's 16 entries at two lanes, 32 at four) and the full message-table stall (32 entries at two lanes, 64 at four), a post meanwhile taken and seen in both, each active-window entry in turn holding one window with every message-table entry in flight (a firmware operation keeps the window in its entry while the lower ones drain), a full wait list (the seventeenth stalls unaccepted and sees a post made meanwhile, a later line waiting for room keeps its window busy, release order, recovery); after a reset of both domains, refusals beside a full wait list (sixteen waiters on one line behind a held read response; an ADD to an unposted window, an ADD of an earlier epoch, an ADD and a COMPLETE to a closed window, a reserved opcode and a COMPLETE each get their event within 50 cycles while the list stays full); after another such reset, ADDs on two lines 4096 apart (same low line bits, different keys), the earlier retiring while the later one's read response is held, with every count of messages in flight ahead of the later one from a full message table down and back up (the later one gets DONE within 100 cycles of the release)
+++test=conflict         same-line order, colliding keys, a message whose two lines collide, address wrap, the active-window stall (one window more than the table's 32 entries, which at two lanes also fills the message table), the same stall with message-table entries free (four windows closed by COMPLETE keep their entries while the event port is held and their WAIT_DONE events cannot be taken, beside open windows with reads owed; the next window is neither accepted nor read while STATUS shows a full table, and goes ahead once the events are taken), the full message-table stall (32 entries at two lanes, 64 at four), a post meanwhile taken and seen in both, each active-window entry in turn holding one window with every message-table entry in flight (a firmware operation keeps the window in its entry while the lower ones drain), a full wait list (the seventeenth stalls unaccepted and sees a post made meanwhile, a later line waiting for room keeps its window busy, release order, recovery); after a reset of both domains, refusals beside a full wait list (sixteen waiters on one line behind a held read response; an ADD to an unposted window, an ADD of an earlier epoch, an ADD and a COMPLETE to a closed window, a reserved opcode and a COMPLETE each get their event within 50 cycles while the list stays full); after another such reset, ADDs on two lines 4096 apart (same low line bits, different keys), the earlier retiring while the later one's read response is held, with every count of messages in flight ahead of the later one from a full message table down and back up (the later one gets DONE within 100 cycles of the release)
  +test=epochs           early retries, unposted windows retrying every epoch, posts racing two origins' streams with resends, stale and closed epochs, COMPLETE and WAIT_DONE, epoch wrap, post to a busy window, fence full and overflow with the clean bit (only epoch retries take entries), FENCE_CLEAR
- +test=firmware         firmware payload registers, FW_DONE by entry and tag (refused for another tag, an empty entry or one waiting for its lines), a later operation and WAIT_DONE held until FW_DONE, the fifth firmware operation (a post meanwhile is taken and seen), shared tags across origins, a full wait list behind firmware (a post meanwhile is taken and seen); after a reset of both domains, operations retiring around a held line (an ADD to another window beside an ADD waiting for a held FADD32 gets DONE within 100 cycles of its write, and a post to that window 200 cycles later gets OKAY; twice the message table of one- to three-beat ADDs on other lines all get DONE while a FADD32 is held; a one-line ADD on the first line of a two-line ADD whose second line waits for a held FMUL gets DONE after it); after another such reset, stalls that end once their own resource is back (twice the message table of one-beat ADDs beside four held firmware operations all finish; 60 RETRY, COMPLETE_ACK or BAD_OP messages behind a full message table, then a full active-window table, with the event port held for 200 cycles, all answered within 600 cycles of its release; with both tables full, where the message table is at least twice the active-window table, a stalled ADD reads memory once the oldest ADD of every window retires)
+ +test=firmware         firmware payload registers, FW_DONE by entry and tag (refused for another tag, an empty entry or one waiting for its lines), a later operation and WAIT_DONE held until FW_DONE, the fifth firmware operation (a post meanwhile is taken and seen), shared tags across origins, a full wait list behind firmware (a post meanwhile is taken and seen); after a reset of both domains, operations retiring around a held line (an ADD to another window beside an ADD waiting for a held FADD32 gets DONE within 100 cycles of its write, and a post to that window 200 cycles later gets OKAY; twice the message table of one- to three-beat ADDs on other lines all get DONE while a FADD32 is held; a one-line ADD on the first line of a two-line ADD whose second line waits for a held FMUL gets DONE after it); after another such reset, stalls that end once their own resource is back (twice the message table of one-beat ADDs beside four held firmware operations all finish; 60 RETRY, COMPLETE_ACK or BAD_OP messages behind a full message table, then a full active-window table, with the event port held for 200 cycles, all answered within 600 cycles of its release; with both tables full, where the message table is at least twice the active-window table, a stalled ADD reads memory once the oldest ADD of every window retires); after another such reset, an FMUL waiting behind a held FADD32 on its line while a later ADD (where the message table has room) and four reserved opcodes are decided, with 63 down to 0 messages ahead (31 at two lanes), whose FIRMWARE event names entry 1, the lowest free when it was accepted
  +test=ahb              reset values, refusal before READY, reserved bits, window read-back and staging, errors for non-word, unmapped and deselected transfers, ERRORS write-one-to-clear, framing errors and dropped beats
