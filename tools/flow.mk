@@ -162,7 +162,7 @@ $(FLOORPLAN_DIR)/floorplan.mk: $(STAMPS)/outline.stamp
 PLACE_HOOKS = $(addprefix $(RAE_ROOT)/flow/,scan_stitch.tcl report_place.tcl report_global_place.tcl \
 	report_detail_place.tcl)
 CTS_HOOKS = $(addprefix $(RAE_ROOT)/flow/,wire_rc.tcl clock_nets.tcl report_layout.tcl cts_prepare.tcl \
-	scan_reorder.tcl \
+	scan_reorder.tcl port_adders.tcl \
 	cts_finish.tcl)
 ROUTE_HOOKS = $(addprefix $(RAE_ROOT)/flow/,global_route_layers.tcl report_global_route.tcl report_route.tcl)
 FINAL_HOOKS = $(addprefix $(RAE_ROOT)/flow/,final_layer_rc.tcl report_final.tcl)
@@ -272,8 +272,10 @@ ECO_EDITS ?=
 ECO_FINDINGS ?=
 # A reroute can leave a trunk jog off its layers somewhere else, so the stage checks its result and
 # starts again from the routed database with the new wires kept out as well, up to ECO_ROUNDS times.
-# What is left after that fails check_clock_layers.
+# What is left after that fails check_clock_layers. A jog that comes back moves by a track each time,
+# so each round keeps out a wider box around what the one before left (um on each side).
 ECO_ROUNDS ?= 3
+ECO_ROUND_GROW ?= 1.0 3.0 3.0
 CLOCK_LAYER_CHECK = python3 $(RAE_ROOT)/scripts/check_clock_layers.py $(foreach lef,$(LEFS),--lef $(lef)) \
 	--layers M6 M7 --rule clock_trunk
 
@@ -281,7 +283,7 @@ $(STAMPS)/eco.stamp: FORCE $(ROUTE_ODB)
 	$(STAMP) $@ $(ROUTE_ODB) $(ROUTE_DEF) $(RESULTS)/5_route.sdc $(REPORTS)/5_route_drc.rpt \
 	  $(RAE_ROOT)/flow/eco.tcl $(RAE_ROOT)/flow/global_route_layers.tcl $(TRUNK_ROUTING_TCL) \
 	  $(RAE_ROOT)/scripts/check_clock_layers.py $(ECO_EDITS) $(addprefix $(RAE_ROOT)/,$(ECO_FINDINGS)) \
-	  $(LAYOUT_SETTINGS) --var ECO_ROUNDS=$(ECO_ROUNDS)
+	  $(LAYOUT_SETTINGS) --var ECO_ROUNDS=$(ECO_ROUNDS) --var 'ECO_ROUND_GROW=$(ECO_ROUND_GROW)'
 
 $(ECO_ODB) $(ECO_DEF) &: $(STAMPS)/eco.stamp
 	rm -f $(ECO_ODB) $(ECO_DEF) $(ECO_TARGETS) $(ECO_TARGETS).round $(ECO_REPORT) $(RESULTS)/6_1_fill.sdc \
@@ -296,7 +298,8 @@ $(ECO_ODB) $(ECO_DEF) &: $(STAMPS)/eco.stamp
 	    ECO_DRC_OUT=$(abspath $(REPORTS)/5_4_eco_drc.rpt) ECO_TARGETS=$(abspath $(ECO_TARGETS)) \
 	    $(if $(ECO_EDITS),ECO_EDITS=$(abspath $(ECO_EDITS))) > /dev/null || { tail -n 30 $(LOGS)/5_4_eco.log; exit 1; }; \
 	  test -s $(ECO_ODB) && test -s $(ECO_DEF) || exit 1; \
-	  $(CLOCK_LAYER_CHECK) --def $(ECO_DEF) --targets $(ECO_TARGETS).round || exit 1; \
+	  $(CLOCK_LAYER_CHECK) --def $(ECO_DEF) --targets $(ECO_TARGETS).round \
+	    --grow $$(echo $(ECO_ROUND_GROW) | cut -d ' ' -f $$round) || exit 1; \
 	  if ! test -s $(ECO_TARGETS).round; then echo "eco: round $$round left no clock wire off the trunk layers"; break; fi; \
 	  echo "eco: round $$round left $$(wc -l < $(ECO_TARGETS).round) clock wires off the trunk layers"; \
 	  cat $(ECO_TARGETS).round >> $(ECO_TARGETS); \
