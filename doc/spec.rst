@@ -414,6 +414,12 @@ lower layers. The SRAM clock pins are taken off the tree builder's macro tree
 and hung on the register tree, one buffer near the nearest leaf's parent and
 one at the pins, so that the SRAMs are clocked with their registers.
 
+Most clock gates drive a single leaf buffer with six or seven registers
+behind it, about 3,000 of them at two lanes and 3,900 at four. The tree
+builder gives each one the root buffer's size (BUFx12f), so the flow
+starts them at BUFx4 and makes them stronger only where their edge needs it.
+That keeps about 500 um2 of clock buffers out of the core at two lanes.
+
 The trunks carry a rule of double spacing at minimum width. Double width
 cannot be drawn, because the kit's width table for M6 and M7 accepts
 0.032 um and then 0.16 um and wider. Trunks of 0.16 um broke the 45 ps clock transition at 53

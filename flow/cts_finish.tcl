@@ -206,6 +206,29 @@ for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
 }
 
+source $::env(RAE_ROOT)/flow/port_adders.tcl
+
+# output drivers beside their pins
+# A timing model's clock to output leaves out the wire from the last cell to the pin, which reached
+# 30 um on the four-lane east and south edges (models 10 to 13 ps early). Each output's last buffer
+# therefore stands at its pin, and a long wire lies before it, where repair buffers it.
+set core [$block getCoreArea]
+set beside 0
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "OUTPUT" || [$port getSigType] ne "SIGNAL"} continue
+    set driver [net_driver [$port getNet]]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set pin [$port getBBox]
+    set master [$driver getMaster]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    lassign [$driver getLocation] from_x from_y
+    if {abs($x - $from_x) + abs($y - $from_y) <= 5000} continue
+    $driver setLocation $x $y
+    incr beside
+}
+puts "cts: $beside output buffers moved beside their pins"
+
 # timing repair, setup and hold at both corners
 set cells_before [llength [$block getInsts]]
 repair_timing_helper {*}[expr {[info exists ::env(SETUP_REPAIR_ARGS)] ? $::env(SETUP_REPAIR_ARGS) : ""}]
