@@ -50,6 +50,28 @@ proc eco_marker_nets {path} {
     return [list $count $nets]
 }
 
+# A keep-out for each signal net of a marker on a metal layer: that layer, in the marker's box grown
+# by 0.2 um on each side. A plain reroute of rae_eco1's two tied SRAM inputs put their M5 stubs back
+# where they broke the end-of-line rule; with M5 kept out there they reach the pins on M4.
+proc eco_marker_keepouts {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set keepouts {}
+    foreach block [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+        if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $block \
+                  _ x0 y0 x1 y1 layer]} {
+            eco_fail "unreadable marker in $path: [string trim $block]"
+        }
+        if {![regexp {^M\d+$} $layer] || ![regexp -line {^\s*srcs:(.*)$} $block _ names]} continue
+        foreach word $names {
+            if {![regexp {^net:(.+)$} $word _ name] || $name in {VDD VSS}} continue
+            lappend keepouts [list $name $layer [expr {$x0 - 0.2}] [expr {$y0 - 0.2}] [expr {$x1 + 0.2}] [expr {$y1 + 0.2}]]
+        }
+    }
+    return $keepouts
+}
+
 set targets [eco_lines [expr {[info exists ::env(ECO_TARGETS)] ? $::env(ECO_TARGETS) : ""}]]
 set edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : ""}]
 lassign [eco_marker_nets $::env(ECO_DRC_IN)] markers_before marker_nets
@@ -134,8 +156,9 @@ foreach name [concat $added $resized $moved] {
     }
 }
 foreach name [concat $marker_nets $::eco_nets] { eco_add_net $name }
+set marker_keepouts [eco_marker_keepouts $::env(ECO_DRC_IN)]
 set keepouts {}
-foreach line $targets {
+foreach line [concat $targets $marker_keepouts] {
     if {[llength $line] != 6} { eco_fail "unreadable finding: $line" }
     lassign $line name layer x0 y0 x1 y1
     eco_add_net $name
@@ -168,7 +191,7 @@ puts $report "eco: cells added [llength $added], removed [llength $removed], res
 foreach {label names} [list added $added removed $removed resized $resized moved $moved rerouted $reroute] {
     foreach name $names { puts $report "$label $name" }
 }
-foreach line $targets { puts $report "kept out while rerouting: $line" }
+foreach line [concat $targets $marker_keepouts] { puts $report "kept out while rerouting: $line" }
 close $report
 
 if {!$routed} { eco_fail "nets are left unrouted after the ECO" }
