@@ -344,16 +344,12 @@ same way. Each model's setup and hold agree with the block's own timing to
 within 0.02 ps, and its clock to output lies within 8.8 ps at SS and 6.9 ps at
 FF (10 ps allowed). A chip that holds both blocks must keep their views apart.
 
-The four-lane layout of the mended RTL breaks two of these checks. Its models
-read the setup of ``evt_ready`` 7.9 ps low at SS (aged) and 4.2 to 4.4 ps low
-at FF. The block's worst path from that port runs through the kit's full
-adder (FAx1) from its CON output to its SN output, and the model writer leaves
-that output-to-output arc out (see Release 1.2 runs, Sign-off of
-``rae_lanes4``). The clock to output of
-``evt_data[48]`` and ``evt_data[49]`` reads up to 10.4 ps early at SS, over
-the 10 ps allowed, since the east-edge wire to the pin is longer at four
-lanes. A chip that closes ``evt_ready`` into the four-lane block, or setup on
-those outputs, with less than 11 ps of margin must time the block flat.
+On the layouts of the mended RTL the flow puts each output's last buffer at
+its pin, and rebuilds the full adders that lie between a port and its
+registers from simple gates, because the model writer leaves out the full
+adder's arc from its carry output to its sum output. The four-lane models then
+agree with the block within 2.39 ps at SS and 1.16 ps at FF (see the run
+record Routed utilization, clock layers and timing models of release 1.2).
 
 What firmware and the chip see differ only in these points (see
 Ingwiller-RAE interface, Four lanes):

@@ -93,9 +93,9 @@ under ``hresetn`` alone) puts the fall 39 ps after the completing edge
 of offsets, sign-off's simulator prints the same bus trace and fails at the
 same time, and in a scratch copy that judges against the completing edge both
 simulators pass. The false failure can only reject a correct block, so it
-hides no fault, but ``reset_min`` has this gap at every seed. The bench is
-locked, so the fix (stamping the completing edge in the master) is not made,
-and the weakness stays listed here.
+hides no fault, but ``reset_min`` has this gap at every seed. The fix
+(stamping the completing edge in the master) would change an existing check
+of the bench, so it is not made, and the weakness stays listed here.
 
 Sign-off's own mutant tally runs only its bench, so it still lists all three
 as survivors.
@@ -113,3 +113,33 @@ entry to that count in turn (commit 0bc7c2b), and sign-off's mutant run was
 repeated with it in the run recorded in the four-lane closure record. The
 gate check and the held-data check fail the copies of 17, 18 and 108 at four
 lanes with the same findings as at two.
+
+The four-lane sign-off on the mended RTL left two more control mutants, both
+in the message table:
+
+====== ================================================ ================================================
+number change                                           test that now catches it
+====== ================================================ ================================================
+96     entry 28's firmware slot reloaded in every       ``firmware``: an FMUL waiting behind a held
+       cycle from the outcome at the head of the line   FADD32 on its line, accepted with 63 down to 0
+       decision's queue                                 messages ahead (31 at two lanes), must name
+                                                        firmware entry 1 in its FIRMWARE event
+105    entry 42's ``crossing`` bit inverted where a     ``conflict``: an ADD retires while a later ADD
+       retiring message's lines are compared with       on a line 4096 lines away (same low bits,
+       those of later entries, so a later message on    another key) waits for its read, for every count
+       a line with the same low bits and another key    of messages ahead from a full table down and
+       counts the release and never retires             back up; the later one must get DONE within 100
+                                                        cycles of the release
+====== ================================================ ================================================
+
+Until then, 96 showed only where a firmware operation sat in entry 28 and
+retired behind an outcome that named another firmware entry, which only the
+project's simulator's draw of ``random +seed=1`` reached. Each phase fails on
+a copy of the RTL with its mutant at four lanes in both simulators, and on
+sign-off's own mutated netlist of that run, while the unchanged RTL passes
+both runs at both lane counts (96 fails at two lanes as well; 105 has no
+entry 42 there). Two weaknesses stay: both phases reach every entry through
+the table's choice of the lowest free entry, so a change of that choice
+could leave entries unreached without a failure, and the phase for 105
+leaves out a later message that crosses a 4096-line boundary.
+
