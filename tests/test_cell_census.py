@@ -99,3 +99,21 @@ def test_eco_cell_of_unknown_kind_fails(tmp_path):
     result = run(tmp_path, [('released', cell_list('6', NETLIST)), ('eco', cell_list('5_4', eco))])
     assert result.returncode == 1
     assert 'in no class' in result.stdout
+
+
+def test_rebuilt_port_adder_class(tmp_path):
+    adder = ('u_q/_5052_', 'FAx1_ASAP7_75t_L', 0.2)
+    rebuilt = [(f'u_q/_5052__{role}', master, 0.1) for role, master in
+               (('half', 'XOR2x2_ASAP7_75t_L'), ('sum', 'XNOR2x2_ASAP7_75t_L'), ('majority', 'MAJx2_ASAP7_75t_L'),
+                ('carry', 'INVx1_ASAP7_75t_L'))]
+    result = run(tmp_path, [('synthesis', cell_list('1', NETLIST + [adder])),
+                            ('clock_tree', cell_list('4', NETLIST + rebuilt))])
+    assert result.returncode == 0, result.stdout
+    assert f'{"clock_tree":<19} {"full adders beside the ports, rebuilt":<47} {4:>7}' in result.stdout
+
+
+def test_other_suffix_of_a_netlist_name_fails(tmp_path):
+    stray = ('u_q/_5052__spare', 'XOR2x2_ASAP7_75t_L', 0.1)
+    result = run(tmp_path, [('synthesis', cell_list('1', NETLIST)), ('clock_tree', cell_list('4', NETLIST + [stray]))])
+    assert result.returncode == 1
+    assert 'in no class' in result.stdout
