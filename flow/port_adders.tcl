@@ -39,6 +39,7 @@ proc port_cone_adders {block} {
     return [dict keys $adders]
 }
 
+# The new nets take names of their own, since a Verilog reader refuses a cell and a net of one name.
 proc rebuild_adder {block name} {
     set db [ord::get_db]
     set adder [$block findInst $name]
@@ -49,12 +50,12 @@ proc rebuild_adder {block name} {
 
     set cells {}
     if {$nets(SN) ne "NULL"} {
-        set half [odb::dbNet_create $block "${name}_half"]
+        set half [odb::dbNet_create $block "${name}_half_net"]
         lappend cells half XOR2x2 [list A $nets(A) B $nets(B) Y $half] \
             sum XNOR2x2 [list A $half B $nets(CI) Y $nets(SN)]
     }
     if {$nets(CON) ne "NULL"} {
-        set majority [odb::dbNet_create $block "${name}_majority"]
+        set majority [odb::dbNet_create $block "${name}_majority_net"]
         lappend cells majority MAJx2 [list A $nets(A) B $nets(B) C $nets(CI) Y $majority] \
             carry INVx1 [list A $majority Y $nets(CON)]
     }
