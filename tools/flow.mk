@@ -29,8 +29,8 @@ else
 LEVEL = $(if $(filter 4,$(LANES)),rae_lanes4,rae)
 DESIGN_FILE = $(if $(filter 4,$(LANES)),design_lanes4.json,design.json)
 LEVEL_BUILD = $(if $(filter 4,$(LANES)),$(BUILD)/lanes4,$(BUILD))
-# cell edits of the four-lane layout for the ECO stage
-ECO_EDITS = $(if $(filter 4,$(LANES)),$(RAE_ROOT)/flow/lanes4_eco_edits.tcl)
+# cell edits of each layout for the ECO stage
+ECO_EDITS = $(RAE_ROOT)/flow/$(if $(filter 4,$(LANES)),lanes4,rae)_eco_edits.tcl
 endif
 RAE_DEFINE = -DRAE_LANES=$(LANES)
 FLOW_DIR ?= $(BUILD)/flow/$(FLOW_VARIANT)
