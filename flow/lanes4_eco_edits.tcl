@@ -14,3 +14,9 @@ foreach term [$repeater getITerms] {
     assign_ndr -ndr clock_trunk -net [$net getName]
     lappend ::eco_nets [$net getName]
 }
+
+# a stronger driver for a net of the test-mode select
+# The inverter _21949_ drives 37 um of wire, and sign-off read 93.5 ps at SS on its far load against
+# the 75 ps data limit. Its input comes from scan_mode, which every mode holds by case analysis, so the
+# flow's timing sees no edge on the net and its repairs pass it by.
+replace_cell _21949_ INVx3_ASAP7_75t_L
