@@ -20,3 +20,10 @@ foreach term [$repeater getITerms] {
 # the 75 ps data limit. Its input comes from scan_mode, which every mode holds by case analysis, so the
 # flow's timing sees no edge on the net and its repairs pass it by.
 replace_cell _21949_ INVx3_ASAP7_75t_L
+
+# a repeater on a long net of the repair chain along the north edge
+# The BUFx5 load_slew206307 drives 82 um of wire to the next buffer of its chain, and sign-off read
+# 79.1 ps at SS at that buffer's input against the 75 ps data limit, where the flow's estimate had it
+# within. A BUFx6f at the midpoint halves the run.
+insert_buffer -net net206299 -buffer_cell BUFx6f_ASAP7_75t_L -location {66.9 184.0} \
+    -buffer_name north_repeater -net_name north_repeater_net
