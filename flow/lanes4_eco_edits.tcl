@@ -26,4 +26,4 @@ replace_cell _21949_ INVx3_ASAP7_75t_L
 # 79.1 ps at SS at that buffer's input against the 75 ps data limit, where the flow's estimate had it
 # within. A BUFx6f at the midpoint halves the run.
 insert_buffer -net net206299 -buffer_cell BUFx6f_ASAP7_75t_L -location {66.9 184.0} \
-    -buffer_name north_repeater -net_name north_repeater_net
+    -buffer_name eco_repeater_0 -net_name eco_repeater_0_net

@@ -38,6 +38,7 @@ NAME_CLASSES = [
     (re.compile(r'^(load_slew|wire|max_cap)\d+$'), 'buffers of design repair (slew, load, fanout)'),
     (re.compile(r'^hold\d+$'), 'hold buffers'),
     (re.compile(r'^_\d+__(half|sum|majority|carry)$'), 'full adders beside the ports, rebuilt'),
+    (re.compile(r'^eco_repeater_\d+$'), 'repeaters of the ECO stage'),
     (re.compile(r'^(clkbuf_|clock_trunk_split|sram_clock_)'), 'clock tree'),
     (re.compile(r'^eco\d+_cell_\d+$'), 'logic copied by a functional ECO'),
     (re.compile(r'^eco\d+_gate_\d+$'), 'clock gates added by a functional ECO'),

@@ -117,3 +117,11 @@ def test_other_suffix_of_a_netlist_name_fails(tmp_path):
     result = run(tmp_path, [('synthesis', cell_list('1', NETLIST)), ('clock_tree', cell_list('4', NETLIST + [stray]))])
     assert result.returncode == 1
     assert 'in no class' in result.stdout
+
+
+def test_eco_stage_repeater_class(tmp_path):
+    final = NETLIST + [('eco_repeater_0', 'BUFx6f_ASAP7_75t_L', 0.15)]
+    result = run(tmp_path, [('synthesis', cell_list('1', NETLIST)), ('final', cell_list('6', final))])
+    assert result.returncode == 0, result.stdout
+    assert f'{"final":<19} {"repeaters of the ECO stage":<47} {1:>7}' in result.stdout
+
