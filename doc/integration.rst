@@ -10,8 +10,9 @@ release 1.1 run of commit c0dd0a7, which gave release 1.0's figures unchanged
 describe the layouts of the RTL before the four mends of release 1.2. The
 layout of the mended RTL keeps the outline, pins, budgets and supply mesh,
 and its clock insertion, drop, power and scan chains are in the release 1.2
-run record (for ``rae``: insertion 307.8 ps at SS in ``func_aged`` by
-sign-off's measure, drop 1.41%, 39.1 mW, eight chains of 2,709 flops).
+run records (for ``rae``'s new layout: insertion 308.8 ps at SS in
+``func_aged`` by sign-off's measure, drop 1.39%, 37.1 mW, eight chains of
+2,709 flops).
 
 Clocks
 ------

@@ -16,7 +16,9 @@ placement, where the run stopped in routing, and the final stage's reports
 otherwise; their cells are the final report's count, and their DRC the
 router's markers (175k and 165k are 175,471 and 164,596). The sign-off row
 ``eco1-signoff-1`` rests on parasitics that missed the 1,397 nets of the
-ECO's new registers, and failed (see the record).
+ECO's new registers, and failed (see the record). The rows ``rae-1.2b-signoff-1`` and
+``-2`` failed sign-off's ``electrical`` check alone, on six pins and then on one (see the
+record of the layouts).
 
 ======================= ===== =========== ======== ======== ====== ======== ===== ============ ========= ======= ==================================
 run                     LANES stage       WNS      TNS      hold   overflow DRC   cells        area um2  commit  record
@@ -75,4 +77,15 @@ lanes4-1.2-route        4     routed      +71.5    0        +4.0   0        0   
 lanes4-1.2-eco          4     routed      +71.5    0        +4.0   0        0     135,138      --        0d06432 `release 1.2 record <release_1_2.rst>`_
 eco1-1.2-signoff        2     sign-off    +123.0   0        +8.3   0        0     105,056      17,463    4adc01c `release 1.2 record <release_1_2.rst>`_
 lanes4-1.2-signoff      4     sign-off    +82.6    0        +2.1   0        0     135,128      22,642    b565b53 `release 1.2 record <release_1_2.rst>`_
+rae-1.2-few-cells       2     global rt.  +85.6    0        +10.0  0              92,481       --        bda8d14 `layouts 1.2 <utilization_1_2.rst>`_
+rae-1.2-leaf-buffers    2     global rt.  +92.4    0        +10.0  0              92,080       --        --      `layouts 1.2 <utilization_1_2.rst>`_
+lanes4-1.2-leaf-buffers 4     global rt.  +59.7    0        +10.0  1              128,521      --        --      `layouts 1.2 <utilization_1_2.rst>`_
+lanes4-1.2-reserve      4     global rt.  +49.3    0        +10.0  0              128,507      --        --      `layouts 1.2 <utilization_1_2.rst>`_
+lanes4-1.2-pins         4     routed      +60.0    0        +0.8   0        0     128,508      --        1f8d1d2 `layouts 1.2 <utilization_1_2.rst>`_
+lanes4-1.2-no-fa        4     routed      +88.0    0        +3.5   0        0     136,497      --        --      `layouts 1.2 <utilization_1_2.rst>`_
+rae-1.2b-route          2     routed      +65.1    0        +6.4   0        0     92,331       15,582    3c2ee5f `layouts 1.2 <utilization_1_2.rst>`_
+eco1-1.2b-route         2     routed      +64.1    0        +7.1   0        0     95,457       16,023    a9ce4b1 `layouts 1.2 <utilization_1_2.rst>`_
+lanes4-1.2b-route       4     routed      +20.9    0        +8.3   0        0     128,602      21,505    9deb5e0 `layouts 1.2 <utilization_1_2.rst>`_
+rae-1.2b-signoff-1      2     sign-off    +69.8    0        +6.3   0        0     92,331       15,582    a9ce4b1 `layouts 1.2 <utilization_1_2.rst>`_
+rae-1.2b-signoff-2      2     sign-off    +69.8    0        +6.3   0        0     92,331       15,582    3c2ee5f `layouts 1.2 <utilization_1_2.rst>`_
 ======================= ===== =========== ======== ======== ====== ======== ===== ============ ========= ======= ==================================

@@ -19,49 +19,57 @@ the clock trunks on M6 (blue) and M7 (pink). Supply, signal and fill wiring
 are hidden.
 
 **Status: release 1.2 in progress.** Four faults of the RTL against the
-interface specification are mended, so every level has a new layout (see
-Release 1.2 below and its [record](runs/release_1_2.rst)). On the mended RTL
-every level is signed off: `SIGNOFF PASS rae: 28 passed`, `SIGNOFF PASS
-rae_eco1: 28 passed` and `SIGNOFF PASS rae_lanes4: 28 passed`. Each passed
-every own step but the routed-utilization target, except that at four lanes
-the timing models' check and the clock layer check also fail. The release
-run, which plants the review's faults, has not been made on the mended RTL. Release 1.1 (commit c0dd0a7) is the last release. The table gives
-`rae` on the mended RTL, from its sign-off unless its row names another run.
+interface specification are mended, and every level has a new layout of the
+mended RTL within the specification's own 72% routed utilization (see Release
+1.2 below, its [record](runs/release_1_2.rst) and the [record of the
+layouts](runs/utilization_1_2.rst)). A level counts as signed off only when
+its sign-off run gives `SIGNOFF PASS` and every own step passes. On the new
+layouts no level is signed off yet. `rae`'s sign-off run gave `SIGNOFF FAIL
+rae: 27 passed; failed: electrical`, on one pin 0.16 ps over the 75 ps data
+limit; the ECO stage then added a repeater there, and a run of the electrical
+check alone now passes, but no whole sign-off has run on that layout.
+`rae_eco1` and `rae_lanes4` have no sign-off run on their new layouts, though
+the electrical check alone passes for both and so does every own step. The release run, which plants the review's
+faults, has not been made on the mended RTL. Release 1.1 (commit c0dd0a7) is
+the last release. The table gives `rae` on its new layout, from the runs that its last column
+names.
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup at SS, aged (`func_aged`) | met at 1.25 ns | +124.1 ps (+148.9 ps fresh); worst in the FP64 adder from its alignment shift to the sum | sign-off 1.2 |
-| hold at FF, fresh and aged | met | +10.1 ps fresh, +8.7 ps aged | sign-off 1.2 |
-| every mode (`func`, `func_aged`, `shift`, `shift_aged`) at SS, TT and FF | met | 78 of 78 slack items; shift setup +4.76 ns, shift hold as function | sign-off 1.2 |
-| timing by path group (`func_aged`) | met | least setup +114.9 ps (FP64 stages), message table's retire compare to its gates +116.9 ps, read data to write data +127.5 ps; least hold +9.2 ps (`make timing_triage`, flow's extraction, [excerpt](runs/excerpts/timing_triage.txt)) | sign-off 1.2 |
-| cells | about 50,000; limit 100,000 | 65,743 synthesized (64,832 logic); 101,442 placed with port, repair, tree and hold buffers | sign-off 1.2 |
-| cell area | | 17,025 um2 without taps and macros; SRAMs 2,809 um2 | sign-off 1.2 |
+| setup at SS, aged (`func_aged`) | met at 1.25 ns | +69.8 ps (+101.0 ps fresh); worst from the header port `in_hdr[6]` to the ingress framing-error register | sign-off 1.2b |
+| hold at FF, fresh and aged | met | +9.5 ps fresh, +6.3 ps aged; worst from the AHB write data port `hwdata[12]` to its register | sign-off 1.2b |
+| every mode (`func`, `func_aged`, `shift`, `shift_aged`) at SS, TT and FF | met | 78 of 78 slack items; shift setup +4.77 ns, shift hold as function | sign-off 1.2b |
+| timing by path group (`func_aged`) | met | least setup +65.1 ps (header to read request), FP64 stages +87.8 ps, read data to write data +100.3 ps; least hold +6.4 ps (`make timing_triage`, flow's extraction) | flow, commit 938c9b2 |
+| cells | about 50,000; limit 100,000 | 65,743 synthesized (64,832 logic); 92,331 placed with port, repair, tree and hold buffers | sign-off 1.2b |
+| cell area | | 15,582 um2 without taps and macros; SRAMs 2,809 um2 | sign-off 1.2b |
 | `LANES` | 2 to 4, nearest 50,000 cells | 2 (57,607 against 66,301 with four, at the first synthesis) | trial synthesis |
-| throughput | one beat per 4/`LANES` cycles, 99% | 100.0% (500 beats per kcycle in steady state; the bench also fails a rate above the lane rate) | sign-off 1.2 (bench) |
+| throughput | one beat per 4/`LANES` cycles, 99% | 100.0% (500 beats per kcycle in steady state; the bench also fails a rate above the lane rate) | sign-off 1.2b (bench) |
 | header to read request | 7 cycles at most | 6 cycles (bench assertion) | bench `onebeat` |
-| SLVT share | 28% of cells at most | 2.2% of 101,442 (`scripts/netlist_figures.py`) | sign-off 1.2 |
-| flops behind clock gates | 90% at least | 99.5% (21,560 of 21,673) (`scripts/netlist_figures.py`) | sign-off 1.2 |
-| coarse clock gates closed when idle | 16 cycles at most (specification) | one cycle into each of four quiet windows (`make gate_idle`) | sign-off 1.2 |
-| idle power | 15% of full load at most | 2.40% (0.584 mW idle against 24.342 mW, standard cells at TT) (`scripts/idle_power.py`) | sign-off 1.2 |
-| max transition at SS | 75 ps data, 45 ps clock | met (`electrical`, 25 of 25); worst data slew 68.3 ps; worst clock slew 41.1 ps in the flow's final report | sign-off 1.2 |
-| clock segments above the leaf | on M6 or M7 | all 3,319 trunks on M6 and M7 (`scripts/check_clock_layers.py`), double spacing at minimum width | sign-off 1.2 |
-| clock skew and insertion at SS | 100 ps and 400 ps (own targets) | 74.2 ps and 341.8 ps at the registers (`scripts/layout_figures.py`); sign-off skew 67.9 ps, port skew 31.0 ps | sign-off 1.2 |
-| static IR drop | 2.5% per rail, 1.5 mW per macro | 1.41% (9.9 mV, VSS), 1.03% (VDD) at 39.1 mW, 15.1 mW of it in the SRAMs | sign-off 1.2 |
-| coverage | 90% of lines and branches | 99.7% and 99.0% (in CI too) | sign-off 1.2 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors fail the gate check and the third the held-data check (`make response_hold`), both run in CI ([survivors](runs/mutants.rst)) | sign-off 1.2 |
-| starting utilization | 54% | 54.0% at the RTL freeze; the mended RTL fills the frozen core to 58.0% at the floorplan | sign-off 1.2 |
-| routed utilization | 72% at most (own target) | missed: 73.3% | sign-off 1.2 |
-| outline | 1.3:1, west and east long; at most 27,960 um2 | 146.88 x 190.35 um die (27,958.6 um2), frozen | sign-off 1.2 (goal) |
-| hand-off views | pins on the pin plan; models against the block's own timing | pins on their edge, layer and span; clock to output within 8.81 ps at SS and 6.69 ps at FF (10 ps allowed) (`scripts/check_views.py`) | sign-off 1.2 |
-| four-state reset, scan shift | no unknown control output; every chain shifts | 1,185 samples, no X or Z; 8 chains of 2,709 flops, no wrong bit, through the routed netlist | sign-off 1.2 |
+| SLVT share | 28% of cells at most | 2.3% of 92,332 (`scripts/netlist_figures.py`) | flow, commit 938c9b2 |
+| flops behind clock gates | 90% at least | 99.5% (21,560 of 21,673) (`scripts/netlist_figures.py`) | flow, commit 938c9b2 |
+| coarse clock gates closed when idle | 16 cycles at most (specification) | one cycle into each of four quiet windows (`make gate_idle`) | flow, commit 938c9b2 |
+| idle power | 15% of full load at most | 2.48% (0.553 mW idle against 22.321 mW, standard cells at TT) (`scripts/idle_power.py`) | flow, commit 938c9b2 |
+| max transition at SS | 75 ps data, 45 ps clock | met in a run of the electrical check alone (`electrical`, 25 of 25; worst data slew 73.3 ps); sign-off 1.2b had one pin at 75.16 ps before the ECO stage's repeater; worst clock slew 40.7 ps in the flow's final report | electrical check alone, commit 938c9b2 |
+| clock segments above the leaf | on M6 or M7 | every trunk on M6 and M7 (10,191 um of 11,306 um of trunk wire, the rest within 2 um of the trunks' own cells) (`scripts/check_clock_layers.py`), double spacing at minimum width | flow, commit 938c9b2 |
+| clock skew and insertion at SS | 100 ps and 400 ps (own targets) | 73.8 ps and 342.2 ps at the registers (`scripts/layout_figures.py`); sign-off skew 67.8 ps, port skew 31.1 ps | flow, commit 938c9b2; sign-off 1.2b |
+| static IR drop | 2.5% per rail, 1.5 mW per macro | 1.39% (9.7 mV, VSS), 1.16% (VDD) at 37.1 mW, 15.1 mW of it in the SRAMs | sign-off 1.2b |
+| coverage | 90% of lines and branches | 99.7% and 99.0% (in CI too) | sign-off 1.2b |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors fail the gate check and the third the held-data check (`make response_hold`), both run in CI ([survivors](runs/mutants.rst)) | sign-off 1.2b |
+| starting utilization | 54% | 54.0% at the RTL freeze; the mended RTL fills the frozen core to 58.0% at the floorplan | sign-off 1.2b |
+| routed utilization | 72% at most (own target) | 68.0% | sign-off 1.2b |
+| outline | 1.3:1, west and east long; at most 27,960 um2 | 146.88 x 190.35 um die (27,958.6 um2), frozen | sign-off 1.2b (goal) |
+| hand-off views | pins on the pin plan; models against the block's own timing | pins on their edge, layer and span; clock to output within 8.92 ps at SS and 5.29 ps at FF (10 ps allowed) (`scripts/check_views.py`) | flow, commit 938c9b2 |
+| four-state reset, scan shift | no unknown control output; every chain shifts | 1,185 samples, no X or Z; 8 chains of 2,709 flops, no wrong bit, through the routed netlist | flow, commit 938c9b2 |
 
-"Sign-off 1.2" is `rae`'s sign-off on the mended RTL: `make signoff-run
-SIGNOFF_ARGS=--record` on commit ad788ba (`SIGNOFF PASS rae: 28 passed`, with
-`faults` and `record` not applicable outside a release), with the own steps of
-`make release` on commit 7db0658, whose layout is the same ([release 1.2
-record](runs/release_1_2.rst)). Its figures are in `runs/signoff.csv`.
+"Sign-off 1.2b" is `make signoff SIGNOFF_ARGS=--record` on commit 3c2ee5f, on
+the new layout of the mended RTL: `SIGNOFF FAIL rae (not signed off): 27
+passed; failed: electrical`, on one pin at 75.16 ps against the 75 ps data
+limit ([record of the layouts](runs/utilization_1_2.rst)). The ECO stage then
+added a repeater on that net (commit 938c9b2), and "flow, commit 938c9b2"
+marks figures of the own steps on that layout. Its figures are in
+`runs/signoff.csv`.
 
 Figures come from the runs listed in [runs/](runs/README.rst), with short
 excerpts of the sign-off reports in [runs/excerpts/](runs/excerpts/).
@@ -100,20 +108,37 @@ build and CI (`tools/eco1.mk`, `flow/eco1.tcl`, `flow/eco1_fix.tcl`,
 `signoff/rae_eco1_frozen.toml`); they run at commit 0431e15 ([ECO
 record](runs/eco1.rst)), and nothing here is claimed from them.
 
-Each level's layout was closed in its own flow. At four lanes the route gate
-now judges the last global route, whose guides the detailed router follows
-(the full route left one M3 gcell edge a track over its adjusted capacity,
-the route after hold repair none), and the ECO stage adds a repeater halfway
-along payload SRAM 3's 152 um clock branch, whose pin buffer saw a 76.6 ps
-edge. For `rae_eco1` the ECO stage reroutes two tied SRAM inputs of hazard
-bank 0 with M5 kept out beside their pins, which clears the router's two M5
-markers. `rae`'s layout and stages are unchanged.
+The first layouts of the mended RTL went over the specification's own 72%
+routed utilization at every level (73.3% for `rae`), and at four lanes they
+also failed the clock layer check and the views' check. The layouts of every
+level were made again with these flow changes ([record of the
+layouts](runs/utilization_1_2.rst)):
 
-| level | layout of the mended RTL | sign-off (`make signoff SIGNOFF_ARGS=--record`) |
+- the repair after the clock tree changes the cells of failing paths alone,
+  where it had sized every cell of the design for slack that nothing needed
+  (6.7% of cell area);
+- the leaf buffer behind each clock gate starts at BUFx4 and grows only where
+  its edge needs it, where the tree builder gave each of about 3,000 gates
+  (3,900 at four lanes) a BUFx12f;
+- the global router keeps a reserve of 0.20 in place of 0.25, since 0.25 left
+  one gcell edge of the four-lane message table a track over;
+- each output's last buffer stands at its pin, and the eight full adders
+  between ports and registers are rebuilt from simple gates, because the
+  timing model writer leaves out the wire to the pin and the adder's arc from
+  carry to sum;
+- the ECO stage checks the clock layers on its own result and reroutes again
+  with wider keep-outs, and keeps each router marker's layer out of the
+  marker's box while it reroutes that marker's nets.
+
+| level | layout of the mended RTL (flow's final reports) | sign-off |
 | --- | --- | --- |
-| `rae` | routed, 0 router markers; 101,452 cells, 73.3% | `SIGNOFF PASS rae: 28 passed` on commit ad788ba; setup +124.1 ps aged at SS, hold +8.7 ps at FF; own steps 14 of 15 |
-| `rae_eco1` | routed, 0 markers after the ECO stage; 105,066 cells, 74.9% | `SIGNOFF PASS rae_eco1: 28 passed` on commit 4adc01c; setup +123.0 ps, hold +8.3 ps; own steps 14 of 15 |
-| `rae_lanes4` | routed, 0 markers, one repeater added by the ECO stage; 135,138 cells, 73.8% | `SIGNOFF PASS rae_lanes4: 28 passed` on commit b565b53; setup +82.6 ps, hold +2.1 ps; own steps 12 of 15 (utilization, timing models, clock layers) |
+| `rae` | 0 router markers after the ECO stage, which resizes one inverter; 92,331 cells, 68.0%; setup +65.1 ps, hold +6.4 ps; views within 8.92 ps | `SIGNOFF FAIL rae: 27 passed; failed: electrical` on commit 3c2ee5f (one pin at 75.16 ps); after the ECO stage's repeater (commit 938c9b2) the electrical check alone passes (worst 73.3 ps) and every own step passes; no whole run yet |
+| `rae_eco1` | 0 markers after the ECO stage; 95,457 cells, 69.6%; setup +64.1 ps, hold +7.1 ps; views within 8.54 ps | not signed off: no sign-off run yet on this layout; the electrical check alone passes (worst 73.6 ps) and every own step passes |
+| `rae_lanes4` | 0 markers; the ECO stage adds an SRAM clock repeater and a data repeater and resizes one inverter; 128,602 cells, 70.5%; setup +20.9 ps, hold +8.3 ps; views within 2.39 ps | not signed off: no sign-off run yet on this layout. The electrical check alone passes (worst 73.9 ps), and each own step passes when run alone: views, clock layers, utilization and skew, floorplan, supply feed points, netlist figures, cell census, timing triage, idle power (1.95%), four-state, coarse clock gates, held data, scan shift |
+
+The sign-offs of the first layouts (`SIGNOFF PASS` at every level, with own
+steps failing) are in the [release 1.2 record](runs/release_1_2.rst) and no
+longer describe the layouts that the flow builds.
 
 Release 1.1 (below) stays the last release signed off at every level; its
 layouts hold the RTL before the mends.
@@ -193,7 +218,7 @@ synthesis rebuilt from commit 9496d6f. `make TARGET LANES=4` builds and
 checks the derivative (configuration `signoff/rae_lanes4.toml`, flow variant
 `lanes4`, results under `build/lanes4/` and `build/signoff/lanes4/`).
 
-**Status: release 1.1, signed off at the block level; the layout of the mended RTL is signed off without `--release` (see Release 1.2).** The outline is
+**Status: release 1.1, signed off at the block level; the new layout of the mended RTL is not yet signed off (see Release 1.2).** The outline is
 frozen at a die of 165.456 x 214.650 um (35,515 um2). `make release LANES=4`
 from the clean checkout of release 1.1 ended `SIGNOFF PASS rae_lanes4: 30
 passed` under `--release`, with its six review faults caught, both goals met
@@ -203,6 +228,8 @@ row names another, and each equals that of the closure run that recorded the
 derivative's row in `runs/signoff.csv` ([closure](runs/lanes4_closure.rst)).
 
 <img src="doc/layout_lanes4.png" width="320" alt="routed four-lane layout: payload SRAMs on the west side, window and hazard SRAMs in the south band">
+
+The picture is the new layout of the mended RTL; the table gives release 1.1.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -283,31 +310,19 @@ models.
 
 Release 1.2 is not complete, and `signoff/pending` is empty:
 
+- No level is signed off on its new layout. `rae`'s last sign-off failed
+  `electrical` on one pin (75.16 ps against 75 ps), which the ECO stage's
+  repeater since mends; a whole sign-off of each level on the layout that
+  the flow now builds is the next run (about 1.5 hours at two lanes and 3 at
+  four).
+  The flow's repairs stop at the slew limit while sign-off reads long wires a
+  few per cent slower, and nets behind `scan_mode`, which the constraints
+  hold constant, get no repair at all; the ECO stage's cell edits
+  (`flow/rae_eco_edits.tcl`, `flow/lanes4_eco_edits.tcl`) mend the nets found
+  so far.
 - The release run of the three levels from one clean checkout (`make
   release`), which also plants the review's faults, has not been made on the
-  mended RTL. Each level's sign-off ran without `--release`.
-- Routed utilization is 73.3% for `rae`, 74.9% for `rae_eco1` and 73.8% for
-  `rae_lanes4`, over the specification's own target of 72%, so the
-  `layout_figures` step fails at every level. The message table's retirement
-  in any order costs about 1,000 um2 of cells at two lanes and 11,900
-  timing-repair buffers follow it; a leaner table (fewer compare ports or
-  narrower compares) is the way back under the target.
-- `rae_lanes4`'s timing models fail the views' check: setup at `evt_ready`
-  reads 7.9 ps low at SS (aged), because the model writer leaves out the
-  output-to-output arc of the kit's full adder on that port's worst path, and
-  the clock to output of `evt_data[48]` and `[49]` reads 10.4 ps early against
-  the 10 ps allowed (see the integration notes).
-- `rae_lanes4` misses the requirement that clock segments above the leaf run
-  on M6 or M7 by three M5 pieces of the root trunk `clknet_0_clk`, 0.024 to
-  0.128 um long at (77.87, 59.3) um, so `check_clock_layers` fails. The ECO
-  stage rerouted that net to take an earlier jog off M5 and left these; it
-  does not check its own result again. A further finding, a new layout of
-  the ECO stage and a new sign-off are needed.
-- `rae_lanes4`'s sign-off leaves a new mutant survivor, 96 (control): the
-  `slot` field of every message-table entry written at each allocation. No
-  test kills it yet. Its other two survivors are two lanes' 18 and 19.
-- The repeater on `rae_lanes4`'s SRAM 3 clock branch leaves that SRAM's read
-  enable with the level's least hold, 2.1 ps aged at FF.
+  mended RTL.
 
 - Power and drop count the specification's 1.5 mW for each SRAM in place of
   the kit view's clock energy (up to 4.4 mW a macro), through a copy of the
@@ -315,21 +330,25 @@ Release 1.2 is not complete, and `signoff/pending` is empty:
   trials](runs/drop.rst)).
 - The SRAM views are typical only, so paths through the macros are estimates,
   as sign-off notes.
-- Three mutants survive sign-off's bench at each lane count, since that bench
-  may not reach inside the design. Two of them (18 and 19 at two lanes, 17
-  and 18 at four, which keep a coarse clock gate open when idle) fail the
-  coarse clock gate check,
-  and the third (105 at two lanes, 108 at four, the control port's response
-  load) fails the held-data check. Both checks run in CI and in the release
-  ([mutant survivors](runs/mutants.rst)).
+- Three mutants survive sign-off's bench at two lanes, since that bench may
+  not reach inside the design. Two of them (18 and 19, which keep a coarse
+  clock gate open when idle) fail the coarse clock gate check, and the third
+  (105, the control port's response load) fails the held-data check. Both
+  checks run in CI and in the release. At four lanes the first sign-off of
+  the mended RTL left two more, in the message table (96 and 105 there); new
+  phases of the `firmware` and `conflict` runs catch both on copies of the
+  RTL and on sign-off's own mutated netlist, and no four-lane sign-off has
+  run its mutants on that bench yet ([mutant survivors](runs/mutants.rst)).
 - The bench's `reset_min` run fails with the project's simulator on the
   unchanged RTL. The bench stamps a transfer's end 50 ps after the clock edge
   that completes it, so a reset that falls in that gap is wrongly taken as
   overlapping the transfer. The project's simulator draws such an offset and
   sign-off's does not. The run is left as it is
   ([mutant survivors](runs/mutants.rst)).
-- The timing models' clock to output leaves out the wire from an output
-  buffer to its pin (up to 8.2 ps at SS), as the views' check shows
+- The timing models' clock to output leaves out the wire from the last
+  buffer of an output to its pin. The flow puts that buffer at the pin, but
+  at two lanes some end up about 25 um away after the later repairs, so
+  `rae`'s models read up to 8.92 ps early at SS, as the views' check shows
   ([integration notes](doc/integration.rst), section Hand-off views).
 - At two lanes, review findings R2 and 17 are caught only by the hazard and
   AHB unit benches. The top bench's `onebeat` run passes with R2's fault,
