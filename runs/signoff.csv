@@ -46,17 +46,17 @@ rae_lanes4,bench_idle_start_ns,18353.1
 rae_lanes4,bench_lanes,4
 rae_lanes4,bench_traffic_end_ns,18028.1
 rae_lanes4,bench_traffic_start_ns,1380.62
-rae_lanes4,cell_area_um2,22642.1
+rae_lanes4,cell_area_um2,21504.5
 rae_lanes4,core_area_um2,34698.8
 rae_lanes4,die_area_um2,35515.1
 rae_lanes4,excepted_endpoints,514
 rae_lanes4,exceptions,11
-rae_lanes4,hold_slack_ns,0.002124
+rae_lanes4,hold_slack_ns,0.008159
 rae_lanes4,max_delays_ns,1.25
 rae_lanes4,period_ns,1.25
-rae_lanes4,power_mw,51.5325
-rae_lanes4,setup_slack_ns,0.08261
+rae_lanes4,power_mw,48.701
+rae_lanes4,setup_slack_ns,0.033461
 rae_lanes4,synth_cells,94645
 rae_lanes4,throughput_pct,100
 rae_lanes4,timed_endpoints,250212
-rae_lanes4,wire_length_um,914257
+rae_lanes4,wire_length_um,926729
