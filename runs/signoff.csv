@@ -26,20 +26,20 @@ rae_eco1,bench_lanes,2
 rae_eco1,bench_onebeat20_beats_per_kcycle,500
 rae_eco1,bench_traffic_end_ns,34415.6
 rae_eco1,bench_traffic_start_ns,1380.62
-rae_eco1,cell_area_um2,17462.8
+rae_eco1,cell_area_um2,16023.2
 rae_eco1,core_area_um2,27234.9
 rae_eco1,die_area_um2,27958.6
 rae_eco1,excepted_endpoints,514
 rae_eco1,exceptions,11
-rae_eco1,hold_slack_ns,0.008317
+rae_eco1,hold_slack_ns,0.00608
 rae_eco1,max_delays_ns,1.25
 rae_eco1,period_ns,1.25
-rae_eco1,power_mw,38.7527
-rae_eco1,setup_slack_ns,0.122996
+rae_eco1,power_mw,36.7334
+rae_eco1,setup_slack_ns,0.063045
 rae_eco1,synth_cells,68424
 rae_eco1,throughput_pct,100
 rae_eco1,timed_endpoints,195596
-rae_eco1,wire_length_um,670676
+rae_eco1,wire_length_um,665728
 rae_lanes4,bench_beats_per_kcycle,1000
 rae_lanes4,bench_idle_end_ns,20853.1
 rae_lanes4,bench_idle_start_ns,18353.1
