@@ -88,4 +88,7 @@ eco1-1.2b-route         2     routed      +64.1    0        +7.1   0        0   
 lanes4-1.2b-route       4     routed      +20.9    0        +8.3   0        0     128,602      21,505    9deb5e0 `layouts 1.2 <utilization_1_2.rst>`_
 rae-1.2b-signoff-1      2     sign-off    +69.8    0        +6.3   0        0     92,331       15,582    a9ce4b1 `layouts 1.2 <utilization_1_2.rst>`_
 rae-1.2b-signoff-2      2     sign-off    +69.8    0        +6.3   0        0     92,331       15,582    3c2ee5f `layouts 1.2 <utilization_1_2.rst>`_
+lanes4-1.2b-signoff     4     sign-off    +33.5    0        +8.2   0        0     128,602      21,505    107293b `layouts 1.2 <utilization_1_2.rst>`_
+rae-1.2b-signoff-3      2     sign-off    +69.8    0        +6.3   0        0     92,332       15,582    bece08f `layouts 1.2 <utilization_1_2.rst>`_
+eco1-1.2b-signoff       2     sign-off    +63.0    0        +6.1   0        0     95,457       16,023    34acaa0 `layouts 1.2 <utilization_1_2.rst>`_
 ======================= ===== =========== ======== ======== ====== ======== ===== ============ ========= ======= ==================================

@@ -324,8 +324,8 @@ Later layouts
 The layouts in this record missed the routed-utilization target at every
 level, and at four lanes the clock layer check and the views' check. Every
 level was laid out again from the same RTL with a changed flow, and those
-layouts replace the ones above (see the run record Routed utilization, clock
-layers and timing models of release 1.2). The two message-table mutants that
+layouts replace the ones above; their sign-offs are in the run record Routed
+utilization, clock layers and timing models of release 1.2. The two message-table mutants that
 survived the four-lane sign-off above (96 and 105) are caught by new phases of
 the bench (see the run record Mutant survivors).
 

@@ -201,10 +201,51 @@ long wires a few per cent slower than the flow's estimate, and the flow
 repairs to the limit itself, so these nets end close to it; a slew margin in
 the flow's repairs would leave room, and it is not yet tried.
 
+Sign-offs of the current layouts
+--------------------------------
+
+Each level then had one whole ``make signoff SIGNOFF_ARGS=--record`` run on
+its current layout, one after another, each with 12 jobs on a 15-core
+machine, from a clean working tree (commit 107293b for ``rae_lanes4``, bece08f
+for ``rae``, 34acaa0 for ``rae_eco1``; the commits after 107293b change
+only ``runs/signoff.csv`` and the records, so each layout is that of the
+flow at commit 938c9b2). Each run's sign-off took 95 minutes at four lanes
+and 60 minutes at two, and the own steps about four minutes more; the three
+layouts keep every figure of the table above.
+
+=================================== ================== ================== ==================
+figure                              ``rae``            ``rae_eco1``       ``rae_lanes4``
+=================================== ================== ================== ==================
+run                                 rae-1.2b-signoff-3 eco1-1.2b-signoff  lanes4-1.2b-signoff
+verdict                             SIGNOFF PASS,      SIGNOFF PASS,      SIGNOFF PASS,
+                                    28 passed          28 passed          28 passed
+own steps                           15 of 15           15 of 15           15 of 15
+setup at SS, aged and fresh         +69.8, +101.0 ps   +63.0, +86.8 ps    +33.5, +74.3 ps
+hold at FF, aged and fresh          +6.3, +9.5 ps      +6.1, +9.3 ps      +8.2, +9.6 ps
+slack items                         78 of 78           78 of 78           78 of 78
+worst data slew at SS               73.3 ps            73.6 ps            73.9 ps
+static drop (worst rail)            1.39% (9.7 mV)     1.31% (9.2 mV)     1.75% (12.3 mV)
+power at the workload               37.1 mW            36.7 mW            48.7 mW
+placed cells, cell area (um2)       92,332, 15,582     95,457, 16,023     128,602, 21,504
+sign-off skew, port skew            67.8, 31.1 ps      51.7, 27.5 ps      48.3, 17.1 ps
+coverage, lines and branches        99.7%, 99.0%       99.7%, 99.0%       99.7%, 99.0%
+mutants, all and control            28/30, 19/20       28/30, 19/20       28/30, 20/20
+=================================== ================== ================== ==================
+
+``rae``'s figures equal those of its failing run on commit 3c2ee5f but for
+the electrical check, which the ECO stage's repeater mended, and one more
+placed cell. At four lanes the worst setup path runs from the payload's read
+data register to an ALU lane's delay register, and the worst hold is a scan
+input in the message table. The four-lane bench now catches every control
+mutant, 96 and 105 among them, and its survivors are 17 and 18, the same two
+changes as 18 and 19 at two lanes (see the run record Mutant survivors).
+``rae_eco1``'s worst setup is the path from ``rst_n`` through to the output
+``mem_rd_rsp_ready``; between registers it is +88.5 ps. Its survivors are the
+two-lane three (106 there is 105's change to the control port's response
+load).
+
 Not run
 -------
 
-* A whole sign-off of ``rae`` on the layout of commit 938c9b2, and of
-  ``rae_eco1`` and ``rae_lanes4`` on their new layouts. Only the electrical
-  check ran there on its own, with every own step.
-
+* The release run (``make release``) of any level on these layouts, which
+  also plants the review's faults.

@@ -23,53 +23,47 @@ interface specification are mended, and every level has a new layout of the
 mended RTL within the specification's own 72% routed utilization (see Release
 1.2 below, its [record](runs/release_1_2.rst) and the [record of the
 layouts](runs/utilization_1_2.rst)). A level counts as signed off only when
-its sign-off run gives `SIGNOFF PASS` and every own step passes. On the new
-layouts no level is signed off yet. `rae`'s sign-off run gave `SIGNOFF FAIL
-rae: 27 passed; failed: electrical`, on one pin 0.16 ps over the 75 ps data
-limit; the ECO stage then added a repeater there, and a run of the electrical
-check alone now passes, but no whole sign-off has run on that layout.
-`rae_eco1` and `rae_lanes4` have no sign-off run on their new layouts, though
-the electrical check alone passes for both and so does every own step. The release run, which plants the review's
-faults, has not been made on the mended RTL. Release 1.1 (commit c0dd0a7) is
-the last release. The table gives `rae` on its new layout, from the runs that its last column
-names.
+its sign-off run gives `SIGNOFF PASS` and every own step passes. Every
+level is signed off on its new layout: `make signoff` gave `SIGNOFF PASS rae:
+28 passed`, `SIGNOFF PASS rae_eco1: 28 passed` and `SIGNOFF PASS rae_lanes4:
+28 passed`, and all fifteen own steps passed in each run. The release run, which
+plants the review's faults, has not been made on the mended RTL, so release
+1.1 (commit c0dd0a7) is the last release. The table gives `rae` on its new
+layout, from the runs that its last column names.
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup at SS, aged (`func_aged`) | met at 1.25 ns | +69.8 ps (+101.0 ps fresh); worst from the header port `in_hdr[6]` to the ingress framing-error register | sign-off 1.2b |
-| hold at FF, fresh and aged | met | +9.5 ps fresh, +6.3 ps aged; worst from the AHB write data port `hwdata[12]` to its register | sign-off 1.2b |
-| every mode (`func`, `func_aged`, `shift`, `shift_aged`) at SS, TT and FF | met | 78 of 78 slack items; shift setup +4.77 ns, shift hold as function | sign-off 1.2b |
-| timing by path group (`func_aged`) | met | least setup +65.1 ps (header to read request), FP64 stages +87.8 ps, read data to write data +100.3 ps; least hold +6.4 ps (`make timing_triage`, flow's extraction) | flow, commit 938c9b2 |
-| cells | about 50,000; limit 100,000 | 65,743 synthesized (64,832 logic); 92,331 placed with port, repair, tree and hold buffers | sign-off 1.2b |
-| cell area | | 15,582 um2 without taps and macros; SRAMs 2,809 um2 | sign-off 1.2b |
+| setup at SS, aged (`func_aged`) | met at 1.25 ns | +69.8 ps (+101.0 ps fresh); worst from the header port `in_hdr[6]` to the ingress framing-error register | `rae-1.2b-signoff-3` |
+| hold at FF, fresh and aged | met | +9.5 ps fresh, +6.3 ps aged; worst from the AHB write data port `hwdata[12]` to its register | `rae-1.2b-signoff-3` |
+| every mode (`func`, `func_aged`, `shift`, `shift_aged`) at SS, TT and FF | met | 78 of 78 slack items; shift setup +4.77 ns, shift hold as function | `rae-1.2b-signoff-3` |
+| timing by path group (`func_aged`) | met | least setup +65.1 ps (header to read request), FP64 stages +87.8 ps, read data to write data +100.3 ps; least hold +6.4 ps (`make timing_triage`, flow's extraction) | `rae-1.2b-signoff-3` |
+| cells | about 50,000; limit 100,000 | 65,743 synthesized (64,832 logic); 92,332 placed with port, repair, tree and hold buffers | `rae-1.2b-signoff-3` |
+| cell area | | 15,582 um2 without taps and macros; SRAMs 2,809 um2 | `rae-1.2b-signoff-3` |
 | `LANES` | 2 to 4, nearest 50,000 cells | 2 (57,607 against 66,301 with four, at the first synthesis) | trial synthesis |
-| throughput | one beat per 4/`LANES` cycles, 99% | 100.0% (500 beats per kcycle in steady state; the bench also fails a rate above the lane rate) | sign-off 1.2b (bench) |
+| throughput | one beat per 4/`LANES` cycles, 99% | 100.0% (500 beats per kcycle in steady state; the bench also fails a rate above the lane rate) | `rae-1.2b-signoff-3` (bench) |
 | header to read request | 7 cycles at most | 6 cycles (bench assertion) | bench `onebeat` |
-| SLVT share | 28% of cells at most | 2.3% of 92,332 (`scripts/netlist_figures.py`) | flow, commit 938c9b2 |
-| flops behind clock gates | 90% at least | 99.5% (21,560 of 21,673) (`scripts/netlist_figures.py`) | flow, commit 938c9b2 |
-| coarse clock gates closed when idle | 16 cycles at most (specification) | one cycle into each of four quiet windows (`make gate_idle`) | flow, commit 938c9b2 |
-| idle power | 15% of full load at most | 2.48% (0.553 mW idle against 22.321 mW, standard cells at TT) (`scripts/idle_power.py`) | flow, commit 938c9b2 |
-| max transition at SS | 75 ps data, 45 ps clock | met in a run of the electrical check alone (`electrical`, 25 of 25; worst data slew 73.3 ps); sign-off 1.2b had one pin at 75.16 ps before the ECO stage's repeater; worst clock slew 40.7 ps in the flow's final report | electrical check alone, commit 938c9b2 |
-| clock segments above the leaf | on M6 or M7 | every trunk on M6 and M7 (10,191 um of 11,306 um of trunk wire, the rest within 2 um of the trunks' own cells) (`scripts/check_clock_layers.py`), double spacing at minimum width | flow, commit 938c9b2 |
-| clock skew and insertion at SS | 100 ps and 400 ps (own targets) | 73.8 ps and 342.2 ps at the registers (`scripts/layout_figures.py`); sign-off skew 67.8 ps, port skew 31.1 ps | flow, commit 938c9b2; sign-off 1.2b |
-| static IR drop | 2.5% per rail, 1.5 mW per macro | 1.39% (9.7 mV, VSS), 1.16% (VDD) at 37.1 mW, 15.1 mW of it in the SRAMs | sign-off 1.2b |
-| coverage | 90% of lines and branches | 99.7% and 99.0% (in CI too) | sign-off 1.2b |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors fail the gate check and the third the held-data check (`make response_hold`), both run in CI ([survivors](runs/mutants.rst)) | sign-off 1.2b |
-| starting utilization | 54% | 54.0% at the RTL freeze; the mended RTL fills the frozen core to 58.0% at the floorplan | sign-off 1.2b |
-| routed utilization | 72% at most (own target) | 68.0% | sign-off 1.2b |
-| outline | 1.3:1, west and east long; at most 27,960 um2 | 146.88 x 190.35 um die (27,958.6 um2), frozen | sign-off 1.2b (goal) |
-| hand-off views | pins on the pin plan; models against the block's own timing | pins on their edge, layer and span; clock to output within 8.92 ps at SS and 5.29 ps at FF (10 ps allowed) (`scripts/check_views.py`) | flow, commit 938c9b2 |
-| four-state reset, scan shift | no unknown control output; every chain shifts | 1,185 samples, no X or Z; 8 chains of 2,709 flops, no wrong bit, through the routed netlist | flow, commit 938c9b2 |
+| SLVT share | 28% of cells at most | 2.3% of 92,332 (`scripts/netlist_figures.py`) | `rae-1.2b-signoff-3` |
+| flops behind clock gates | 90% at least | 99.5% (21,560 of 21,673) (`scripts/netlist_figures.py`) | `rae-1.2b-signoff-3` |
+| coarse clock gates closed when idle | 16 cycles at most (specification) | one cycle into each of four quiet windows (`make gate_idle`) | `rae-1.2b-signoff-3` |
+| idle power | 15% of full load at most | 2.48% (0.553 mW idle against 22.321 mW, standard cells at TT) (`scripts/idle_power.py`) | `rae-1.2b-signoff-3` |
+| max transition at SS | 75 ps data, 45 ps clock | met (`electrical`, 25 of 25; worst data slew 73.3 ps); worst clock slew 40.7 ps in the flow's final report | `rae-1.2b-signoff-3` |
+| clock segments above the leaf | on M6 or M7 | every trunk on M6 and M7 (10,191 um of 11,306 um of trunk wire, the rest within 2 um of the trunks' own cells) (`scripts/check_clock_layers.py`), double spacing at minimum width | `rae-1.2b-signoff-3` |
+| clock skew and insertion at SS | 100 ps and 400 ps (own targets) | 73.8 ps and 342.2 ps at the registers (`scripts/layout_figures.py`); sign-off skew 67.8 ps, port skew 31.1 ps | `rae-1.2b-signoff-3` |
+| static IR drop | 2.5% per rail, 1.5 mW per macro | 1.39% (9.7 mV, VSS), 1.16% (VDD) at 37.1 mW, 15.1 mW of it in the SRAMs | `rae-1.2b-signoff-3` |
+| coverage | 90% of lines and branches | 99.7% and 99.0% (in CI too) | `rae-1.2b-signoff-3` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors fail the gate check and the third the held-data check (`make response_hold`), both run in CI ([survivors](runs/mutants.rst)) | `rae-1.2b-signoff-3` |
+| starting utilization | 54% | 54.0% at the RTL freeze; the mended RTL fills the frozen core to 58.0% at the floorplan | `rae-1.2b-signoff-3` |
+| routed utilization | 72% at most (own target) | 68.0% | `rae-1.2b-signoff-3` |
+| outline | 1.3:1, west and east long; at most 27,960 um2 | 146.88 x 190.35 um die (27,958.6 um2), frozen | `rae-1.2b-signoff-3` (goal) |
+| hand-off views | pins on the pin plan; models against the block's own timing | pins on their edge, layer and span; clock to output within 8.92 ps at SS and 5.29 ps at FF (10 ps allowed) (`scripts/check_views.py`) | `rae-1.2b-signoff-3` |
+| four-state reset, scan shift | no unknown control output; every chain shifts | 1,185 samples, no X or Z; 8 chains of 2,709 flops, no wrong bit, through the routed netlist | `rae-1.2b-signoff-3` |
 
-"Sign-off 1.2b" is `make signoff SIGNOFF_ARGS=--record` on commit 3c2ee5f, on
-the new layout of the mended RTL: `SIGNOFF FAIL rae (not signed off): 27
-passed; failed: electrical`, on one pin at 75.16 ps against the 75 ps data
-limit ([record of the layouts](runs/utilization_1_2.rst)). The ECO stage then
-added a repeater on that net (commit 938c9b2), and "flow, commit 938c9b2"
-marks figures of the own steps on that layout. Its figures are in
-`runs/signoff.csv`.
+`rae-1.2b-signoff-3` is `make signoff SIGNOFF_ARGS=--record` on commit
+bece08f, whose layout files are those of commit 938c9b2: `SIGNOFF PASS rae:
+28 passed`, and all fifteen own steps passed ([record of the
+layouts](runs/utilization_1_2.rst)). Its figures are in `runs/signoff.csv`.
 
 Figures come from the runs listed in [runs/](runs/README.rst), with short
 excerpts of the sign-off reports in [runs/excerpts/](runs/excerpts/).
@@ -132,16 +126,16 @@ layouts](runs/utilization_1_2.rst)):
 
 | level | layout of the mended RTL (flow's final reports) | sign-off |
 | --- | --- | --- |
-| `rae` | 0 router markers after the ECO stage, which resizes one inverter; 92,331 cells, 68.0%; setup +65.1 ps, hold +6.4 ps; views within 8.92 ps | `SIGNOFF FAIL rae: 27 passed; failed: electrical` on commit 3c2ee5f (one pin at 75.16 ps); after the ECO stage's repeater (commit 938c9b2) the electrical check alone passes (worst 73.3 ps) and every own step passes; no whole run yet |
-| `rae_eco1` | 0 markers after the ECO stage; 95,457 cells, 69.6%; setup +64.1 ps, hold +7.1 ps; views within 8.54 ps | not signed off: no sign-off run yet on this layout; the electrical check alone passes (worst 73.6 ps) and every own step passes |
-| `rae_lanes4` | 0 markers; the ECO stage adds an SRAM clock repeater and a data repeater and resizes one inverter; 128,602 cells, 70.5%; setup +20.9 ps, hold +8.3 ps; views within 2.39 ps | not signed off: no sign-off run yet on this layout. The electrical check alone passes (worst 73.9 ps), and each own step passes when run alone: views, clock layers, utilization and skew, floorplan, supply feed points, netlist figures, cell census, timing triage, idle power (1.95%), four-state, coarse clock gates, held data, scan shift |
+| `rae` | 0 router markers after the ECO stage, which resizes one inverter and adds a repeater; 92,332 cells, 68.0%; setup +65.1 ps, hold +6.4 ps; views within 8.92 ps | signed off: `SIGNOFF PASS rae: 28 passed` and all fifteen own steps pass (`rae-1.2b-signoff-3`); setup +69.8 ps, hold +6.3 ps, worst data slew 73.3 ps |
+| `rae_eco1` | 0 markers after the ECO stage; 95,457 cells, 69.6%; setup +64.1 ps, hold +7.1 ps; views within 8.54 ps | signed off: `SIGNOFF PASS rae_eco1: 28 passed` and all fifteen own steps pass (`eco1-1.2b-signoff`); setup +63.0 ps, hold +6.1 ps, worst data slew 73.6 ps |
+| `rae_lanes4` | 0 markers; the ECO stage adds an SRAM clock repeater and a data repeater and resizes one inverter; 128,602 cells, 70.5%; setup +20.9 ps, hold +8.3 ps; views within 2.39 ps | signed off: `SIGNOFF PASS rae_lanes4: 28 passed` and all fifteen own steps pass (`lanes4-1.2b-signoff`); setup +33.5 ps, hold +8.2 ps, worst data slew 73.9 ps, mutants 28 of 30 and 20 of 20 |
 
 The sign-offs of the first layouts (`SIGNOFF PASS` at every level, with own
 steps failing) are in the [release 1.2 record](runs/release_1_2.rst) and no
 longer describe the layouts that the flow builds.
 
-Release 1.1 (below) stays the last release signed off at every level; its
-layouts hold the RTL before the mends.
+Release 1.1 (below) stays the last release; its layouts hold the RTL before
+the mends.
 
 ## Release 1.1
 
@@ -218,38 +212,37 @@ synthesis rebuilt from commit 9496d6f. `make TARGET LANES=4` builds and
 checks the derivative (configuration `signoff/rae_lanes4.toml`, flow variant
 `lanes4`, results under `build/lanes4/` and `build/signoff/lanes4/`).
 
-**Status: release 1.1, signed off at the block level; the new layout of the mended RTL is not yet signed off (see Release 1.2).** The outline is
-frozen at a die of 165.456 x 214.650 um (35,515 um2). `make release LANES=4`
-from the clean checkout of release 1.1 ended `SIGNOFF PASS rae_lanes4: 30
-passed` under `--release`, with its six review faults caught, both goals met
-and all fifteen own steps passed, its views' check among them ([release 1.1
-run](runs/release_1_1.rst)). Every figure below comes from that run unless its
-row names another, and each equals that of the closure run that recorded the
-derivative's row in `runs/signoff.csv` ([closure](runs/lanes4_closure.rst)).
+**Status: the layout of the mended RTL is signed off.** The outline is
+frozen at a die of 165.456 x 214.650 um (35,515 um2). `make signoff LANES=4
+SIGNOFF_ARGS=--record` on commit 107293b ended `SIGNOFF PASS rae_lanes4: 28
+passed`, and all fifteen own steps passed, the views' check among them (run
+`lanes4-1.2b-signoff`, [record of the layouts](runs/utilization_1_2.rst)).
+The release run, which also plants the review's faults, has not been made on
+this layout; release 1.1 (commit c0dd0a7) is the last four-lane release
+([release 1.1 run](runs/release_1_1.rst)). Every figure below comes from
+`lanes4-1.2b-signoff` unless its row names another run.
 
 <img src="doc/layout_lanes4.png" width="320" alt="routed four-lane layout: payload SRAMs on the west side, window and hazard SRAMs in the south band">
 
-The picture is the new layout of the mended RTL; the table gives release 1.1.
-
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| throughput | 99% of one beat per cycle | 100.0% (1,000 beats per kcycle on the workload); in the first pass also 1,000 on one-beat messages, a one- and two-beat mix and one to three beats over 20 windows, at 40 cycles of read latency | release 1.1 (bench), first pass |
-| AHB window read under a one-beat stream | 10 `hclk` cycles (interface) | within the bench's check; 9 cycles measured, idle and under the stream | release 1.1 (bench), first pass |
-| cells | limit 100,000 synthesized cells times 1.5 | 78,270 synthesized (77,218 logic), 119,614 placed (estimate of 50,000 missed by 57%) | release 1.1 |
-| setup at SS, aged and fresh | met at 1.25 ns | +91.8 ps, +114.0 ps | release 1.1 |
-| hold at FF, aged and fresh | met | +8.0 ps, +9.5 ps | release 1.1 |
-| every mode at every corner | met | 72 of 72 slack items; shift setup +4.80 ns | release 1.1 |
-| outline | at most 35,516 um2 (frozen) | 35,515.1 um2 | release 1.1 (goal) |
-| router DRC, sampled DRC | none | 0 markers; `drc` 3 of 3 | release 1.1 |
-| clock segments above the leaf | on M6 or M7 | all 3,978 trunks on M6 and M7 (`scripts/check_clock_layers.py`) | release 1.1 |
-| max transition at SS | 75 ps data, 45 ps clock | met (`electrical`, 25 of 25); worst clock slew 41.4 ps in the flow's final report | release 1.1 |
-| clock skew, insertion at SS | 100 ps, 400 ps (own) | 63.9 ps, 365.7 ps at the registers; sign-off skew 57.6 ps, port skew 33.2 ps | release 1.1 |
-| static IR drop | 2.5% per rail | 1.71% (12.0 mV, VSS), 1.45% (VDD) at 50.0 mW, 15.3 mW of it in the SRAMs | release 1.1 |
-| idle power | 15% of full load | 1.92% (0.673 mW idle against 35.087 mW, standard cells at TT) (`scripts/idle_power.py`) | release 1.1 |
-| SLVT share, gated flops | 28%, 90% | 3.1%, 99.6% (26,859 of 26,958) | release 1.1 |
-| utilization | 54% at the floorplan | 53.9%, 67.6% routed | release 1.1 |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7% and 98.9%; 28 of 30, 19 of 20 | release 1.1 |
-| hand-off views | as for the released block | pins on their edge, layer and span; clock to output within 8.81 ps at SS and 6.92 ps at FF (10 ps allowed) | release 1.1 |
+| throughput | 99% of one beat per cycle | 100.0% (1,000 beats per kcycle on the workload); in the first pass also 1,000 on one-beat messages, a one- and two-beat mix and one to three beats over 20 windows, at 40 cycles of read latency | `lanes4-1.2b-signoff` (bench), first pass |
+| AHB window read under a one-beat stream | 10 `hclk` cycles (interface) | within the bench's check; 9 cycles measured, idle and under the stream | `lanes4-1.2b-signoff` (bench), first pass |
+| cells | limit 100,000 synthesized cells times 1.5 | 94,645 synthesized (93,321 logic), 128,602 placed | `lanes4-1.2b-signoff` |
+| setup at SS, aged and fresh | met at 1.25 ns | +33.5 ps, +74.3 ps; worst from the payload's read data register to an ALU lane's delay register | `lanes4-1.2b-signoff` |
+| hold at FF, aged and fresh | met | +8.2 ps, +9.6 ps, on a scan input in the message table | `lanes4-1.2b-signoff` |
+| every mode at every corner | met | 78 of 78 slack items; shift setup +4.80 ns | `lanes4-1.2b-signoff` |
+| outline | at most 35,516 um2 (frozen) | 35,515.1 um2 | `lanes4-1.2b-signoff` (goal) |
+| router DRC, sampled DRC | none | 0 markers after the ECO stage; `drc` passes | `lanes4-1.2b-signoff` |
+| clock segments above the leaf | on M6 or M7 | all 4,398 trunks on M6 and M7 (`scripts/check_clock_layers.py`) | `lanes4-1.2b-signoff` |
+| max transition at SS | 75 ps data, 45 ps clock | met (`electrical`); worst data slew 73.9 ps; worst clock slew 41.1 ps in the flow's final report | `lanes4-1.2b-signoff` |
+| clock skew, insertion at SS | 100 ps, 400 ps (own) | 52.2 ps, 358.7 ps at the registers (aged); sign-off skew 48.3 ps, port skew 17.1 ps | `lanes4-1.2b-signoff` |
+| static IR drop | 2.5% per rail | 1.75% (12.3 mV, VSS), 1.57% (VDD) at 48.7 mW, 15.3 mW of it in the SRAMs | `lanes4-1.2b-signoff` |
+| idle power | 15% of full load | 1.95% (0.662 mW idle against 33.890 mW, standard cells at TT) (`scripts/idle_power.py`) | `lanes4-1.2b-signoff` |
+| SLVT share, gated flops | 28%, 90% | 3.2%, 99.6% (28,460 of 28,573) | `lanes4-1.2b-signoff` |
+| utilization | 54% at the floorplan; 72% routed (own) | 60.1% at the floorplan (53.9% at the RTL freeze), 70.5% routed | `lanes4-1.2b-signoff` |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7% and 99.0%; 28 of 30, 20 of 20 | `lanes4-1.2b-signoff` |
+| hand-off views | as for the released block | pins on their edge, layer and span; clock to output within 2.39 ps at SS and 1.16 ps at FF (10 ps allowed) | `lanes4-1.2b-signoff` |
 
 Runs: [four-lane trial](runs/lanes4_trial.rst), [first full
 pass](runs/lanes4_first_pass.rst), [closure](runs/lanes4_closure.rst), [release
@@ -308,22 +301,18 @@ models.
 
 ## Open items
 
-Release 1.2 is not complete, and `signoff/pending` is empty:
+Release 1.2 is not released, and `signoff/pending` is empty:
 
-- No level is signed off on its new layout. `rae`'s last sign-off failed
-  `electrical` on one pin (75.16 ps against 75 ps), which the ECO stage's
-  repeater since mends; a whole sign-off of each level on the layout that
-  the flow now builds is the next run (about 1.5 hours at two lanes and 3 at
-  four).
-  The flow's repairs stop at the slew limit while sign-off reads long wires a
-  few per cent slower, and nets behind `scan_mode`, which the constraints
-  hold constant, get no repair at all; the ECO stage's cell edits
-  (`flow/rae_eco_edits.tcl`, `flow/lanes4_eco_edits.tcl`) mend the nets found
-  so far.
 - The release run of the three levels from one clean checkout (`make
   release`), which also plants the review's faults, has not been made on the
   mended RTL.
-
+- The flow's repairs stop at the slew limit, while sign-off reads long wires
+  a few per cent slower, and nets behind `scan_mode`, which the constraints
+  hold constant, get no repair at all. The ECO stage's cell edits
+  (`flow/rae_eco_edits.tcl`, `flow/lanes4_eco_edits.tcl`) mend the nets that
+  sign-off found, and the worst data slew of the signed-off layouts is 73.3
+  ps (`rae`) and 73.9 ps (`rae_lanes4`) against 75 ps; another layout can
+  show such a net again.
 - Power and drop count the specification's 1.5 mW for each SRAM in place of
   the kit view's clock energy (up to 4.4 mW a macro), through a copy of the
   view without its power groups that make writes ([static drop
@@ -334,11 +323,10 @@ Release 1.2 is not complete, and `signoff/pending` is empty:
   not reach inside the design. Two of them (18 and 19, which keep a coarse
   clock gate open when idle) fail the coarse clock gate check, and the third
   (105, the control port's response load) fails the held-data check. Both
-  checks run in CI and in the release. At four lanes the first sign-off of
-  the mended RTL left two more, in the message table (96 and 105 there); new
-  phases of the `firmware` and `conflict` runs catch both on copies of the
-  RTL and on sign-off's own mutated netlist, and no four-lane sign-off has
-  run its mutants on that bench yet ([mutant survivors](runs/mutants.rst)).
+  checks run in CI and in the release. At four lanes sign-off's bench catches
+  every control mutant (20 of 20), and the two survivors (17 and 18, as 18
+  and 19 at two lanes) fail the coarse clock gate check
+  ([mutant survivors](runs/mutants.rst)).
 - The bench's `reset_min` run fails with the project's simulator on the
   unchanged RTL. The bench stamps a transfer's end 50 ps after the clock edge
   that completes it, so a reset that falls in that gap is wrongly taken as
